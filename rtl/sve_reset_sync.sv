@@ -1,0 +1,29 @@
+// ============================================================================
+// sve_reset_sync.sv : reset synchronizer, asynchronous assert
+// ============================================================================
+
+// In test mode the port reset passes straight through, so the tester controls
+// the reset and the two stages can sit on a scan chain.
+module sve_reset_sync (
+  input  logic clock,
+  input  logic reset_n_in,
+  input  logic test_mode,
+  output logic reset_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clock or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign reset_n_out = test_mode ? reset_n_in : second_stage;
+
+endmodule

@@ -1,0 +1,65 @@
+// ============================================================================
+// sve_sram_128x64.sv : 128 x 64 SRAM with its memory-test collar
+// ============================================================================
+
+// The collar ignores test addresses at or above the depth, so every macro of a
+// level can run one March sequence over 256 addresses at once.
+module sve_sram_128x64 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic         bist_en,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data,
+  input  logic         bist_compare,
+  output logic         bist_fail
+);
+
+  localparam int DEPTH = 128;
+
+  logic             bist_in_range;
+  logic             macro_ce;
+  logic             macro_we;
+  logic [6:0]       macro_addr;
+  logic [63:0]     macro_wdata;
+  logic             check_pending;
+  logic             check_data;
+  logic             mismatch;
+
+  // Input selection
+  assign bist_in_range = (bist_addr < 8'(DEPTH));
+  assign macro_ce      = bist_en ? (bist_ce && bist_in_range) : ce;
+  assign macro_we      = bist_en ? bist_we : we;
+  assign macro_addr    = bist_en ? bist_addr[6:0] : addr;
+  assign macro_wdata   = bist_en ? {64{bist_data}} : wdata;
+
+  fakeram7_128x64 u_macro (
+    .rd_out  (rdata),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_wdata),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+  // Read-back compare
+  always_ff @(posedge clk) begin
+    check_pending <= bist_en && bist_ce && !bist_we && bist_compare && bist_in_range;
+    check_data    <= bist_data;
+  end
+
+  assign mismatch = check_pending && (rdata != {64{check_data}});
+
+  always_ff @(posedge clk) begin
+    if (!bist_en)
+      bist_fail <= 1'b0;
+    else if (mismatch)
+      bist_fail <= 1'b1;
+  end
+
+endmodule
