@@ -1,0 +1,148 @@
+=================================================
+Dezful-SVE Design Review
+=================================================
+
+The plan of the engine was reviewed before design work by reviewers who had
+only the requirements and the plan. They worked concrete cases through it and
+reported only faults they could show, each with its failing case. A second
+review of the plan, after the first fixes, found six more. Every finding was
+fixed in the plan and the interface specification, except where the table
+gives the reason for none.
+
+The findings are listed below. R1 to R9 come from the first review, S1 to S6
+from the second, and F1 to F4 were found while the interface specification was
+written. Each names the testbench run or the check that covers it.
+
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| ID  | Failing case                                   | Severity | Fix, or reason for none                  | Test or run                |
++=====+================================================+==========+==========================================+============================+
+| R1  | Two responses reach the host egress in one     | serious  | A flop FIFO of 8 places per pair bus,    | test=stress (both pairs in |
+|     | cycle. With host_rsp_ready high, the west and  |          | response credits granted from its free   | one cycle, host_rsp_ready  |
+|     | east pair buses each deliver one (about one    |          | places, round-robin merge. The staging   | low past the staging)      |
+|     | cycle in four at full rate). One register      |          | is written at most once per cycle while  |                            |
+|     | takes one and the other is lost, because no    |          | ready is low and read only while it      |                            |
+|     | ready crosses the band. With ready low, the    |          | drains.                                  |                            |
+|     | single-port staging cannot take two writes per |          |                                          |                            |
+|     | cycle, nor a read and a write after a stall.   |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| R2  | The line buffer was outside the credits. With  | serious  | The live write issues straight behind    | test=stress (port stalled  |
+|     | dram0_req_ready low for 100 cycles and writes  |          | the old-line read. Write data is         | 400 cycles under a write   |
+|     | to lines 0, 4, 8 and on, the 65th write        |          | buffered only while the port is busy,    | burst, dram_rsp_ready      |
+|     | reaches slice 0 with a credit and no free      |          | under write-data credits. Every read     | assertion), test=workload  |
+|     | line. A first write used the buffer four       |          | that must not be refused reserves its    |                            |
+|     | times, and an old-line read without a reserved |          | line before it issues.                   |                            |
+|     | line could block dram_rsp.                     |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| R3  | An index miss held its tracker entry for two   | serious  | The old-line or live read issues in      | test=workload              |
+|     | round trips (0.27 lines per cycle per slice,   |          | parallel with the bucket fetch. The DRAM | (host_requests_per_cycle,  |
+|     | not 0.56), and a random first write needed     |          | requests of each request type set the    | worst-load DRAM            |
+|     | five DRAM requests, 1.25 per cycle at 0.25     |          | workload mix (plan, section 6). The      | occupancy),                |
+|     | writes per cycle. One run could not be both    |          | workload has a throughput phase and a    | test=slice_rate            |
+|     | the worst load and the throughput measurement. |          | worst-load phase.                        |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| R4  | The index macros have no write mask. First     | serious  | Every update is a read-modify-write of   | test=index (same-set       |
+|     | writes to lines A and B of one set in          |          | whole rows through the lookup pipeline,  | updates, update during a   |
+|     | consecutive cycles both read the row, and B's  |          | with a same-set comparator that forwards | fill), pipeline model      |
+|     | update puts back A's old epoch, so A is logged |          | the newer row or stalls. The macro       |                            |
+|     | again and a snapshot read of A returns data    |          | models replace the whole row.            |                            |
+|     | written after the snapshot. A fill written 200 |          |                                          |                            |
+|     | cycles after its lookup erases the updates     |          |                                          |                            |
+|     | made in between.                               |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| R5  | An evicted dirty entry is invisible while its  | serious  | The victim buffer is searched beside the | test=index (re-access of   |
+|     | write-back is in flight. A write to the        |          | four ways until the bucket write issues. | an evicted line, two       |
+|     | evicted line 50 cycles later fetches the old   |          | A bucket is locked while an operation on | evictions into one         |
+|     | bucket, finds no entry and logs the line again |          | it is outstanding.                       | bucket), pipeline model    |
+|     | from data written after the snapshot. Two      |          |                                          |                            |
+|     | evictions into one bucket within a round trip  |          |                                          |                            |
+|     | lose one entry.                                |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| R6  | Buckets survive a core reset while epochs      | serious  | After every core reset, initialization   | test=reset_core,           |
+|     | restart at 0, so an entry from before the      |          | clears the bucket table before the host  | test=reset_both (random    |
+|     | reset is current again and a snapshot read     |          | port opens.                              | DRAM contents)             |
+|     | returns another region's line. At power-up the |          |                                          |                            |
+|     | buckets hold whatever DRAM contains.           |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| R7  | A core reset in mid-traffic leaves transfers   | serious  | The ports are closed by the              | test=reset_core,           |
+|     | open. The registered host_req_ready still      |          | asynchronously asserted reset ahead of   | test=reset_apb,            |
+|     | completes a handshake at the reset edge and    |          | their registers. DRAM responses are      | test=reset_both            |
+|     | the request is lost. Reads outstanding at the  |          | dropped during initialization, which     |                            |
+|     | memory return after the reset and match reused |          | outlasts the 1,024-cycle response bound. |                            |
+|     | tags.                                          |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| R8  | MBIST started under traffic destroys buffered  | serious  | MBIST starts after a drain, keeps every  | test=mbist                 |
+|     | write data and old lines, and leaves the free- |          | port closed and is followed by the whole |                            |
+|     | list links and index rows zeroed, so segment 0 |          | initialization. SNAPSHOTS_DISCARDED      |                            |
+|     | is granted repeatedly and dirty ways point at  |          | reports it.                              |                            |
+|     | offset 0.                                      |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| R9  | The two index macros (16.72 x 84 um, pins on   | minor    | The macros stand apart, one mirrored,    | Floorplan rules check      |
+|     | an 84 um edge) cannot stack in a 151 um slice, |          | with their pin edges toward the index    | (macro orientation, pin    |
+|     | and side by side the outer one's pins face the |          | logic and a pin-escape gap counted in    | edges)                     |
+|     | back of the inner one.                         |          | the slice area.                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| S1  | Writing back one evicted index entry erases    | serious  | A write-back is a fetch, merge and write | test=index (write- backs,  |
+|     | the other seven entries of its DRAM bucket,    |          | with the bucket locked. The victim stays | two evictions into one     |
+|     | because DRAM writes whole lines.               |          | searchable until its write issues. The   | bucket), test=limits (full |
+|     |                                                |          | victim buffer is sized for the victims   | bucket)                    |
+|     |                                                |          | in flight (plan, section 6.4). A first   |                            |
+|     |                                                |          | write that misses costs 6 DRAM requests. |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| S2  | Host write data can fill all 64 buffer lines   | serious  | The buffer is split: 12 lines for write  | test=stress (port stalled  |
+|     | while the DRAM port is busy. Old-line reads    |          | data under the top's credits, 52 for     | 400 cycles under a write   |
+|     | then cannot reserve a line, and the slice      |          | reads that must not be refused.          | burst to one slice)        |
+|     | stops.                                         |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| S3  | A request that matches a tracker entry in the  | serious  | The matched entry number is carried into | test=snapshot              |
+|     | cycle in which that entry is released links    |          | cycle 6, and the order link is dropped   | (release-match window),    |
+|     | behind it and waits for a release that never   |          | if that entry is released in cycle 5 or  | pipeline model             |
+|     | comes.                                         |          | 6.                                       |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| S4  | A slice cannot sustain TRACKER_ENTRIES/200     | serious  | A live read carries the host tag in its  | test=slice_rate,           |
+|     | lines per cycle if every request holds an      |          | DRAM tag, frees its entry at issue and   | test=stress                |
+|     | entry for a round trip, uses the single-port   |          | needs no line. dram_rsp_ready may fall   | (dram_rsp_ready assertion) |
+|     | payload macro twice and reserves a buffer      |          | only for host data. The rate is measured |                            |
+|     | line.                                          |          | with one-slice traffic.                  |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| S5  | The tester cannot know the phase of the        | serious  | The divider is held in a fixed state     | Scan shift simulation      |
+|     | divided shift clocks, so it cannot time        |          | while test_mode is low, and the top      | through every chain,       |
+|     | scan_in and scan_out.                          |          | forwards shift_clk0 on shift_clk_out.    | shift-mode timing at       |
+|     |                                                |          | The scan ports are budgeted against it.  | sign-off                   |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| S6  | Initialization after a core reset would clear  | serious  | After a core reset the host port stays   | test=reset_core            |
+|     | a bucket table whose size software has not yet |          | closed and APB open until software       |                            |
+|     | set.                                           |          | writes TABLE_SIZE and INIT_START. The    |                            |
+|     |                                                |          | size is locked until the next core       |                            |
+|     |                                                |          | reset.                                   |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| F1  | A core reset shorter than the APB handshake    | serious  | The APB side sees the core reset through | test=reset_core,           |
+|     | leaves the APB request high. The core side     |          | a synchronizer that asserts              | test=reset_both (each      |
+|     | leaves reset, carries out the old transfer     |          | asynchronously and abandons its transfer | cycle of a transfer        |
+|     | again and raises an acknowledge, which the APB |          | with apb_pslverr. The core side acts on  | between clocks)            |
+|     | side takes for its next transfer, so that      |          | a request only after it has seen it low  |                            |
+|     | transfer ends with the wrong data.             |          | once after its reset. The core reset     |                            |
+|     |                                                |          | lasts at least 16 cycles.                |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| F2  | A slice leaves reset two cycles after the top, | serious  | The top grants the first response        | test=reset_core (access in |
+|     | through its own synchronizer. Response credits |          | credits only after ctl_init_start.       | the first cycle after      |
+|     | granted by the top right after its reset would |          |                                          | initialization)            |
+|     | be missed, and that slice could never answer.  |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| F3  | An entry dropped from a full bucket leaves the | serious  | The slice marks the region lost itself   | test=limits (full bucket)  |
+|     | victim buffer. A snapshot read of that line    |          | before the victim leaves the buffer, and |                            |
+|     | which looks up afterwards misses, finds no     |          | refuses the region's snapshot reads from |                            |
+|     | entry in the bucket and returns the live line, |          | then on.                                 |                            |
+|     | before LOST_REGIONS reaches the slices.        |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| F4  | In the worst-load phase every first write that | minor    | None. Keeping every port busy would need | test=workload (worst- load |
+|     | misses holds two of the 52 lines for a round   |          | more line storage than the 64-line       | window's DRAM occupancy)   |
+|     | trip, so first writes are bounded at 0.124 per |          | buffer. The window is the most that host |                            |
+|     | cycle per slice and each DRAM port is busy in  |          | traffic can load the ports, and its      |                            |
+|     | about 87% of the cycles, not all of them.      |          | occupancy is reported with the power     |                            |
+|     |                                                |          | figures.                                 |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+
+The budgets were also recomputed without a fault in the outline and L shape,
+the slice area at 63%, the pin slots of each edge, the band's tracks, the
+macro-bounded paths of cycles 5 and 6, the shift clock spacing and the IR
+split (0.6% + 1.8% = 3% / 1.25).
