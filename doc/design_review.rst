@@ -71,17 +71,17 @@ written. Each names the testbench run or the check that covers it.
 |     | tags.                                          |          |                                          |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | R8  | MBIST started under traffic destroys buffered  | serious  | MBIST starts after a drain, keeps every  | test=mbist                 |
-|     | write data and old lines, and leaves the free- |          | port closed and is followed by the whole |                            |
-|     | list links and index rows zeroed, so segment 0 |          | initialization. SNAPSHOTS_DISCARDED      |                            |
-|     | is granted repeatedly and dirty ways point at  |          | reports it.                              |                            |
-|     | offset 0.                                      |          |                                          |                            |
+|     | write data and old lines, and leaves the       |          | port closed and is followed by the whole |                            |
+|     | free-list links and index rows zeroed, so      |          | initialization. SNAPSHOTS_DISCARDED      |                            |
+|     | segment 0 is granted repeatedly and dirty ways |          | reports it.                              |                            |
+|     | point at offset 0.                             |          |                                          |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | R9  | The two index macros (16.72 x 84 um, pins on   | minor    | The macros stand apart, one mirrored,    | Floorplan rules check      |
 |     | an 84 um edge) cannot stack in a 151 um slice, |          | with their pin edges toward the index    | (macro orientation, pin    |
 |     | and side by side the outer one's pins face the |          | logic and a pin-escape gap counted in    | edges)                     |
 |     | back of the inner one.                         |          | the slice area.                          |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
-| S1  | Writing back one evicted index entry erases    | serious  | A write-back is a fetch, merge and write | test=index (write- backs,  |
+| S1  | Writing back one evicted index entry erases    | serious  | A write-back is a fetch, merge and write | test=index (write-backs,   |
 |     | the other seven entries of its DRAM bucket,    |          | with the bucket locked. The victim stays | two evictions into one     |
 |     | because DRAM writes whole lines.               |          | searchable until its write issues. The   | bucket), test=limits (full |
 |     |                                                |          | victim buffer is sized for the victims   | bucket)                    |
@@ -134,7 +134,7 @@ written. Each names the testbench run or the check that covers it.
 |     | entry in the bucket and returns the live line, |          | then on.                                 |                            |
 |     | before LOST_REGIONS reaches the slices.        |          |                                          |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
-| F4  | In the worst-load phase every first write that | minor    | None. Keeping every port busy would need | test=workload (worst- load |
+| F4  | In the worst-load phase every first write that | minor    | None. Keeping every port busy would need | test=workload (worst-load  |
 |     | misses holds two of the 52 lines for a round   |          | more line storage than the 64-line       | window's DRAM occupancy)   |
 |     | trip, so first writes are bounded at 0.124 per |          | buffer. The window is the most that host |                            |
 |     | cycle per slice and each DRAM port is busy in  |          | traffic can load the ports, and its      |                            |
