@@ -114,7 +114,7 @@ apb_pwdata         in   32                Write data
 apb_prdata         out  32     0          Read data, valid with apb_pready in a read
 apb_pready         out  1      0          Transfer ends at this edge
 apb_pslverr        out  1      0          Transfer error, valid with apb_pready
-irq                out  1      0          Interrupt, level, active high (section 8.3)
+irq                out  1      0          Interrupt, level, active high (section 8.5)
 =================  ===  =====  =========  ========================================================
 
 2.5  Clocks, resets and test
@@ -135,7 +135,7 @@ test_clk           in   1                          Test clock, 400 MHz, source o
 test_mode          in   1                          1 in shift and capture, 0 in functional mode
 scan_en            in   1                          1 in shift, 0 in capture
 scan_in            in   TOP_SCAN_PINS              Scan chain inputs
-scan_out           out  TOP_SCAN_PINS   0          Scan chain outputs
+scan_out           out  TOP_SCAN_PINS   not reset  Scan chain outputs
 shift_clk_out      out  1               0          Forwarded copy of shift_clk0, low while test_mode is 0
 =================  ===  ==============  =========  ===================================================
 
@@ -227,7 +227,7 @@ ctl_init_start           in   1                 Pulse, start initialization
 ctl_table_size           in   5                 Bucket table size, log2 of buckets, valid with the pulse
 ctl_scrub_valid          in   1                 Pulse, remove every entry of the region
 ctl_scrub_region         in   4                 Region to remove
-ctl_idle                 out  1      0          No work in the slice (section 7.2)
+ctl_idle                 out  1      0          No work in the slice (section 7.4)
 ctl_busy                 out  1      0          Initialization or scrub running
 ctl_bucket_full_valid    out  1      0          Pulse, an index entry was dropped from a full bucket
 ctl_bucket_full_region   out  4      not reset  Region of the dropped entry
@@ -237,7 +237,7 @@ mbist_we                 in   1                 Test write
 mbist_addr               in   8                 Test row address
 mbist_data               in   1                 Test data background, replicated over the row
 mbist_compare            in   1                 Compare the read data with the background
-mbist_fail               out  5      0          Sticky fail flag per macro (section 7.4)
+mbist_fail               out  5      0          Sticky fail flag per macro (section 7.5)
 =======================  ===  =====  =========  ========================================================
 
 3.5  Clocks, reset and test
@@ -255,7 +255,7 @@ rst_n      in   1                              Reset, active low, asynchronous a
 test_mode  in   1                              1 in shift and capture
 scan_en    in   1                              1 in shift
 scan_in    in   SLICE_SCAN_CHAINS              Scan chain inputs
-scan_out   out  SLICE_SCAN_CHAINS   0          Scan chain outputs
+scan_out   out  SLICE_SCAN_CHAINS   not reset  Scan chain outputs
 =========  ===  ==================  =========  ===================================================
 
 
@@ -925,7 +925,8 @@ which is held in one fixed state while ``test_mode`` is 0. After
 ``test_clk`` and ``shift_clk`` k one ``test_clk`` period (2.5 ns) later for
 each k, each with a 10 ns period and a 50% duty cycle. ``shift_clk_out`` is
 ``shift_clk0`` forwarded to a port, so the tester sees the phase on which the
-scan ports are timed. It is low while ``test_mode`` is 0.
+scan ports are timed. It is gated by ``test_mode``, so it is low in func
+mode whether or not ``test_clk`` runs.
 
 In test mode every register of the top, those of the APB domain included, is
 clocked by ``shift_clk0``, and every register of slice k by ``shift_clk`` k.
@@ -1012,8 +1013,9 @@ still in reset, APB transfers end with ``apb_pslverr`` high.
 A response that arrives while the slice is in reset waits, because
 ``dram_rsp_ready`` is low. From the end of the reset until initialization
 ends, every response is taken and dropped. Initialization lasts at least the
-longest response time of section 6.4, so no response to a read from before
-the reset arrives after it, and tags can be reused at once.
+longest response time of section 6.4, so every response to a read from
+before the reset has arrived before the host port opens, and the slice can
+reuse every tag at once.
 
 
 12  Requests that meet
@@ -1031,7 +1033,7 @@ Write, then snapshot read                 The read returns the line of the snaps
 Snapshot read, then first write           The read returns the line before the write
 Several writes after an open              Only the first is logged. The copy is the line before it
 Request meets a release                   A request that matches an entry in the cycle in which that entry
-                                          is released, or the cycle before, does not wait for it. The
+                                          is released, or one cycle before it, does not wait for it. The
                                           matched entry number is carried into the allocation cycle and the
                                           order link is dropped if that entry is released in either cycle
 Live read of a line being logged          Returns the last write accepted before it

@@ -528,7 +528,10 @@ maximum over minimum. The slice's budgets are derived from the top's. Its
 DRAM port is wired straight through the top to pins directly under the
 slice, so it gets the top's budget plus 20 ps for the top's short feed.
 Every boundary between the top and a slice is registered on both sides, so
-the slice's north ports get half the period each way.
+the slice's north ports get half the period each way. The asynchronous
+assertion of a reset is bounded to one period of its clock at the top
+(``core_rst_n``, ``apb_rst_n``) and to half a period at the slice
+(``rst_n``), like a north port, and has no hold check.
 
 =======  ==================================  ====================  ====================
 Level    Ports                               Input delay           Output delay
@@ -564,9 +567,12 @@ slice  req_*, rsp_*, seg_*, ctl_*, mbist_*          shift_clk    8.75 / 0    8.7
 
 ``shift_clk_out`` is a clock generated from ``shift_clk0`` and forwarded to
 its port, and is the reference for every budget above. ``test_mode`` and
-``scan_en`` are static in each mode and are set as constants. The tester changes them only with every shift clock stopped for at
-least one period. ``core_rst_n``, ``apb_rst_n`` and ``rst_n`` are held
-inactive in shift and capture.
+``scan_en`` are static in each mode and are set as constants. The tester
+changes them only with every shift clock stopped for at least one period.
+The layout flow, which sees shift and capture at once, gives ``scan_en`` the
+budget of ``scan_in`` so that its paths are buffered and held.
+``core_rst_n``, ``apb_rst_n`` and ``rst_n`` are held inactive in shift and
+capture.
 
 The slice's scan budgets add 1.5 ns for the top's route from the west edge
 (up to about 700 um), and its DRAM budgets 0.5 ns. In capture, a path from the
