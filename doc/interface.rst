@@ -329,12 +329,12 @@ not ordered, and responses return in any order.
 
 ``host_req_ready`` is low in these states:
 
-* while ``core_rst_n`` is asserted, from the assertion edge on;
+* while ``core_rst_n`` is asserted, from the assertion edge on
 * after a core reset or MBIST, until initialization has ended
-  (STATUS.INIT_DONE);
-* while a snapshot command or MBIST runs (STATUS.CMD_BUSY, STATUS.MBIST_BUSY);
+  (STATUS.INIT_DONE)
+* while a snapshot command or MBIST runs (STATUS.CMD_BUSY, STATUS.MBIST_BUSY)
 * while any slice holds fewer tracker or write-data credits than the requests
-  that may already be in the top's pipeline toward it.
+  that may already be in the top's pipeline toward it
 
 The decision never depends on the request being presented, so a slice that is
 short of credits holds back requests to every slice.
@@ -352,9 +352,9 @@ which the host handshake takes place to the first rising edge at which
 ``dramk_req_valid`` is high with the request's first DRAM request, and holds
 under these conditions:
 
-* the request is a live read, or it finds its line in the index cache;
-* no earlier request to the same line is in flight;
-* no other request is in the slice's pipeline, and ``dramk_req_ready`` is high.
+* the request is a live read, or it finds its line in the index cache
+* no earlier request to the same line is in flight
+* no other request is in the slice's pipeline, and ``dramk_req_ready`` is high
 
 The stages are given in the plan, section 4.
 
@@ -488,11 +488,11 @@ A write-back is a fetch, merge and write of the victim's bucket, because DRAM
 writes whole lines. The victim is merged into the fetched bucket by the first
 rule that applies:
 
-1. a valid entry for the same line is replaced;
-2. else the lowest invalid entry is taken;
-3. else the lowest stale entry is replaced;
+1. a valid entry for the same line is replaced
+2. else the lowest invalid entry is taken
+3. else the lowest stale entry is replaced
 4. else the bucket is full, the victim is dropped and the bucket is not
-   written (section 9.4).
+   written (section 9.4)
 
 A bucket is locked from the issue of its fetch until the fetch has returned
 and, for a write-back, until its bucket write has been issued. No other fetch
@@ -577,11 +577,11 @@ the slice. They are not specified here.
 
 ``dram_rsp_ready`` is low only in these cases:
 
-* while the slice is in reset;
-* while MBIST runs, when no read is outstanding;
+* while the slice is in reset
+* while MBIST runs, when no read is outstanding
 * while the slice holds a response carrying host data (a live read, or the log
   read of a snapshot read) that it cannot pass on because it holds no response
-  credit.
+  credit
 
 Bucket fetches, old-line reads and the live reads of snapshot reads that
 missed have their space reserved before they issue, so they never cause the
@@ -616,12 +616,12 @@ Every request takes a tracker entry. The slice sends one ``req_credit`` pulse
 for each request once its entry has been freed. An entry is freed at these
 points:
 
-* live read, and snapshot read that hits: when its read has issued;
+* live read, and snapshot read that hits: when its read has issued
 * write: when its live write has issued and, for a write that is logged, its
-  log append has issued, or its bucket has shown it to be logged already;
+  log append has issued, or its bucket has shown it to be logged already
 * snapshot read that misses: when the bucket has returned and the read that
-  answers it has issued, or its live read's data has been passed on;
-* refused request: when its response has been sent.
+  answers it has issued, or its live read's data has been passed on
+* refused request: when its response has been sent
 
 The slice sends one ``req_wcredit`` pulse for each request with ``req_write``
 high once its data is no longer held. The write data waits in one of the 12

@@ -614,8 +614,8 @@ the load, as the sign-off limits state, so the sum meets the requirement with
 The macro power at full rate is 22 mW in each slice and 13 mW in the top. The
 logic power comes from the activity of the worst-load window (section 6.6).
 In the shift case every macro takes 0.2 mW and the logic takes the activity
-of a random-fill shift, with the four phases spreading the slices' current;
-that case is analysed by the project's own script.
+of a random-fill shift, with the four phases spreading the slices' current.
+That case is analysed by the project's own script.
 
 
 9  Scan
