@@ -442,8 +442,9 @@ snapshot read that misses does not fill the cache.
 
 The victim buffer holds 32 entries. Every lookup searches it beside the four
 ways, and a match in it counts as a hit on a current entry. A victim leaves
-the buffer when its bucket write has been issued. While the buffer is full, a
-fill that would evict a dirty current entry waits.
+the buffer when its bucket write has been issued, or when it is dropped from a
+full bucket. While the buffer is full, a fill that would evict a dirty current
+entry waits.
 
 If a slice holds an entry for a line in its cache or victim buffer, that entry
 is the newest for the line anywhere, so the bucket table is consulted only
