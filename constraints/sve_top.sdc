@@ -1,0 +1,263 @@
+# ==============================================================================
+# sve_top.sdc : top level constraints, every mode
+# ==============================================================================
+#
+# Times in ps, loads in fF. The mode comes from SIGNOFF_MODE (func, shift,
+# capture), else from sdc_mode. Without either, test_mode and scan_en stay free
+# and both clock sets are defined, as the layout flow needs for hold repair of
+# the shift paths.
+
+# ==============================================================================
+# Mode
+# ==============================================================================
+
+set mode flow
+foreach name {::SIGNOFF_MODE ::env(SIGNOFF_MODE) ::sdc_mode ::env(SDC_MODE)} {
+    if {[info exists $name]} {
+        set mode [set $name]
+        break
+    }
+}
+if {$mode ni {func shift capture flow}} {
+    error "sve_top.sdc: unknown mode '$mode'"
+}
+set functional [expr {$mode in {func flow}}]
+set test       [expr {$mode in {shift capture flow}}]
+
+source /opt/signoff/sdc.tcl
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+# Core and APB
+if {$functional} {
+    create_clock -name core_clk -period 952   [get_ports core_clk]
+    create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
+}
+
+# Test clock and the four shift phases, rising at k x 2.5 ns. Each phase is
+# defined on the output buffer of the divider, behind its register.
+if {$test} {
+    create_clock -name test_clk -period 2500 [get_ports test_clk]
+    set divider_outputs [get_pins -of_objects [get_nets u_shift_clock_divider.shift_clk_buffered*] \
+                             -filter {direction == output}]
+    for {set phase 0} {$phase < 4} {incr phase} {
+        set edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 5}] [expr {2 * $phase + 9}]]
+        set driver [get_pins -of_objects [get_nets u_shift_clock_divider.shift_clk_buffered\[$phase\]] \
+                        -filter {direction == output}]
+        create_generated_clock -name shift_clk$phase -source [get_ports test_clk] -edges $edges $driver
+    }
+
+    # shift_clk0 forwarded to the tester
+    create_generated_clock -name shift_clk_out -source [get_ports test_clk] -edges {1 5 9} \
+        [get_ports shift_clk_out]
+}
+
+# Uncertainty: setup 3% of the period, hold 10 ps
+if {$functional} {
+    set_clock_uncertainty -setup 28.6 [get_clocks core_clk]
+    set_clock_uncertainty -setup 300  [get_clocks apb_clk]
+}
+if {$test} {
+    set_clock_uncertainty -setup 75   [get_clocks test_clk]
+    set_clock_uncertainty -setup 300  [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3 shift_clk_out}]
+}
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+# Scan enable and test mode are static in each mode
+switch $mode {
+    func {
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# The test clock is stopped in func, and the core and APB clocks in shift and
+# capture, so no clock of the other mode reaches a register.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_clk]
+}
+if {$mode in {shift capture}} {
+    set_case_analysis 0 [get_ports {core_clk apb_clk}]
+}
+
+# The resets are held inactive in shift and capture
+if {$mode in {shift capture}} {
+    set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
+}
+
+# The flow sees both clock sets at once. The clock muxes pass exactly one set,
+# selected by test_mode, so the two sets never time against each other.
+if {$mode eq "flow"} {
+    set_clock_groups -logically_exclusive \
+        -group [get_clocks {core_clk apb_clk}] \
+        -group [get_clocks {test_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3 shift_clk_out}]
+}
+
+# ==============================================================================
+# Derates
+# ==============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# ==============================================================================
+# Drivers and loads
+# ==============================================================================
+
+# Left out where a level's timing views are written, because the view would
+# count the driver into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# ==============================================================================
+# Port groups
+# ==============================================================================
+
+set host_inputs   [get_ports -filter {direction == input}  host_*]
+set host_outputs  [get_ports -filter {direction == output} host_*]
+set apb_inputs    [get_ports -filter {direction == input}  {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs   [get_ports -filter {direction == output} {apb_* irq}]
+for {set slice 0} {$slice < 4} {incr slice} {
+    set dram_inputs($slice)  [get_ports -filter {direction == input}  dram${slice}_*]
+    set dram_outputs($slice) [get_ports -filter {direction == output} dram${slice}_*]
+}
+
+# Scan pins: the top's own chains first, then those of slice 0 to 3. The
+# chain counts follow from the port widths of the two levels.
+set scan_width   [llength [get_ports scan_in*]]
+set slice_chains [llength [get_pins u_slice0/scan_in*]]
+set top_chains   [expr {$scan_width - 4 * $slice_chains}]
+set scan_in_names(top)  {}
+set scan_out_names(top) {}
+for {set bit 0} {$bit < $top_chains} {incr bit} {
+    lappend scan_in_names(top)  scan_in\[$bit\]
+    lappend scan_out_names(top) scan_out\[$bit\]
+}
+for {set slice 0} {$slice < 4} {incr slice} {
+    set scan_in_names($slice)  {}
+    set scan_out_names($slice) {}
+    for {set chain 0} {$chain < $slice_chains} {incr chain} {
+        set bit [expr {$top_chains + $slice * $slice_chains + $chain}]
+        lappend scan_in_names($slice)  scan_in\[$bit\]
+        lappend scan_out_names($slice) scan_out\[$bit\]
+    }
+}
+
+# ==============================================================================
+# Functional interfaces
+# ==============================================================================
+
+# Budgets count from the mean clock arrival at the registers
+if {$functional} {
+    set core [at_mean_arrival core_clk]
+    set apb  [at_mean_arrival apb_clk]
+
+    # Host, from and to the adjacent controller
+    set_input_delay  {*}$core -max 330 $host_inputs
+    set_input_delay  {*}$core -min 0   $host_inputs
+    set_output_delay {*}$core -max 330 $host_outputs
+    set_output_delay {*}$core -min 0   $host_outputs
+
+    # DRAM channels, wired through to the slices
+    for {set slice 0} {$slice < 4} {incr slice} {
+        set_input_delay  {*}$core -max 380 $dram_inputs($slice)
+        set_input_delay  {*}$core -min 0   $dram_inputs($slice)
+        set_output_delay {*}$core -max 400 $dram_outputs($slice)
+        set_output_delay {*}$core -min 0   $dram_outputs($slice)
+    }
+
+    # APB and interrupt
+    set_input_delay  {*}$apb -max 4000 $apb_inputs
+    set_input_delay  {*}$apb -min 0    $apb_inputs
+    set_output_delay {*}$apb -max 4000 $apb_outputs
+    set_output_delay {*}$apb -min 0    $apb_outputs
+}
+
+# ==============================================================================
+# Test interfaces
+# ==============================================================================
+
+# Each port is timed on the shift phase of the logic behind it: the top and
+# slice 0 on shift_clk0, slice k on shift_clk k. In the flow these delays are
+# added to the functional ones.
+if {$test} {
+    set add [expr {$mode eq "flow" ? "-add_delay" : ""}]
+    for {set phase 0} {$phase < 4} {incr phase} {
+        set shift($phase) [at_mean_arrival shift_clk$phase]
+    }
+
+    # Host, APB and interrupt
+    set_input_delay  {*}$shift(0) -max 4000 {*}$add [concat $host_inputs $apb_inputs]
+    set_input_delay  {*}$shift(0) -min 2000 {*}$add [concat $host_inputs $apb_inputs]
+    set_output_delay {*}$shift(0) -max 4000 {*}$add [concat $host_outputs $apb_outputs]
+    set_output_delay {*}$shift(0) -min 0    {*}$add [concat $host_outputs $apb_outputs]
+
+    # Scan chains of the top
+    set_input_delay  {*}$shift(0) -max 4000 [get_ports $scan_in_names(top)]
+    set_input_delay  {*}$shift(0) -min 2000 [get_ports $scan_in_names(top)]
+    set_output_delay {*}$shift(0) -max 4000 [get_ports $scan_out_names(top)]
+    set_output_delay {*}$shift(0) -min 0    [get_ports $scan_out_names(top)]
+
+    # DRAM channels and scan chains of each slice
+    for {set slice 0} {$slice < 4} {incr slice} {
+        set_input_delay  {*}$shift($slice) -max 4000 {*}$add $dram_inputs($slice)
+        set_input_delay  {*}$shift($slice) -min 2000 {*}$add $dram_inputs($slice)
+        set_output_delay {*}$shift($slice) -max 4000 {*}$add $dram_outputs($slice)
+        set_output_delay {*}$shift($slice) -min 0    {*}$add $dram_outputs($slice)
+        set_input_delay  {*}$shift($slice) -max 4000 [get_ports $scan_in_names($slice)]
+        set_input_delay  {*}$shift($slice) -min 2000 [get_ports $scan_in_names($slice)]
+        set_output_delay {*}$shift($slice) -max 4000 [get_ports $scan_out_names($slice)]
+        set_output_delay {*}$shift($slice) -min 0    [get_ports $scan_out_names($slice)]
+    }
+}
+
+# Scan enable switches in the flow only; every other mode holds it
+if {$mode eq "flow"} {
+    set_input_delay  {*}$shift(0) -max 4000 [get_ports scan_en]
+    set_input_delay  {*}$shift(0) -min 2000 [get_ports scan_en]
+}
+
+# ==============================================================================
+# Asynchronous inputs and crossings
+# ==============================================================================
+
+if {$functional} {
+    # The resets assert asynchronously and are released through sve_reset_sync.
+    # Each is bounded to one period of its domain, so a port closes within a
+    # cycle of the assertion, and has no hold check.
+    set_max_delay 952   -ignore_clock_latency -from [get_ports core_rst_n]
+    set_false_path -hold                      -from [get_ports core_rst_n]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
+    set_false_path -hold                      -from [get_ports apb_rst_n]
+
+    # The APB bridge crosses to the register file by a request and acknowledge
+    # handshake through sve_sync; the address and data it qualifies are held
+    # until the acknowledge returns. One core period bounds every crossing
+    # path, so the data settles before the synchronized request is seen.
+    set_max_delay 952 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+    set_false_path -hold                    -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+    set_max_delay 952 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+    set_false_path -hold                    -from [get_clocks core_clk] -to [get_clocks apb_clk]
+}
