@@ -1,0 +1,106 @@
+# ==============================================================================
+# Makefile : builds, checks and hand-off of the engine
+# ==============================================================================
+#
+# Tool commands and options come from tools/tools.mk; the model, testbench and
+# layout fragments add their own targets.
+
+-include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+-include tools/sim.mk
+-include flow/flow.mk
+
+LEVELS    := sve_slice sve_top
+BUILD     := build
+RTL_FILES := $(wildcard rtl/*.sv)
+
+.PHONY: all model sim synth synth-slice synth-top floorplan place equiv early signoff test clean-synth \
+        $(foreach level,$(LEVELS),equiv-$(level) early-$(level) signoff-$(level))
+.DELETE_ON_ERROR:
+
+all: synth
+
+# ==============================================================================
+# Fragments
+# ==============================================================================
+
+# Each target below is given its recipe by its fragment. Without the fragment
+# it fails, rather than doing nothing.
+define missing_fragment
+$(1):
+	@echo "make $(1): $(2) is missing" >&2
+	@exit 1
+endef
+
+ifeq ($(wildcard model/model.mk),)
+$(eval $(call missing_fragment,model,model/model.mk))
+endif
+ifeq ($(wildcard tb/tb.mk),)
+$(eval $(call missing_fragment,sim,tb/tb.mk))
+endif
+ifeq ($(wildcard flow/flow.mk),)
+$(eval $(call missing_fragment,floorplan,flow/flow.mk))
+$(eval $(call missing_fragment,place,flow/flow.mk))
+endif
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+define synth_level
+$(BUILD)/synth/$(1)/$(1).v: $(RTL_FILES) constraints/$(1).sdc $(SYNTH_SCRIPT) tools/tools.mk
+	@mkdir -p $$(@D)
+	@echo "synthesis of $(1) into $$(@D)"
+	@$$(call synth_command,$(1),$$(@D)) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@cat $$(@D)/counts.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+synth-slice: $(BUILD)/synth/sve_slice/sve_slice.v
+synth-top:   $(BUILD)/synth/sve_top/sve_top.v
+synth:       synth-slice synth-top
+
+clean-synth:
+	rm -rf $(BUILD)/synth
+
+# ==============================================================================
+# Equivalence of each synthesized level with its RTL
+# ==============================================================================
+
+define equiv_level
+equiv-$(1): $(BUILD)/synth/$(1)/$(1).v
+	@echo "equivalence of $(1) in $(BUILD)/equiv/$(1)"
+	@$$(EQUIV_RUN) $(1) $(BUILD)/synth/$(1) $(BUILD)/equiv/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
+
+equiv: $(foreach level,$(LEVELS),equiv-$(level))
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Constraints and taps of each level against its synthesized netlist
+define early_level
+early-$(1): $(BUILD)/synth/$(1)/$(1).v
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES) --early $$< --out $(BUILD)/signoff_early/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# One level at a time, the slice before the top
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+
+signoff-sve_top: signoff-sve_slice
+
+signoff: $(foreach level,$(LEVELS),signoff-$(level))
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+# Other fragments add their checks as prerequisites of test
+test:
