@@ -36,22 +36,28 @@ if {$functional} {
     create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
 }
 
-# Test clock and the four shift phases, rising at k x 2.5 ns. Each phase is
-# defined on the output buffer of the divider, behind its register.
+# Test clock, in every mode: in func it only clocks the divider, which its
+# clear holds still
+create_clock -name test_clk -period 2500 [get_ports test_clk]
+
+# Divider outputs, found where each phase enters its slice, so that the
+# names of synthesis do not matter
+for {set phase 0} {$phase < 4} {incr phase} {
+    set phase_root($phase) [get_pins -of_objects [get_nets -of_objects [get_pins u_slice$phase/shift_clk]] \
+                                -filter {direction == output}]
+}
+
+# The four shift phases rise at k x 2.5 ns, k test_clk periods apart
 if {$test} {
-    create_clock -name test_clk -period 2500 [get_ports test_clk]
-    set divider_outputs [get_pins -of_objects [get_nets u_shift_clock_divider.shift_clk_buffered*] \
-                             -filter {direction == output}]
     for {set phase 0} {$phase < 4} {incr phase} {
         set edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 5}] [expr {2 * $phase + 9}]]
-        set driver [get_pins -of_objects [get_nets u_shift_clock_divider.shift_clk_buffered\[$phase\]] \
-                        -filter {direction == output}]
-        create_generated_clock -name shift_clk$phase -source [get_ports test_clk] -edges $edges $driver
+        create_generated_clock -name shift_clk$phase -source [get_ports test_clk] -edges $edges \
+            $phase_root($phase)
     }
 
     # shift_clk0 forwarded to the tester
-    create_generated_clock -name shift_clk_out -source [get_ports test_clk] -edges {1 5 9} \
-        [get_ports shift_clk_out]
+    create_generated_clock -name shift_clk_out -source $phase_root(0) -master_clock shift_clk0 \
+        -divide_by 1 [get_ports shift_clk_out]
 }
 
 # Uncertainty: setup 3% of the period, hold 10 ps
@@ -60,9 +66,9 @@ if {$functional} {
     set_clock_uncertainty -setup 300  [get_clocks apb_clk]
 }
 if {$test} {
-    set_clock_uncertainty -setup 75   [get_clocks test_clk]
     set_clock_uncertainty -setup 300  [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3 shift_clk_out}]
 }
+set_clock_uncertainty -setup 75 [get_clocks test_clk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # ==============================================================================
@@ -85,11 +91,17 @@ switch $mode {
     }
 }
 
-# The test clock is stopped in func, and the core and APB clocks in shift and
-# capture, so no clock of the other mode reaches a register.
+# In func the divider's clear holds its outputs at 0, 0, 1 and 1, so no shift
+# clock reaches a register, a slice or shift_clk_out
 if {$mode eq "func"} {
-    set_case_analysis 0 [get_ports test_clk]
+    set_case_analysis 0 $phase_root(0)
+    set_case_analysis 0 $phase_root(1)
+    set_case_analysis 1 $phase_root(2)
+    set_case_analysis 1 $phase_root(3)
 }
+
+# The core and APB clocks are stopped in shift and capture, so no clock of
+# func reaches a register
 if {$mode in {shift capture}} {
     set_case_analysis 0 [get_ports {core_clk apb_clk}]
 }
@@ -104,7 +116,7 @@ if {$mode in {shift capture}} {
 if {$mode eq "flow"} {
     set_clock_groups -logically_exclusive \
         -group [get_clocks {core_clk apb_clk}] \
-        -group [get_clocks {test_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3 shift_clk_out}]
+        -group [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3 shift_clk_out}]
 }
 
 # ==============================================================================
@@ -245,12 +257,12 @@ if {$mode eq "flow"} {
 
 if {$functional} {
     # The resets assert asynchronously and are released through sve_reset_sync.
-    # Each is bounded to one period of its domain, so a port closes within a
-    # cycle of the assertion, and has no hold check.
-    set_max_delay 952   -ignore_clock_latency -from [get_ports core_rst_n]
-    set_false_path -hold                      -from [get_ports core_rst_n]
+    # Each assertion is bounded to one period of the domain it resets, so a
+    # port closes within a cycle, and has no hold check.
+    set_max_delay 952   -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks apb_clk]
     set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
-    set_false_path -hold                      -from [get_ports apb_rst_n]
+    set_false_path -hold                      -from [get_ports {core_rst_n apb_rst_n}]
 
     # The APB bridge crosses to the register file by a request and acknowledge
     # handshake through sve_sync; the address and data it qualifies are held
