@@ -99,7 +99,6 @@ type
     present: boolean;
     data:    Value;
     drop:    boolean;
-    forward: boolean;
     expect:  Value;
   end;
 
@@ -209,7 +208,6 @@ begin
   buffer[b].use := u;
   buffer[b].present := false;
   buffer[b].drop := false;
-  buffer[b].forward := false;
   tracker[e].buffer := b;
 end;
 
@@ -643,6 +641,7 @@ ruleset e: EntryId do
 
   rule "snapshot read miss, resolved"
     ready(e, SNAP_READ, MISS) & tracker[e].fetch = FETCH_DONE
+    & (!logging(e) | tracker[e].found | buffer[tracker[e].buffer].present)
   ==>
   var b: OldLine;
   begin
@@ -654,12 +653,9 @@ ruleset e: EntryId do
       cover "snapshot read miss finds the logged copy" true;
       host_data(log[tracker[e].found_seg][tracker[e].found_slot], tracker[e].expect);
       drop_buffer(b);
-    elsif buffer[b].present then
+    else
       host_data(buffer[b].data, buffer[b].expect);
       clear_buffer(b);
-    else
-      cover "snapshot read miss waits for the live line" true;
-      buffer[b].forward := true;
     endif;
     release(e);
   endrule;
@@ -793,9 +789,6 @@ ruleset p: PoolIndex do
         b := r.buffer;
         assert buffer[b].use != FREE & !buffer[b].present "unexpected line response";
         if buffer[b].drop then
-          clear_buffer(b);
-        elsif buffer[b].forward then
-          host_data(r.data, buffer[b].expect);
           clear_buffer(b);
         else
           buffer[b].present := true;
