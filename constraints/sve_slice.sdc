@@ -176,9 +176,11 @@ if {$mode eq "flow"} {
 # ==============================================================================
 
 # rst_n is the top's synchronized reset, synchronized again here by
-# sve_reset_sync. Its assertion is asynchronous, bounded to half the period
-# like every north port, and it has no hold check.
+# sve_reset_sync, whose two flops are the only ones with an asynchronous
+# clear. The assertion is bounded to those clears, to half the period like
+# every north port, and has no hold check. Its further paths through the
+# clear to the synchronous resets are timed from the synchronizer's clock.
 if {$functional} {
-    set_max_delay 476 -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay 476 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
     set_false_path -hold                    -from [get_ports rst_n]
 }

@@ -256,12 +256,12 @@ if {$mode eq "flow"} {
 # ==============================================================================
 
 if {$functional} {
-    # The resets assert asynchronously and are released through sve_reset_sync.
-    # Each assertion is bounded to one period of the domain it resets, so a
-    # port closes within a cycle, and has no hold check.
-    set_max_delay 952   -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks core_clk]
-    set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks apb_clk]
-    set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
+    # The resets assert asynchronously and are released through sve_reset_sync,
+    # whose flops are the only ones with an asynchronous clear. Each assertion
+    # is bounded to those clears, to one period of its clock, and has no hold
+    # check.
+    set_max_delay 952   -ignore_clock_latency -from [get_ports core_rst_n] -to [all_registers -async_pins]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]  -to [all_registers -async_pins]
     set_false_path -hold                      -from [get_ports {core_rst_n apb_rst_n}]
 
     # The APB bridge crosses to the register file by a request and acknowledge
