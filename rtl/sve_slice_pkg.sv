@@ -99,10 +99,11 @@ package sve_slice_pkg;
     return DRAM_BUCKET_BASE | {8'd0, bucket};
   endfunction
 
-  // The six high line bits (region and two more) are folded into every
-  // six-bit group, so any table size spreads the regions.
+  // XOR fold of the line into 24 bits, one to one for fixed line[29:24]
   function automatic logic [BUCKET_BITS-1:0] bucket_hash(input logic [SLICE_ADDR_BITS-1:0] line);
-    return line[23:0] ^ {4{line[29:24]}};
+    logic [7:0] fold;
+    fold = line[23:16] ^ {2'b00, line[29:24]};
+    return {fold, line[15:8] ^ fold, line[7:0] ^ {line[11:8], line[15:12]} ^ fold};
   endfunction
 
   function automatic logic [BUCKET_BITS-1:0] bucket_mask(input logic [TABLE_SIZE_BITS-1:0] table_size);
@@ -143,7 +144,7 @@ package sve_slice_pkg;
     return {offset, 8'd0};
   endfunction
 
-  function automatic logic [SET_BITS-1:0] index_set(input logic [SLICE_ADDR_BITS-1:0] line);
+  function automatic logic [SET_BITS-1:0] index_set(input logic [15:0] line);
     return line[7:0] ^ line[15:8];
   endfunction
 

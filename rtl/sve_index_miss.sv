@@ -1,0 +1,635 @@
+// ============================================================================
+// sve_index_miss.sv : bucket fetch, victim write-back, scrub and table clear
+// ============================================================================
+
+module sve_index_miss
+  import sve_pkg::*;
+  import sve_slice_pkg::*;
+(
+  input  logic                        clock,
+  input  logic                        reset_n,
+
+  // ---- Control ------------------------------------------------------------
+  input  logic                        init_start,
+  input  logic [TABLE_SIZE_BITS-1:0]  init_table_size,
+  input  logic                        scrub_start,
+  input  logic [REGION_BITS-1:0]      scrub_region,
+  input  logic                        test_active,
+  output logic                        initialize,
+  output logic                        initialized,
+  output logic                        busy,
+  output logic                        index_clear_start,
+  output logic                        index_scrub_start,
+  input  logic                        index_sweep_busy,
+  output logic [BUCKET_BITS-1:0]      table_mask,
+  input  logic [EPOCH_BITS-1:0]       region_epoch [REGIONS],
+
+  // ---- Cycle 5 to 7: victim search ----------------------------------------
+  input  logic [SLICE_ADDR_BITS-1:0]  search_line,
+  output logic                        victim_hit,
+  output logic [LOG_BITS-1:0]         victim_offset,
+
+  // ---- Cycle 6 to 7: bucket lock ------------------------------------------
+  input  logic                        lock_valid,
+  input  logic [SLICE_ADDR_BITS-1:0]  lock_line,
+  input  logic                        ahead_valid,
+  input  logic [SLICE_ADDR_BITS-1:0]  ahead_line,
+  output logic                        locked,
+
+  // ---- Cycle 7: victim insertion ------------------------------------------
+  output logic                        victim_available,
+  input  logic                        victim_insert,
+  input  entry_t                      victim_entry,
+
+  // ---- Cycle 7: miss allocation and resolution ----------------------------
+  output logic                        miss_available,
+  input  logic                        miss_allocate,
+  input  logic [ENTRY_BITS-1:0]       miss_entry,
+  input  logic [SLICE_ADDR_BITS-1:0]  miss_line,
+  input  logic [EPOCH_BITS-1:0]       miss_epoch,
+  input  logic [BUFFER_LINE_BITS-1:0] miss_buffer_line,
+  output logic [MISS_BITS-1:0]        miss_slot,
+  input  logic [MISS_BITS-1:0]        result_slot,
+  output logic                        result_found,
+  output logic [LOG_BITS-1:0]         result_offset,
+  output logic [BUFFER_LINE_BITS-1:0] result_buffer_line,
+  input  logic                        resolution_done,
+  input  logic                        resolution_retry,
+
+  // ---- Resolution requests to the tracker ---------------------------------
+  output logic                        resolve_valid,
+  output logic [ENTRY_BITS-1:0]       resolve_entry,
+  output logic [MISS_BITS-1:0]        resolve_miss,
+  input  logic                        resolve_accept,
+
+  // ---- Line-buffer lines for bucket images --------------------------------
+  input  logic                        image_available,
+  input  logic [BUFFER_LINE_BITS-1:0] image_line,
+  output logic                        image_reserve,
+  output logic [BUCKET_BITS-1:0]      image_bucket,
+  output logic [VICTIM_BITS-1:0]      image_victim,
+  output logic                        image_scrub,
+
+  // ---- Requests toward the DRAM arbiter -----------------------------------
+  output logic                        request_valid,
+  output logic                        request_write,
+  output logic [DRAM_ADDR_BITS-1:0]   request_address,
+  output logic [DRAM_TAG_BITS-1:0]    request_tag,
+  input  logic                        request_take,
+
+  // ---- Bucket writes issued -----------------------------------------------
+  input  logic                        bucket_written,
+  input  logic                        bucket_written_scrub,
+  input  logic [VICTIM_BITS-1:0]      bucket_written_victim,
+
+  // ---- DRAM responses -----------------------------------------------------
+  input  logic                        response_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [DRAM_TAG_BITS-1:0]    response_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LINE_BITS-1:0]        response_data,
+  output logic [LINE_BITS-1:0]        merged_data,
+  output logic                        merged_discard,
+
+  // ---- Limits and status --------------------------------------------------
+  output logic                        bucket_full_valid,
+  output logic [REGION_BITS-1:0]      bucket_full_region,
+  output logic                        idle
+);
+
+  localparam int CLEAR_CYCLES = MAX_DRAM_LATENCY;
+
+  localparam logic [1:0] MISS_FREE     = 2'd0;
+  localparam logic [1:0] MISS_FETCH    = 2'd1;
+  localparam logic [1:0] MISS_RESOLVED = 2'd2;
+  localparam logic [1:0] MISS_INFLIGHT = 2'd3;
+
+  // ==========================================================================
+  // Table size and bucket hash
+  // ==========================================================================
+
+  logic [TABLE_SIZE_BITS-1:0] table_size;
+  logic [BUCKET_BITS-1:0]     mask;
+
+  always_ff @(posedge clock) begin
+    if (init_start)
+      table_size <= init_table_size;
+  end
+
+  assign mask       = bucket_mask(table_size);
+  assign table_mask = mask;
+
+  // ==========================================================================
+  // Victim buffer
+  // ==========================================================================
+
+  logic [VICTIMS-1:0]     victim_valid;
+  logic [VICTIMS-1:0]     victim_started;
+  entry_t                 victims [VICTIMS];
+  logic [VICTIMS-1:0]     search_match;
+  logic [VICTIMS-1:0]     search_match_q;
+  logic                   search_hit_q;
+  entry_t                 search_entry;
+  logic [VICTIMS-1:0]     victim_insert_select;
+  logic [VICTIMS-1:0]     victim_free_vector;
+  logic                   victim_free_found;
+  logic [VICTIM_BITS-1:0] victim_free_slot;
+  logic [VICTIM_BITS-1:0] victim_slot_q;
+  logic                   victim_done;
+  logic [VICTIM_BITS-1:0] victim_done_slot;
+
+  // Cycle 5: compare, cycle 6: select, cycle 7: result
+  always_comb begin
+    for (int victim = 0; victim < VICTIMS; victim++)
+      search_match[victim] = victim_valid[victim] && (victims[victim].line == search_line);
+  end
+
+  always_ff @(posedge clock) begin
+    search_match_q <= search_match;
+    search_hit_q   <= |search_match;
+  end
+
+  always_comb begin
+    search_entry = '0;
+    for (int victim = 0; victim < VICTIMS; victim++)
+      if (search_match_q[victim])
+        search_entry = search_entry | victims[victim];
+  end
+
+  always_ff @(posedge clock) begin
+    victim_hit    <= search_hit_q;
+    victim_offset <= {search_entry.segment, search_entry.slot};
+  end
+
+  // Free slot, one cycle ahead
+  always_comb begin
+    for (int victim = 0; victim < VICTIMS; victim++)
+      victim_insert_select[victim] = victim_insert && (victim_slot_q == VICTIM_BITS'(victim));
+  end
+
+  assign victim_free_vector = ~victim_valid & ~victim_insert_select;
+
+  sve_first_one #(
+    .WIDTH      (VICTIMS),
+    .INDEX_BITS (VICTIM_BITS)
+  ) u_victim_free (
+    .bits  (victim_free_vector),
+    .found (victim_free_found),
+    .index (victim_free_slot)
+  );
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      victim_available <= 1'b0;
+      victim_slot_q    <= '0;
+    end else begin
+      victim_available <= victim_free_found;
+      victim_slot_q    <= victim_free_slot;
+    end
+  end
+
+  // ==========================================================================
+  // Write-back order
+  // ==========================================================================
+
+  logic [VICTIM_BITS-1:0] order [VICTIMS];
+  logic [VICTIM_BITS-1:0] order_head;
+  logic [VICTIM_BITS-1:0] order_tail;
+  logic [VICTIM_BITS:0]   order_count;
+  logic                   order_pop;
+  logic [VICTIM_BITS-1:0] head_victim;
+  logic [BUCKET_BITS-1:0] head_bucket;
+
+  assign head_victim = order[order_head];
+  assign head_bucket = bucket_hash(victims[head_victim].line) & mask;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || initialize) begin
+      order_head  <= '0;
+      order_tail  <= '0;
+      order_count <= '0;
+    end else begin
+      if (victim_insert)
+        order_tail <= order_tail + 1'b1;
+      if (order_pop)
+        order_head <= order_head + 1'b1;
+      order_count <= order_count + (VICTIM_BITS+1)'(victim_insert) - (VICTIM_BITS+1)'(order_pop);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (victim_insert)
+      order[order_tail] <= victim_slot_q;
+  end
+
+  // ==========================================================================
+  // Miss table
+  // ==========================================================================
+
+  logic [1:0]                  miss_state   [MISSES];
+  logic [ENTRY_BITS-1:0]       miss_entries [MISSES];
+  logic [SLICE_ADDR_BITS-1:0]  miss_lines   [MISSES];
+  logic [EPOCH_BITS-1:0]       miss_epochs  [MISSES];
+  logic [BUFFER_LINE_BITS-1:0] miss_buffers [MISSES];
+  logic [MISSES-1:0]           miss_found;
+  logic [LOG_BITS-1:0]         miss_offsets [MISSES];
+  logic [MISSES-1:0]           miss_used;
+  logic [MISSES-1:0]           miss_resolved;
+  logic [MISSES-1:0]           miss_allocate_select;
+  logic [MISSES-1:0]           miss_free_vector;
+  logic                        miss_free_found;
+  logic [MISS_BITS-1:0]        miss_free_slot;
+  logic                        resolve_found;
+  logic [MISS_BITS-1:0]        resolve_slot;
+
+  always_comb begin
+    for (int miss = 0; miss < MISSES; miss++) begin
+      miss_used[miss]            = (miss_state[miss] != MISS_FREE);
+      miss_resolved[miss]        = (miss_state[miss] == MISS_RESOLVED);
+      miss_allocate_select[miss] = miss_allocate && (miss_slot == MISS_BITS'(miss));
+    end
+  end
+
+  assign miss_free_vector = ~miss_used & ~miss_allocate_select;
+
+  sve_first_one #(
+    .WIDTH      (MISSES),
+    .INDEX_BITS (MISS_BITS)
+  ) u_miss_free (
+    .bits  (miss_free_vector),
+    .found (miss_free_found),
+    .index (miss_free_slot)
+  );
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      miss_available <= 1'b0;
+      miss_slot      <= '0;
+    end else begin
+      miss_available <= miss_free_found;
+      miss_slot      <= miss_free_slot;
+    end
+  end
+
+  // Resolution request
+  sve_first_one #(
+    .WIDTH      (MISSES),
+    .INDEX_BITS (MISS_BITS)
+  ) u_resolve (
+    .bits  (miss_resolved),
+    .found (resolve_found),
+    .index (resolve_slot)
+  );
+
+  assign resolve_valid = resolve_found;
+  assign resolve_entry = miss_entries[resolve_slot];
+  assign resolve_miss  = resolve_slot;
+
+  // Result of the resolution pass in cycle 7
+  assign result_found       = miss_found[result_slot];
+  assign result_offset      = miss_offsets[result_slot];
+  assign result_buffer_line = miss_buffers[result_slot];
+
+  // ==========================================================================
+  // DRAM responses: bucket search and merge
+  // ==========================================================================
+
+  logic [1:0]                  response_kind;
+  logic [MISS_BITS-1:0]        response_miss;
+  logic                        response_scrub;
+  logic [VICTIM_BITS-1:0]      response_victim;
+  logic                        search_valid;
+  logic                        merge_valid;
+  entry_t                      merge_victim;
+  logic [63:0]                 bucket_entry  [BUCKET_ENTRIES];
+  logic [SLICE_ADDR_BITS-1:0]  entry_line    [BUCKET_ENTRIES];
+  logic [EPOCH_BITS-1:0]       entry_epoch   [BUCKET_ENTRIES];
+  logic [REGION_BITS-1:0]      entry_region  [BUCKET_ENTRIES];
+  logic [BUCKET_ENTRIES-1:0]   entry_valid;
+  logic [BUCKET_ENTRIES-1:0]   entry_search;
+  logic [BUCKET_ENTRIES-1:0]   entry_same;
+  logic [BUCKET_ENTRIES-1:0]   entry_stale;
+  logic [BUCKET_ENTRIES-1:0]   entry_clear;
+  logic [LOG_BITS-1:0]         search_offset;
+  logic                        same_found;
+  logic [2:0]                  same_index;
+  logic                        invalid_found;
+  logic [2:0]                  invalid_index;
+  logic                        stale_found;
+  logic [2:0]                  stale_index;
+  logic                        place_found;
+  logic [2:0]                  place_index;
+
+  assign response_kind   = response_tag[DRAM_TAG_BITS-1 -: 2];
+  assign response_miss   = response_tag[MISS_BITS-1:0];
+  assign response_scrub  = response_tag[11];
+  assign response_victim = response_tag[10:6];
+  assign search_valid    = response_valid && (response_kind == TAG_SEARCH);
+  assign merge_valid     = response_valid && (response_kind == TAG_MERGE);
+  assign merge_victim    = victims[response_victim];
+
+  always_comb begin
+    search_offset = '0;
+    for (int index = 0; index < BUCKET_ENTRIES; index++) begin
+      bucket_entry[index] = response_data[64*index +: 64];
+      entry_valid[index]  = bucket_entry[index][63];
+      entry_line[index]   = bucket_entry[index][62:33];
+      entry_epoch[index]  = bucket_entry[index][32:25];
+      entry_region[index] = entry_line[index][SLICE_ADDR_BITS-1 -: REGION_BITS];
+      entry_search[index] = entry_valid[index] && (entry_line[index] == miss_lines[response_miss])
+                         && (entry_epoch[index] == miss_epochs[response_miss]);
+      entry_same[index]   = entry_valid[index] && (entry_line[index] == merge_victim.line);
+      entry_stale[index]  = entry_valid[index] && (entry_epoch[index] != region_epoch[entry_region[index]]);
+      entry_clear[index]  = entry_valid[index] && (entry_region[index] == scrub_region);
+      if (entry_search[index])
+        search_offset = search_offset | bucket_entry[index][24:1];
+    end
+  end
+
+  sve_first_one #(
+    .WIDTH      (BUCKET_ENTRIES),
+    .INDEX_BITS (3)
+  ) u_same (
+    .bits  (entry_same),
+    .found (same_found),
+    .index (same_index)
+  );
+
+  sve_first_one #(
+    .WIDTH      (BUCKET_ENTRIES),
+    .INDEX_BITS (3)
+  ) u_invalid (
+    .bits  (~entry_valid),
+    .found (invalid_found),
+    .index (invalid_index)
+  );
+
+  sve_first_one #(
+    .WIDTH      (BUCKET_ENTRIES),
+    .INDEX_BITS (3)
+  ) u_stale (
+    .bits  (entry_stale),
+    .found (stale_found),
+    .index (stale_index)
+  );
+
+  assign place_found = same_found || invalid_found || stale_found;
+  assign place_index = same_found ? same_index : (invalid_found ? invalid_index : stale_index);
+
+  always_comb begin
+    merged_data = response_data;
+    for (int index = 0; index < BUCKET_ENTRIES; index++) begin
+      if (response_kind == TAG_MERGE) begin
+        if (response_scrub) begin
+          if (entry_clear[index])
+            merged_data[64*index +: 64] = '0;
+        end else if (place_index == 3'(index)) begin
+          merged_data[64*index +: 64] = bucket_word(merge_victim);
+        end
+      end
+    end
+  end
+
+  // A full bucket is not written, and its victim is dropped
+  assign merged_discard = merge_valid && !response_scrub && !place_found;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      bucket_full_valid <= 1'b0;
+    end else begin
+      bucket_full_valid <= merged_discard;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (merged_discard)
+      bucket_full_region <= merge_victim.line[SLICE_ADDR_BITS-1 -: REGION_BITS];
+  end
+
+  // ==========================================================================
+  // Bucket lock
+  // ==========================================================================
+
+  // A bucket is locked while a miss fetch is out or a write-back has started
+  // and not yet issued its bucket write.
+  logic [BUCKET_BITS-1:0] lock_bucket;
+  logic [BUCKET_BITS-1:0] ahead_bucket;
+  logic [MISSES-1:0]      miss_lock;
+  logic [MISSES-1:0]      miss_lock_head;
+  logic [VICTIMS-1:0]     victim_lock;
+  logic [VICTIMS-1:0]     victim_lock_head;
+  logic                   lock_ahead;
+  logic                   head_locked;
+
+  assign lock_bucket  = bucket_hash(lock_line) & mask;
+  assign ahead_bucket = bucket_hash(ahead_line) & mask;
+
+  always_comb begin
+    for (int miss = 0; miss < MISSES; miss++) begin
+      miss_lock[miss]      = (miss_state[miss] == MISS_FETCH)
+                          && (((bucket_hash(miss_lines[miss]) & mask) ^ lock_bucket) == '0);
+      miss_lock_head[miss] = (miss_state[miss] == MISS_FETCH)
+                          && (((bucket_hash(miss_lines[miss]) & mask) ^ head_bucket) == '0);
+    end
+    for (int victim = 0; victim < VICTIMS; victim++) begin
+      victim_lock[victim]      = victim_valid[victim] && victim_started[victim]
+                              && (((bucket_hash(victims[victim].line) & mask) ^ lock_bucket) == '0);
+      victim_lock_head[victim] = victim_valid[victim] && victim_started[victim]
+                              && (((bucket_hash(victims[victim].line) & mask) ^ head_bucket) == '0);
+    end
+  end
+
+  // The pass one stage ahead may take a lock at the end of this cycle
+  assign lock_ahead  = ahead_valid && (ahead_bucket == lock_bucket);
+  assign head_locked = (|miss_lock_head) || (|victim_lock_head)
+                    || (lock_valid && (lock_bucket == head_bucket))
+                    || (ahead_valid && (ahead_bucket == head_bucket));
+
+  always_ff @(posedge clock) begin
+    locked <= (|miss_lock) || (|victim_lock) || lock_ahead;
+  end
+
+  // ==========================================================================
+  // Sequencer: initialization, scrub, write-back
+  // ==========================================================================
+
+  localparam logic [1:0] MODE_RUN   = 2'd0;
+  localparam logic [1:0] MODE_CLEAR = 2'd1;
+  localparam logic [1:0] MODE_SCRUB = 2'd2;
+
+  logic [1:0]                 mode;
+  logic [BUCKET_BITS:0]       sweep_bucket;
+  logic                       sweep_last;
+  logic [10:0]                clear_cycles;
+  logic [6:0]                 scrub_outstanding;
+  logic                       request_free;
+  logic                       clear_issue;
+  logic                       scrub_issue;
+  logic                       writeback_issue;
+
+  assign request_free    = !request_valid || request_take;
+  assign sweep_last      = (sweep_bucket[BUCKET_BITS-1:0] == mask) || sweep_bucket[BUCKET_BITS];
+  assign clear_issue     = (mode == MODE_CLEAR) && !sweep_bucket[BUCKET_BITS] && request_free;
+  assign scrub_issue     = (mode == MODE_SCRUB) && !sweep_bucket[BUCKET_BITS] && request_free && image_available;
+  assign writeback_issue = (mode == MODE_RUN) && initialized && (order_count != '0) && request_free
+                        && image_available && !head_locked;
+  assign order_pop       = writeback_issue;
+
+  assign initialize        = init_start;
+  assign index_clear_start = init_start;
+  assign index_scrub_start = scrub_start;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      mode              <= MODE_RUN;
+      initialized       <= 1'b0;
+      busy              <= 1'b0;
+      sweep_bucket      <= '0;
+      clear_cycles      <= '0;
+      scrub_outstanding <= '0;
+    end else begin
+      if (init_start) begin
+        mode         <= MODE_CLEAR;
+        initialized  <= 1'b0;
+        busy         <= 1'b1;
+        sweep_bucket <= '0;
+        clear_cycles <= '0;
+      end else if (scrub_start) begin
+        mode         <= MODE_SCRUB;
+        busy         <= 1'b1;
+        sweep_bucket <= '0;
+      end else begin
+        if (test_active)
+          initialized <= 1'b0;
+        if ((clear_issue || scrub_issue) && sweep_last)
+          sweep_bucket <= {1'b1, BUCKET_BITS'(0)};
+        else if (clear_issue || scrub_issue)
+          sweep_bucket <= sweep_bucket + 1'b1;
+        if (clear_cycles != 11'(CLEAR_CYCLES))
+          clear_cycles <= clear_cycles + 1'b1;
+        scrub_outstanding <= scrub_outstanding + 7'(scrub_issue) - 7'(bucket_written && bucket_written_scrub);
+        if ((mode == MODE_CLEAR) && sweep_bucket[BUCKET_BITS] && (clear_cycles == 11'(CLEAR_CYCLES))
+         && !index_sweep_busy && request_free) begin
+          mode        <= MODE_RUN;
+          initialized <= 1'b1;
+          busy        <= 1'b0;
+        end
+        if ((mode == MODE_SCRUB) && sweep_bucket[BUCKET_BITS] && (scrub_outstanding == '0)
+         && !index_sweep_busy && request_free) begin
+          mode <= MODE_RUN;
+          busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Request register toward the arbiter
+  always_ff @(posedge clock) begin
+    if (!reset_n || init_start) begin
+      request_valid <= 1'b0;
+    end else if (clear_issue || scrub_issue || writeback_issue) begin
+      request_valid <= 1'b1;
+    end else if (request_take) begin
+      request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (clear_issue) begin
+      request_write   <= 1'b1;
+      request_address <= bucket_address(sweep_bucket[BUCKET_BITS-1:0]);
+      request_tag     <= '0;
+    end else if (scrub_issue) begin
+      request_write   <= 1'b0;
+      request_address <= bucket_address(sweep_bucket[BUCKET_BITS-1:0]);
+      request_tag     <= merge_tag(1'b1, '0, image_line);
+    end else if (writeback_issue) begin
+      request_write   <= 1'b0;
+      request_address <= bucket_address(head_bucket);
+      request_tag     <= merge_tag(1'b0, head_victim, image_line);
+    end
+  end
+
+  assign image_reserve = scrub_issue || writeback_issue;
+  assign image_bucket  = scrub_issue ? sweep_bucket[BUCKET_BITS-1:0] : head_bucket;
+  assign image_victim  = head_victim;
+  assign image_scrub   = scrub_issue;
+
+  // ==========================================================================
+  // Victim state
+  // ==========================================================================
+
+  assign victim_done      = (bucket_written && !bucket_written_scrub) || (merged_discard);
+  assign victim_done_slot = merged_discard ? response_victim : bucket_written_victim;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || initialize) begin
+      victim_valid   <= '0;
+      victim_started <= '0;
+    end else begin
+      for (int victim = 0; victim < VICTIMS; victim++) begin
+        if (victim_insert_select[victim]) begin
+          victim_valid[victim]   <= 1'b1;
+          victim_started[victim] <= 1'b0;
+        end else begin
+          if (writeback_issue && (head_victim == VICTIM_BITS'(victim)))
+            victim_started[victim] <= 1'b1;
+          if (victim_done && (victim_done_slot == VICTIM_BITS'(victim)))
+            victim_valid[victim] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int victim = 0; victim < VICTIMS; victim++)
+      if (victim_insert_select[victim])
+        victims[victim] <= victim_entry;
+  end
+
+  // ==========================================================================
+  // Miss state
+  // ==========================================================================
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || initialize) begin
+      for (int miss = 0; miss < MISSES; miss++)
+        miss_state[miss] <= MISS_FREE;
+    end else begin
+      for (int miss = 0; miss < MISSES; miss++) begin
+        if (miss_allocate_select[miss])
+          miss_state[miss] <= MISS_FETCH;
+        else if (search_valid && (response_miss == MISS_BITS'(miss)))
+          miss_state[miss] <= MISS_RESOLVED;
+        else if (resolve_accept && (resolve_slot == MISS_BITS'(miss)))
+          miss_state[miss] <= MISS_INFLIGHT;
+        else if (resolution_done && (result_slot == MISS_BITS'(miss)))
+          miss_state[miss] <= MISS_FREE;
+        else if (resolution_retry && (result_slot == MISS_BITS'(miss)))
+          miss_state[miss] <= MISS_RESOLVED;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int miss = 0; miss < MISSES; miss++) begin
+      if (miss_allocate_select[miss]) begin
+        miss_entries[miss] <= miss_entry;
+        miss_lines[miss]   <= miss_line;
+        miss_epochs[miss]  <= miss_epoch;
+        miss_buffers[miss] <= miss_buffer_line;
+      end
+      if (search_valid && (response_miss == MISS_BITS'(miss))) begin
+        miss_found[miss]   <= |entry_search;
+        miss_offsets[miss] <= search_offset;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  assign idle = (victim_valid == '0) && (miss_used == '0) && !request_valid && !busy;
+
+endmodule
