@@ -1,0 +1,104 @@
+# ==============================================================================
+# enable_tree.tcl : scan enable buffered as a tree over the placed flops
+# ==============================================================================
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set fanout $::env(SCAN_ENABLE_FANOUT)
+
+# ------------------------------------------------------------------------------
+# Scan enable pins
+# ------------------------------------------------------------------------------
+
+# The port may already have an input buffer, so the net that reaches the most
+# SE pins, one buffer behind the port at most, is the root.
+proc se_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+set root [[$block findBTerm scan_en] getNet]
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {[llength [se_pins $output]] > [llength [se_pins $root]]} {
+      set root $output
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clusters by recursive bisection
+# ------------------------------------------------------------------------------
+
+proc pin_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc bisect {pins fanout} {
+  if {[llength $pins] <= $fanout} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_xy $pin] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap pin $pins {list [lindex [pin_xy $pin] $axis] $pin}]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                 [bisect [lrange $sorted $half end] $fanout]]
+}
+
+# ------------------------------------------------------------------------------
+# Tree, from the leaves up
+# ------------------------------------------------------------------------------
+
+# Leaves drive the SE pins of one cluster each; each level above drives the
+# buffers below it, until the root net has no more than one fanout's loads.
+# The tree is built from the first placement and kept out of the later buffer
+# removal and repair steps, which would otherwise rebuild it from the port.
+set loads [se_pins $root]
+set tree {}
+set level 0
+set buffers 0
+while {[llength $loads] > $fanout} {
+  set master [$db findMaster [expr {$level == 0 ? "BUFx4f_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]]
+  set inputs {}
+  set index 0
+  foreach cluster [bisect $loads $fanout] {
+    set name scan_enable_tree_${level}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach pin $cluster {
+      $pin disconnect
+      $pin connect $net
+      lassign [pin_xy $pin] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+    $buffer setPlacementStatus PLACED
+    lappend tree $buffer $net
+    lappend inputs [$buffer findITerm A]
+    incr index
+    incr buffers
+  }
+  set loads $inputs
+  incr level
+}
+
+foreach object $tree {
+  $object setDoNotTouch 1
+}
+puts "Scan: scan enable tree of $buffers buffers in $level levels under [$root getName]"

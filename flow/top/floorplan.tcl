@@ -1,0 +1,59 @@
+# ==============================================================================
+# floorplan.tcl : top outline, notch, channels and divider patch
+# ==============================================================================
+
+source $::env(FLOW_DIR)/macro_util.tcl
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+
+lassign $::env(FLOORPLAN_NOTCH) notch_left notch_bottom notch_right notch_top
+lassign $::env(FLOORPLAN_SLICE) slice_width slice_height
+set channel $::env(FLOORPLAN_CHANNEL)
+
+# ------------------------------------------------------------------------------
+# Rows: none in the notch, over the slices or in their channels
+# ------------------------------------------------------------------------------
+
+# The slices are placed later, so their outlines are taken from the floorplan.
+# A channel under 14 um wide would hold rows without taps, so it is kept plain.
+set cuts [list [list $notch_left $notch_bottom $notch_right $notch_top]]
+for {set index 0} {$index < 4} {incr index} {
+  set left [expr {$index * ($slice_width + $channel)}]
+  lappend cuts [list [expr {$left - $channel}] 0 \
+                     [expr {$left + $slice_width + $channel}] [expr {$slice_height + $channel}]]
+}
+
+clip_rows $cuts
+
+# ------------------------------------------------------------------------------
+# Notch: the controller's area
+# ------------------------------------------------------------------------------
+
+create_blockage -region [list $notch_left $notch_bottom $notch_right $notch_top]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  create_obstruction -region [list $notch_left $notch_bottom $notch_right $notch_top] -layer $layer
+}
+
+# ------------------------------------------------------------------------------
+# Shift clock divider at the die's centre line, on the band
+# ------------------------------------------------------------------------------
+
+# Its four outputs then have trunks of matched length to the slices
+lassign $::env(FLOORPLAN_DIVIDER) divider_x divider_y
+set half 5.0
+set region [odb::dbRegion_create $block shift_clock_divider]
+odb::dbBox_create $region [expr {round(($divider_x - $half) * $unit)}] [expr {round(($divider_y - $half) * $unit)}] \
+                          [expr {round(($divider_x + $half) * $unit)}] [expr {round(($divider_y + $half) * $unit)}]
+set group [odb::dbGroup_create $region shift_clock_divider]
+foreach inst [$block getInsts] {
+  if {[string match *u_shift_clock_divider* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan/swap.tcl
