@@ -54,10 +54,12 @@ set_design_rules -same_polarity
 set sdc_mode func
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
-# Clock gates, clock muxes and the shift clock divider keep their cells and
-# the names of their wires, where the constraints define clocks.
-set clock_cells [get_cells -hierarchical -quiet \
-    -filter {ref_name == sve_clock_gate || ref_name == sve_clock_mux || ref_name == sve_shift_clock_divider}]
+# Clock gates (library cells in sve_clock_gate) and clock muxes stay as
+# written, also where a gate is always open, so the layout sees one cell for
+# each and the mux output keeps its net name.
+set clock_cells [concat \
+    [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}] \
+    [get_cells -hierarchical -quiet *clock_mux]]
 if {[llength $clock_cells]} {
     set_dont_touch $clock_cells
 }
