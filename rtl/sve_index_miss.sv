@@ -48,6 +48,7 @@ module sve_index_miss
   input  logic [SLICE_ADDR_BITS-1:0]  miss_line,
   input  logic [EPOCH_BITS-1:0]       miss_epoch,
   input  logic [BUFFER_LINE_BITS-1:0] miss_buffer_line,
+  input  logic [LOCK_BITS-1:0]        miss_bucket,
   output logic [MISS_BITS-1:0]        miss_slot,
   input  logic [MISS_BITS-1:0]        result_slot,
   output logic                        result_found,
@@ -126,6 +127,7 @@ module sve_index_miss
   logic [VICTIMS-1:0]     victim_valid;
   logic [VICTIMS-1:0]     victim_started;
   entry_t                 victims [VICTIMS];
+  logic [BUCKET_BITS-1:0] victim_buckets [VICTIMS];
   logic [VICTIMS-1:0]     search_match;
   logic [VICTIMS-1:0]     search_match_q;
   logic                   search_hit_q;
@@ -201,7 +203,7 @@ module sve_index_miss
   logic [BUCKET_BITS-1:0] head_bucket;
 
   assign head_victim = order[order_head];
-  assign head_bucket = bucket_hash(victims[head_victim].line) & mask;
+  assign head_bucket = victim_buckets[head_victim];
 
   always_ff @(posedge clock) begin
     if (!reset_n || initialize) begin
@@ -231,6 +233,7 @@ module sve_index_miss
   logic [SLICE_ADDR_BITS-1:0]  miss_lines   [MISSES];
   logic [EPOCH_BITS-1:0]       miss_epochs  [MISSES];
   logic [BUFFER_LINE_BITS-1:0] miss_buffers [MISSES];
+  logic [LOCK_BITS-1:0]        miss_buckets [MISSES];
   logic [MISSES-1:0]           miss_found;
   logic [LOG_BITS-1:0]         miss_offsets [MISSES];
   logic [MISSES-1:0]           miss_used;
@@ -411,43 +414,52 @@ module sve_index_miss
   // ==========================================================================
 
   // A bucket is locked while a miss fetch is out or a write-back has started
-  // and not yet issued its bucket write.
+  // and not yet issued its bucket write. One compare port serves the pass in
+  // cycle 6 and, when that pass reads no index, the head of the write-backs.
+  // It compares the low 16 bucket bits only, so buckets that differ above
+  // them merely wait for each other.
   logic [BUCKET_BITS-1:0] lock_bucket;
   logic [BUCKET_BITS-1:0] ahead_bucket;
+  logic                   query_head;
+  logic [LOCK_BITS-1:0]   query_bucket;
   logic [MISSES-1:0]      miss_lock;
-  logic [MISSES-1:0]      miss_lock_head;
   logic [VICTIMS-1:0]     victim_lock;
-  logic [VICTIMS-1:0]     victim_lock_head;
-  logic                   lock_ahead;
+  logic                   lock_hit;
+  logic                   head_checked;
+  logic                   head_locked_q;
   logic                   head_locked;
 
   assign lock_bucket  = bucket_hash(lock_line) & mask;
   assign ahead_bucket = bucket_hash(ahead_line) & mask;
+  assign query_head   = !lock_valid;
+  assign query_bucket = query_head ? head_bucket[LOCK_BITS-1:0] : lock_bucket[LOCK_BITS-1:0];
 
   always_comb begin
-    for (int miss = 0; miss < MISSES; miss++) begin
-      miss_lock[miss]      = (miss_state[miss] == MISS_FETCH)
-                          && (((bucket_hash(miss_lines[miss]) & mask) ^ lock_bucket) == '0);
-      miss_lock_head[miss] = (miss_state[miss] == MISS_FETCH)
-                          && (((bucket_hash(miss_lines[miss]) & mask) ^ head_bucket) == '0);
-    end
-    for (int victim = 0; victim < VICTIMS; victim++) begin
-      victim_lock[victim]      = victim_valid[victim] && victim_started[victim]
-                              && (((bucket_hash(victims[victim].line) & mask) ^ lock_bucket) == '0);
-      victim_lock_head[victim] = victim_valid[victim] && victim_started[victim]
-                              && (((bucket_hash(victims[victim].line) & mask) ^ head_bucket) == '0);
-    end
+    for (int miss = 0; miss < MISSES; miss++)
+      miss_lock[miss] = (miss_state[miss] == MISS_FETCH) && (miss_buckets[miss] == query_bucket);
+    for (int victim = 0; victim < VICTIMS; victim++)
+      victim_lock[victim] = victim_valid[victim] && victim_started[victim]
+                         && (victim_buckets[victim][LOCK_BITS-1:0] == query_bucket);
   end
+
+  assign lock_hit = (|miss_lock) || (|victim_lock);
 
   // The pass one stage ahead may take a lock at the end of this cycle
-  assign lock_ahead  = ahead_valid && (ahead_bucket == lock_bucket);
-  assign head_locked = (|miss_lock_head) || (|victim_lock_head)
-                    || (lock_valid && (lock_bucket == head_bucket))
-                    || (ahead_valid && (ahead_bucket == head_bucket));
+  always_ff @(posedge clock) begin
+    locked        <= lock_hit || (ahead_valid && (ahead_bucket == lock_bucket));
+    head_locked_q <= lock_hit || (ahead_valid && (ahead_bucket == head_bucket));
+  end
 
   always_ff @(posedge clock) begin
-    locked <= (|miss_lock) || (|victim_lock) || lock_ahead;
+    if (!reset_n)
+      head_checked <= 1'b0;
+    else
+      head_checked <= query_head && !order_pop && (order_count != '0);
   end
+
+  assign head_locked = head_locked_q
+                    || (lock_valid && (lock_bucket == head_bucket))
+                    || (ahead_valid && (ahead_bucket == head_bucket));
 
   // ==========================================================================
   // Sequencer: initialization, scrub, write-back
@@ -471,7 +483,7 @@ module sve_index_miss
   assign sweep_last      = (sweep_bucket[BUCKET_BITS-1:0] == mask) || sweep_bucket[BUCKET_BITS];
   assign clear_issue     = (mode == MODE_CLEAR) && !sweep_bucket[BUCKET_BITS] && request_free;
   assign scrub_issue     = (mode == MODE_SCRUB) && !sweep_bucket[BUCKET_BITS] && request_free && image_available;
-  assign writeback_issue = (mode == MODE_RUN) && initialized && (order_count != '0) && request_free
+  assign writeback_issue = (mode == MODE_RUN) && initialized && head_checked && request_free
                         && image_available && !head_locked;
   assign order_pop       = writeback_issue;
 
@@ -582,9 +594,12 @@ module sve_index_miss
   end
 
   always_ff @(posedge clock) begin
-    for (int victim = 0; victim < VICTIMS; victim++)
-      if (victim_insert_select[victim])
-        victims[victim] <= victim_entry;
+    for (int victim = 0; victim < VICTIMS; victim++) begin
+      if (victim_insert_select[victim]) begin
+        victims[victim]        <= victim_entry;
+        victim_buckets[victim] <= bucket_hash(victim_entry.line) & mask;
+      end
+    end
   end
 
   // ==========================================================================
@@ -618,6 +633,7 @@ module sve_index_miss
         miss_lines[miss]   <= miss_line;
         miss_epochs[miss]  <= miss_epoch;
         miss_buffers[miss] <= miss_buffer_line;
+        miss_buckets[miss] <= miss_bucket;
       end
       if (search_valid && (response_miss == MISS_BITS'(miss))) begin
         miss_found[miss]   <= |entry_search;

@@ -91,6 +91,7 @@ module sve_request_pipeline
   output logic [SLICE_ADDR_BITS-1:0]  miss_line,
   output logic [EPOCH_BITS-1:0]       miss_epoch,
   output logic [BUFFER_LINE_BITS-1:0] miss_buffer_line,
+  output logic [LOCK_BITS-1:0]        miss_bucket,
   output logic                        reserve_valid,
   output logic [2:0]                  reserve_action,
   output logic [BUCKET_BITS-1:0]      reserve_address,
@@ -481,6 +482,7 @@ module sve_request_pipeline
   assign miss_line        = request.line;
   assign miss_epoch       = request.epoch;
   assign miss_buffer_line = reserve_line;
+  assign miss_bucket      = bucket[LOCK_BITS-1:0];
   assign action_line      = result_buffer_line;
 
   assign victim_insert = insert && evict_keep;

@@ -306,6 +306,7 @@ module sve_slice
   logic [SLICE_ADDR_BITS-1:0]  miss_line;
   logic [EPOCH_BITS-1:0]       miss_epoch;
   logic [BUFFER_LINE_BITS-1:0] miss_buffer_line;
+  logic [LOCK_BITS-1:0]        miss_bucket;
   logic                        reserve_valid;
   logic [2:0]                  reserve_action;
   logic [BUCKET_BITS-1:0]      reserve_address;
@@ -391,6 +392,7 @@ module sve_slice
     .miss_line          (miss_line),
     .miss_epoch         (miss_epoch),
     .miss_buffer_line   (miss_buffer_line),
+    .miss_bucket        (miss_bucket),
     .reserve_valid      (reserve_valid),
     .reserve_action     (reserve_action),
     .reserve_address    (reserve_address),
@@ -508,6 +510,7 @@ module sve_slice
     .miss_line             (miss_line),
     .miss_epoch            (miss_epoch),
     .miss_buffer_line      (miss_buffer_line),
+    .miss_bucket           (miss_bucket),
     .miss_slot             (miss_slot),
     .result_slot           (result_slot),
     .result_found          (result_found),

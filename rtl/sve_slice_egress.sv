@@ -44,7 +44,7 @@ module sve_slice_egress
   output logic                     idle
 );
 
-  localparam int DATA_PLACES     = 4;
+  localparam int DATA_PLACES     = 3;
   localparam int COMPLETE_PLACES = 4;
   localparam int CREDIT_BITS     = 4;
 
@@ -98,9 +98,9 @@ module sve_slice_egress
       data_tail  <= '0;
     end else begin
       if (data_push)
-        data_tail <= data_tail + 1'b1;
+        data_tail <= (data_tail == 2'(DATA_PLACES - 1)) ? '0 : data_tail + 1'b1;
       if (data_pop)
-        data_head <= data_head + 1'b1;
+        data_head <= (data_head == 2'(DATA_PLACES - 1)) ? '0 : data_head + 1'b1;
       data_count <= data_count + 3'(data_push) - 3'(data_pop);
     end
   end

@@ -21,6 +21,7 @@ package sve_slice_pkg;
   localparam int INDEX_TAG_BITS    = 22;
   localparam int LOG_BITS          = SEGMENT_BITS + SLOT_BITS;
   localparam int BUCKET_BITS       = 24;
+  localparam int LOCK_BITS         = 16;
   localparam int BUCKET_ENTRIES    = 8;
   localparam int PAYLOAD_BITS      = 64;
   localparam int REQUEST_BITS      = 62;
