@@ -1,0 +1,89 @@
+# ==============================================================================
+# sve_slice.toml : sign-off configuration of the slice partition
+# ==============================================================================
+
+include = "signoff/sve_slice.limits.toml"
+design  = "designs/sve_slice.json"
+patience = 4
+
+[files]
+synth = "build/synth/sve_slice/sve_slice.v"
+def   = "build/flow/slice/results/asap7/sve_slice/base/6_final.def"
+gds   = "build/flow/slice/results/asap7/sve_slice/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sve_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sve_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/sve_slice.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets, derived in the plan, section 7
+# ------------------------------------------------------------------------------
+
+# North ports get half the core period, since both levels register them
+[[timing.port]]
+name      = ["req_*", "rsp_*", "seg_*", "ctl_*", "mbist_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.476]
+output_ns = [0.0, 0.476]
+
+[[timing.port]]
+name      = ["dram_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift", "capture"]
+input_ns  = [2.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name      = ["dram_*"]
+modes     = ["shift", "capture"]
+input_ns  = [2.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = ["req_*", "rsp_*", "seg_*", "ctl_*", "mbist_*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 8.75]
+output_ns = [0.0, 8.75]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
