@@ -199,14 +199,12 @@ module sve_tracker
   logic [ENTRY_BITS-1:0] read_entry_q;
   logic                  read_resolution_q;
   logic [MISS_BITS-1:0]  read_miss_q;
-  logic [ENTRY_BITS-1:0] last_pick_q;
+  logic [ENTRIES-1:0]    batch;
   logic                  read_enable;
   logic                  pick_load;
-  logic [ENTRIES-1:0]    ready_above;
-  logic                  above_found;
-  logic [ENTRY_BITS-1:0] above_entry;
-  logic                  any_found;
-  logic [ENTRY_BITS-1:0] any_entry;
+  logic [ENTRIES-1:0]    ready_batch;
+  logic                  batch_found;
+  logic [ENTRY_BITS-1:0] batch_entry;
   logic                  ready_pick;
   logic [ENTRY_BITS-1:0] ready_entry;
   logic [ENTRIES-1:0]    pick_select;
@@ -220,31 +218,20 @@ module sve_tracker
   logic [ENTRY_BITS-1:0] replay_entry_q;
   request_t              replay_request_q;
 
-  // Round robin: the first ready entry above the last pick, else the first
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++)
-      ready_above[entry] = entry_ready[entry] && (ENTRY_BITS'(entry) > last_pick_q);
-  end
+  // Ready entries are served in batches, lowest first within a batch, so an
+  // entry that keeps failing cannot hold back a higher one.
+  assign ready_batch = entry_ready & batch;
 
   sve_first_one #(
     .WIDTH      (ENTRIES),
     .INDEX_BITS (ENTRY_BITS)
-  ) u_ready_above (
-    .bits  (ready_above),
-    .found (above_found),
-    .index (above_entry)
+  ) u_ready (
+    .bits  (ready_batch),
+    .found (batch_found),
+    .index (batch_entry)
   );
 
-  sve_first_one #(
-    .WIDTH      (ENTRIES),
-    .INDEX_BITS (ENTRY_BITS)
-  ) u_ready_any (
-    .bits  (entry_ready),
-    .found (any_found),
-    .index (any_entry)
-  );
-
-  assign ready_entry = above_found ? above_entry : any_entry;
+  assign ready_entry = batch_entry;
 
   // The payload port is free when no allocation writes it; the read lands
   // in the replay register one cycle later, so that register must be free.
@@ -252,7 +239,7 @@ module sve_tracker
                        && (!replay_valid_q || replay_take);
   assign pick_load      = !pick_valid_q || read_enable;
   assign resolve_accept = pick_load && resolve_valid;
-  assign ready_pick     = pick_load && !resolve_valid && any_found;
+  assign ready_pick     = pick_load && !resolve_valid && batch_found;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++)
@@ -263,13 +250,15 @@ module sve_tracker
     if (!reset_n) begin
       pick_valid_q   <= 1'b0;
       read_pending_q <= 1'b0;
-      last_pick_q    <= '0;
+      batch          <= '0;
       replay_valid_q <= 1'b0;
     end else begin
       if (pick_load)
-        pick_valid_q <= resolve_valid || any_found;
-      if (ready_pick)
-        last_pick_q <= ready_entry;
+        pick_valid_q <= resolve_valid || batch_found;
+      if (!batch_found)
+        batch <= entry_ready;
+      else if (ready_pick)
+        batch <= batch & ~pick_select;
       read_pending_q <= read_enable;
       if (read_pending_q)
         replay_valid_q <= 1'b1;
