@@ -1,0 +1,199 @@
+// ============================================================================
+// sve_tb_dram.sv : DRAM channel model with fixed read latency
+// ============================================================================
+
+module sve_tb_dram
+  import sve_tb_pkg::*;
+#(
+  parameter int CHANNEL = 0
+) (
+  input  logic         clock,
+  input  logic         reset_n,
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic         req_write,
+  input  logic [31:0]  req_addr,
+  input  logic [23:0]  req_tag,
+  input  logic [511:0] req_data,
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [23:0]  rsp_tag,
+  output logic [511:0] rsp_data
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef struct {
+    longint       due;
+    logic [23:0]  tag;
+    logic [31:0]  address;
+    line_t        data;
+    int           generation;
+  } read_t;
+
+  line_t      memory[logic [31:0]];
+  read_t      reads[$];
+  read_t      presented;
+  bit         presenting;
+  bit         open_tags[int];
+  int         tags_generation;
+  int         reset_edges;
+  int         high_edges;
+  sve_random  random;
+  bit         trace;
+
+  initial begin
+    presenting      = 1'b0;
+    tags_generation = 0;
+    reset_edges     = 0;
+    high_edges      = 0;
+    trace           = $test$plusargs("dram_trace");
+    req_ready       = 1'b0;
+    rsp_valid       = 1'b0;
+    rsp_tag         = '0;
+    rsp_data        = '0;
+  end
+
+  // ==========================================================================
+  // Port rules
+  // ==========================================================================
+
+  // After a reset the ready is high until initialization ends, and later it
+  // falls only while host data waits for a response credit
+  function automatic void check_refusal();
+    if (presented.generation != generation || initializing)
+      fail($sformatf("channel %0d: response refused after the reset or during initialization", CHANNEL));
+    if (operational && !board.host_data_held(CHANNEL))
+      fail($sformatf("channel %0d: response to %0h refused while no host data waits", CHANNEL,
+                     presented.address));
+  endfunction
+
+  // ==========================================================================
+  // Channel behaviour
+  // ==========================================================================
+
+  always @(posedge clock) begin : channel
+    read_t  entry;
+    int     eligible;
+    int     choice;
+    int     position;
+    bit     window;
+    bit     ready;
+    longint next_cycle;
+
+    if (random == null)
+      random = new(run_seed + 64'(CHANNEL) * 64'h1000_0001);
+    if (tags_generation != generation) begin
+      open_tags.delete();
+      tags_generation = generation;
+    end
+    if (!reset_n) begin
+      reset_edges++;
+      high_edges = 0;
+    end else begin
+      reset_edges = 0;
+      high_edges++;
+    end
+
+    // ---- Ports closed in reset ----------------------------------------------
+    if (reset_edges >= 2) begin
+      if (req_valid !== 1'b0)
+        fail($sformatf("dram%0d_req_valid high in core reset", CHANNEL));
+      if (rsp_ready !== 1'b0)
+        fail($sformatf("dram%0d_rsp_ready high in core reset", CHANNEL));
+    end
+
+    // ---- Response handshake ---------------------------------------------------
+    if (!presenting || rsp_ready === 1'b1)
+      dram_refused_since[CHANNEL] = -1;
+    else if (dram_refused_since[CHANNEL] < 0)
+      dram_refused_since[CHANNEL] = cycle;
+    if (presenting && rsp_ready === 1'b1) begin
+      if (!reset_n)
+        fail($sformatf("dram%0d response taken in core reset", CHANNEL));
+      if (presented.generation == generation) begin
+        open_tags.delete(int'(presented.tag));
+        board.dram_response(CHANNEL, presented.address, presented.tag);
+      end
+      if (trace)
+        $display("cycle %0d: dram%0d response %08h tag %06h data %016h", cycle, CHANNEL, presented.address,
+                 presented.tag, presented.data[63:0]);
+      presenting = 1'b0;
+    end else if (presenting && reset_n && high_edges > 2) begin
+      check_refusal();
+    end
+
+    // ---- Request handshake ----------------------------------------------------
+    if (req_valid === 1'b1 && dram_closed)
+      fail($sformatf("dram%0d_req_valid high while the memory test keeps the ports closed", CHANNEL));
+    if (req_valid === 1'b1 && req_ready) begin
+      if (!reset_n)
+        fail($sformatf("dram%0d request taken in core reset", CHANNEL));
+      dram_requests[CHANNEL]++;
+      dram_last_request[CHANNEL] = cycle;
+      if (trace)
+        $display("cycle %0d: dram%0d %s %08h tag %06h data %016h", cycle, CHANNEL, req_write ? "write" : "read ",
+                 req_addr, req_tag, req_data[63:0]);
+      if (req_write) begin
+        memory[req_addr] = req_data;
+        board.dram_request(CHANNEL, 1'b1, req_addr, req_data);
+      end else begin
+        if (open_tags.exists(int'(req_tag)))
+          fail($sformatf("channel %0d: read tag %0h issued while a read with that tag is open", CHANNEL, req_tag));
+        open_tags[int'(req_tag)] = 1'b1;
+        entry.tag        = req_tag;
+        entry.address    = req_addr;
+        entry.generation = generation;
+        if (memory.exists(req_addr))
+          entry.data = memory[req_addr];
+        else
+          entry.data = dram_initial(CHANNEL, req_addr);
+        entry.due        = cycle + dram_setting[CHANNEL].latency;
+        if (dram_setting[CHANNEL].jitter > 0)
+          entry.due += random.below(dram_setting[CHANNEL].jitter + 1);
+        position = reads.size();
+        while (position > 0 && reads[position-1].due > entry.due)
+          position--;
+        reads.insert(position, entry);
+        board.dram_request(CHANNEL, 1'b0, req_addr, '0);
+      end
+    end
+
+    // ---- Next response ---------------------------------------------------------
+    window = 1'b1;
+    if (dram_setting[CHANNEL].burst_period > 0)
+      window = (cycle % dram_setting[CHANNEL].burst_period) < dram_setting[CHANNEL].burst_length;
+    if (!presenting && window && reads.size() > 0 && reads[0].due <= cycle) begin
+      eligible = 1;
+      while (eligible < reads.size() && eligible < 8 && reads[eligible].due <= cycle)
+        eligible++;
+      choice = (dram_setting[CHANNEL].jitter > 0) ? random.below(eligible) : 0;
+      presented = reads[choice];
+      reads.delete(choice);
+      presenting = 1'b1;
+    end
+    dram_reads_waiting[CHANNEL] = reads.size() + (presenting ? 1 : 0);
+
+    rsp_valid <= presenting;
+    if (presenting) begin
+      rsp_tag  <= presented.tag;
+      rsp_data <= presented.data;
+    end else begin
+      rsp_tag  <= 24'(random.next());
+      rsp_data <= {8{random.next()}};
+    end
+
+    // ---- Ready for the next edge ------------------------------------------------
+    next_cycle = cycle + 1;
+    ready      = 1'b1;
+    if (next_cycle >= dram_setting[CHANNEL].stall_start && next_cycle < dram_setting[CHANNEL].stall_end)
+      ready = 1'b0;
+    else if (dram_setting[CHANNEL].ready_percent < 100)
+      ready = random.chance(dram_setting[CHANNEL].ready_percent);
+    req_ready <= ready;
+    if (req_valid === 1'b1)
+      dram_busy_cycles[CHANNEL]++;
+  end
+
+endmodule

@@ -1,0 +1,1344 @@
+// ============================================================================
+// sve_tb_tests.svh : test sequences of the top-level testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared pieces
+  // ==========================================================================
+
+  task automatic open_regions(input int low, input int high);
+    for (int region = low; region <= high; region++)
+      open_region(region);
+  endtask
+
+  // Snapshot read and live read of every line, and optionally a write and a
+  // second snapshot read; the reference model decides what each returns
+  task automatic read_back(input logic [31:0] lines[$], input bit rewrite);
+    foreach (lines[index]) begin
+      push(1'b0, 1'b1, lines[index], 0);
+      push(1'b0, 1'b0, lines[index], 0);
+      if (rewrite) begin
+        push(1'b1, 1'b0, lines[index], 0);
+        push(1'b0, 1'b1, lines[index], 0);
+      end
+    end
+    wait_drained(60000);
+  endtask
+
+  // Fresh lines of one region, slice and index set. With 'same_bucket' they
+  // also share one bucket of the table.
+  function automatic void lines_in_set(input int region, input int slice, input int set, input int count,
+                                       input bit same_bucket, output logic [31:0] lines[$]);
+    logic [31:0] line;
+    int          high;
+    int          bucket;
+    lines.delete();
+    bucket = -1;
+    high   = 256 * (1 + random.below(1000));
+    for (int attempt = 0; lines.size() < count; attempt++) begin
+      if (attempt > 20000)
+        fail("no lines left in the set");
+      line = make_line(region, slice, set, high + random.below(256));
+      if (touched.exists(line))
+        continue;
+      if (same_bucket && bucket >= 0 && line_bucket(line, table_size) != bucket)
+        continue;
+      bucket = line_bucket(line, table_size);
+      touched[line] = 1'b1;
+      lines.push_back(line);
+    end
+  endfunction
+
+  function automatic bit dram_quiet(input int cycles);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (dram_reads_waiting[channel] > 0 || dram_last_request[channel] + cycles > cycle)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Pairs of requests to one line at spacings from 'first_spacing' to
+  // 'last_spacing'. 'kind' gives the pair: 0 write then live read, 1 write
+  // then snapshot read, 2 write then write, 3 snapshot read then write, 4 live
+  // read then write. With 'logged_first' every line is logged beforehand, so
+  // its entries are released at issue rather than after a round trip.
+  task automatic spacing_sweep(input int region, input int first_spacing, input int last_spacing,
+                               input int step, input int kind, input bit logged_first);
+    longint      base;
+    longint      first_at;
+    logic [31:0] line;
+    logic [31:0] lines[$];
+    int          slot;
+    bit          first_write;
+    bit          first_alias;
+    bit          second_write;
+    bit          second_alias;
+    for (int spacing = first_spacing; spacing <= last_spacing; spacing += step)
+      lines.push_back(fresh_line(region, random.below(4)));
+    if (logged_first) begin
+      foreach (lines[index])
+        push(1'b1, 1'b0, lines[index], 0);
+      wait_quiet();
+    end
+    first_write  = (kind <= 2);
+    first_alias  = (kind == 3);
+    second_write = (kind >= 2);
+    second_alias = (kind == 1);
+    base = cycle + 8;
+    slot = 0;
+    for (int spacing = first_spacing; spacing <= last_spacing; spacing += step) begin
+      line     = lines[slot];
+      first_at = base + 3 * slot;
+      push_at(first_write, first_alias, line, first_at);
+      push_at(second_write, second_alias, line, first_at + spacing);
+      slot++;
+    end
+    wait_drained(60000);
+    read_back(lines, 1'b0);
+  endtask
+
+  // Wait, at most 'limit' cycles, for a cycle in whose middle a port
+  // condition holds, then assert the core reset there
+  task automatic reset_at_phase(input int phase, input int limit, input real release_offset);
+    bit found;
+    found = 1'b0;
+    for (int count = 0; count < limit && !found; count++) begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.3);
+      case (phase)
+        0: found = host_req_valid && host_req_ready === 1'b1;
+        1: found = host_req_valid && host_req_ready === 1'b0;
+        2: found = host_rsp_valid === 1'b1 && !host_rsp_ready;
+        3: found = host_rsp_valid === 1'b1 && host_rsp_ready;
+        4: found = dram_req_valid[1] === 1'b1 && !dram_req_ready[1] && dram_reads_waiting[1] > 0;
+        5: found = dram_rsp_valid[2] && dram_rsp_ready[2] === 1'b1;
+        default: found = 1'b1;
+      endcase
+    end
+    core_reset(CORE_RESET_CYCLES, release_offset);
+  endtask
+
+  // Initialization started without waiting for it, so a reset can cut it
+  task automatic manual_init_start();
+    reg_write(REG_TABLE_SIZE, 32'd8);
+    table_size        = 8;
+    host_closed_until = cycle + LONGEST_DRAM_RESPONSE;
+    reg_write(REG_CONTROL, 32'(1) << CONTROL_INIT_START);
+  endtask
+
+  // After a core reset: registers restored, irq low, a request waiting at the
+  // port for the first cycle after initialization, and initialization
+  task automatic recover_from_core_reset();
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after core reset");
+    reg_expect(REG_TABLE_SIZE, 32'hFFFF_FFFF, 32'(TABLE_SIZE_RESET), "TABLE_SIZE after core reset");
+    reg_expect(REG_REGION_ENABLE, 32'hFFFF_FFFF, 32'h0, "REGION_ENABLE after core reset");
+    reg_expect(REG_EPOCH + 12'(4), 32'hFFFF_FFFF, 32'h0, "EPOCH[1] after core reset");
+    reg_expect(REG_FREE_COUNT, 32'hFFFF_FFFF, 32'h0, "FREE_COUNT after core reset");
+    check_irq("after core reset");
+    dram_defaults();
+    reset_host_settings();
+    push_early_requests();
+    start_init(8);
+  endtask
+
+  // Lines logged before a core reset, some of them written back to their
+  // buckets. After the reset the region opens at the same epoch again, where
+  // a bucket entry from before the reset would look current.
+  task automatic stale_bucket_setup(input int region, output logic [31:0] lines[$]);
+    logic [31:0] set_lines[$];
+    lines.delete();
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines_in_set(region, slice, random.below(INDEX_SETS), 7, 1'b0, set_lines);
+      foreach (set_lines[index]) begin
+        push(1'b1, 1'b0, set_lines[index], 0);
+        lines.push_back(set_lines[index]);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  task automatic stale_bucket_check(input int region, input logic [31:0] lines[$]);
+    open_region(region);
+    foreach (lines[index])
+      push(1'b0, 1'b1, lines[index], 0);
+    wait_drained(60000);
+  endtask
+
+  // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  function automatic logic [22:0] fault_bits(input string kind);
+    logic [22:0] bits;
+    bits = '0;
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      if (kind == "fakeram_256x128") begin
+        bits[SLICE_MACROS * slice + MACRO_INDEX_TAGS]    = 1'b1;
+        bits[SLICE_MACROS * slice + MACRO_INDEX_OFFSETS] = 1'b1;
+      end
+      if (kind == "fakeram7_128x64")
+        bits[SLICE_MACROS * slice + MACRO_TRACKER_PAYLOAD] = 1'b1;
+      if (kind == "fakeram7_64x256") begin
+        bits[SLICE_MACROS * slice + MACRO_BUFFER_LOW]  = 1'b1;
+        bits[SLICE_MACROS * slice + MACRO_BUFFER_HIGH] = 1'b1;
+      end
+    end
+    if (kind == "fakeram7_64x256") begin
+      bits[MACRO_STAGING_LOW]  = 1'b1;
+      bits[MACRO_STAGING_HIGH] = 1'b1;
+    end
+    if (kind == "fakeram_256x64")
+      bits[MACRO_CONTEXT] = 1'b1;
+    return bits;
+  endfunction
+
+  // Start MBIST, possibly under traffic. Requests taken before the
+  // MBIST_START transfer ends are answered; none is taken from then until
+  // the next initialization has ended, and no DRAM request issues after the
+  // drain.
+  task automatic run_mbist(input logic [22:0] expected);
+    logic [31:0] status;
+    logic [31:0] result;
+    longint      start;
+    bit          first;
+    start = cycle;
+    reg_write(REG_CONTROL, 32'(1) << CONTROL_MBIST_START);
+    host_closed_until = NEVER;
+    first = 1'b1;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (first && (!status[STATUS_MBIST_BUSY] || status[STATUS_INIT_DONE] ||
+                    status[STATUS_MBIST_PASS] || status[STATUS_MBIST_FAIL]))
+        fail($sformatf("STATUS %08h just after MBIST_START", status));
+      first = 1'b0;
+      if (!status[STATUS_MBIST_BUSY])
+        break;
+      if (!dram_closed && board.outstanding() == 0 && dram_quiet(64))
+        dram_closed = 1'b1;
+      if (cycle - start > 40000)
+        fail("MBIST not finished");
+    end
+    if (board.outstanding() != 0)
+      fail($sformatf("MBIST ended with %0d requests unanswered", board.outstanding()));
+    if (!dram_closed)
+      fail("MBIST ended before the engine had drained");
+    if (status[STATUS_MBIST_PASS] !== (expected == 0) || status[STATUS_MBIST_FAIL] !== (expected != 0))
+      fail($sformatf("MBIST outcome: STATUS %08h, expected failures %06h", status, expected));
+    if (!status[STATUS_SNAPSHOTS_DISCARDED] || status[STATUS_INIT_DONE] || status[STATUS_INIT_BUSY])
+      fail($sformatf("STATUS %08h after MBIST", status));
+    reg_read(REG_MBIST_RESULT, result);
+    if (result !== 32'(expected))
+      fail($sformatf("MBIST_RESULT %08h, expected %08h", result, 32'(expected)));
+    board.discard_snapshots();
+    board.sticky[STATUS_SNAPSHOTS_DISCARDED] = 1'b1;
+    board.mbist_outcome = (expected == 0) ? 1 : 2;
+    operational = 1'b0;
+    check_irq("after MBIST");
+    reg_expect(REG_REGION_ENABLE, 32'hFFFF_FFFF, 32'h0, "REGION_ENABLE after MBIST");
+    reg_expect(REG_LOST_REGIONS, 32'hFFFF_FFFF, 32'h0, "LOST_REGIONS after MBIST");
+    for (int region = 0; region < REGIONS; region += 3)
+      reg_expect(REG_EPOCH + 12'(4 * region), 32'hFFFF_FFFF, 32'h0, $sformatf("EPOCH[%0d] after MBIST", region));
+    start_init(table_size);
+    reg_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'(expected), "MBIST_RESULT after initialization");
+    clear_sticky(32'(1) << STATUS_SNAPSHOTS_DISCARDED);
+    check_irq("after clearing SNAPSHOTS_DISCARDED");
+  endtask
+
+  // shift_clk_out is low in functional mode, and in test mode follows
+  // shift_clk0: first rise at the first rising edge of test_clk, then test_clk
+  // divided by four with a 50% duty cycle
+  task automatic check_shift_clock();
+    bit samples[$];
+    int rises[$];
+    int falls[$];
+    repeat (8) @(posedge test_clk);
+    for (int count = 0; count < 16; count++) begin
+      @(test_clk);
+      #0.1;
+      if (shift_clk_out !== 1'b0)
+        fail("shift_clk_out not low in functional mode");
+    end
+    @(negedge test_clk);
+    #0.3;
+    test_mode = 1'b1;
+    for (int count = 0; count < 48; count++) begin
+      @(test_clk);
+      #0.1;
+      samples.push_back(shift_clk_out === 1'b1);
+    end
+    if (!samples[0])
+      fail("shift_clk_out not high after the first test_clk edge in test mode");
+    for (int index = 1; index < samples.size(); index++) begin
+      if (samples[index] && !samples[index-1])
+        rises.push_back(index);
+      if (!samples[index] && samples[index-1])
+        falls.push_back(index);
+    end
+    if (rises.size() < 4 || falls.size() < 4)
+      fail($sformatf("shift_clk_out rose %0d times in 24 test_clk periods", rises.size()));
+    foreach (rises[index])
+      if (rises[index] % 8 != 0)
+        fail($sformatf("shift_clk_out rose %0d half periods of test_clk after test mode began", rises[index]));
+    foreach (falls[index])
+      if (falls[index] % 8 != 4)
+        fail($sformatf("shift_clk_out fell %0d half periods of test_clk after test mode began", falls[index]));
+
+    // The shift clocks stop before test mode ends
+    test_clock_on = 1'b0;
+    repeat (4) #(TEST_PERIOD_NS);
+    test_mode = 1'b0;
+    #(TEST_PERIOD_NS);
+    test_clock_on = 1'b1;
+    for (int count = 0; count < 16; count++) begin
+      @(test_clk);
+      #0.1;
+      if (shift_clk_out !== 1'b0)
+        fail("shift_clk_out not low after test mode ends");
+    end
+  endtask
+
+  // ==========================================================================
+  // workload: throughput at one request per cycle, then the worst load
+  // ==========================================================================
+
+  task automatic test_workload();
+    logic [31:0] logged[$];
+    logic [31:0] older[$];
+    logic [31:0] cold[$];
+    logic [31:0] line;
+    longint      start_requests[CHANNELS];
+    longint      total;
+    real         rate;
+    real         occupancy;
+    int          pick;
+
+    power_up(10, 1'b1);
+    open_regions(0, 15);
+
+    // ---- Lines logged in this epoch, and lines cached from an older one
+    for (int index = 0; index < 640; index++) begin
+      line = fresh_line(index % 16, (index / 16) % 4);
+      push(1'b1, 1'b0, line, 0);
+      if (line_region(line) < 8)
+        older.push_back(line);
+      else
+        logged.push_back(line);
+    end
+    wait_quiet();
+    open_regions(0, 7);
+
+    // ---- Throughput phase, in the mix of the plan, section 6.6
+    for (int index = 0; index < 3200; index++) begin
+      pick = random.below(100);
+      if (pick < 40) begin
+        push(1'b0, 1'b0, fresh_line(random.below(16), random.below(4)), 0);
+      end else if (pick < 70) begin
+        push(1'b1, 1'b0, logged[random.below(logged.size())], 0);
+      end else if (pick < 80) begin
+        if (older.size() > 40)
+          push(1'b1, 1'b0, older.pop_front(), 0);
+        else
+          push(1'b1, 1'b0, fresh_line(random.below(16), random.below(4)), 0);
+      end else if (pick < 90) begin
+        push(1'b1, 1'b0, fresh_line(random.below(16), random.below(4)), 0);
+      end else if (pick < 95) begin
+        push(1'b0, 1'b1, logged[random.below(logged.size())], 0);
+      end else begin
+        push(1'b0, 1'b1, older[older.size() - 1 - random.below(40)], 0);
+      end
+    end
+    measure_rate(600, 2000, rate);
+    $display("FIGURE host_requests_per_cycle %0.3f", rate);
+    if (rate < 0.95)
+      fail($sformatf("host port took %0.3f requests per cycle, expected 1", rate));
+    checkpoint("throughput phase");
+
+    // ---- Worst load: first writes over a cold index, live reads beside
+    for (int index = 0; index < 4000; index++) begin
+      line = fresh_line(random.below(16), random.below(4));
+      if (index % 2 == 0) begin
+        push(1'b1, 1'b0, line, 0);
+        if (index % 32 == 0)
+          cold.push_back(line);
+      end else begin
+        push(1'b0, 1'b0, line, 0);
+      end
+    end
+    wait_cycles(400);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      start_requests[channel] = dram_requests[channel];
+    $display("FIGURE worst_load_start_ns %0.1f", $realtime);
+    wait_cycles(2000);
+    $display("FIGURE worst_load_end_ns %0.1f", $realtime);
+    total = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      total += dram_requests[channel] - start_requests[channel];
+    occupancy = real'(total) / real'(CHANNELS * 2000);
+    $display("FIGURE worst_load_dram_requests_per_cycle %0.3f", occupancy);
+    if (occupancy < 0.5)
+      fail($sformatf("DRAM ports carried %0.3f requests per cycle under the worst load", occupancy));
+    checkpoint("worst-load phase");
+
+    // ---- Logged copies of the worst load read back
+    read_back(cold, 1'b1);
+    checkpoint("workload end");
+  endtask
+
+  // ==========================================================================
+  // slice_rate: one slice at full rate
+  // ==========================================================================
+
+  task automatic test_slice_rate();
+    logic [31:0] logged[$];
+    logic [31:0] lines[$];
+    logic [31:0] line;
+    real         rate;
+    real         slowest;
+    real         writes;
+    int          slice;
+
+    power_up(8, 1'b1);
+    open_regions(1, 2);
+
+    // ---- Live reads and writes to logged lines, in equal numbers, into one
+    // slice of each pair (plan, section 6.2)
+    slowest = 1.0;
+    for (int pass = 0; pass < 2; pass++) begin
+      slice = (pass == 0) ? 0 : 3;
+      logged.delete();
+      for (int count = 0; count < 160; count++) begin
+        logged.push_back(fresh_line(1 + random.below(2), slice));
+        push(1'b1, 1'b0, logged[count], 0);
+      end
+      wait_quiet();
+      for (int count = 0; count < 2400; count++) begin
+        if (count % 2 == 0)
+          push(1'b0, 1'b0, fresh_line(random.below(16), slice), 0);
+        else
+          push(1'b1, 1'b0, logged[random.below(logged.size())], 0);
+      end
+      measure_rate(300, 1500, rate);
+      if (rate < slowest)
+        slowest = rate;
+      wait_drained(20000);
+    end
+    $display("FIGURE slice_lines_per_cycle %0.3f", slowest);
+    if (slowest < real'(TRACKER_ENTRIES) / real'(DRAM_LATENCY))
+      fail($sformatf("a slice sustained %0.3f lines per cycle, the requirement is %0.3f",
+                     slowest, real'(TRACKER_ENTRIES) / real'(DRAM_LATENCY)));
+    checkpoint("one-slice rate");
+
+    // ---- First writes at full rate into one slice
+    for (int count = 0; count < 900; count++) begin
+      line = fresh_line(1 + random.below(2), 1);
+      push(1'b1, 1'b0, line, 0);
+      if (count % 8 == 0)
+        lines.push_back(line);
+    end
+    measure_rate(100, 600, writes);
+    $display("FIGURE slice_first_writes_per_cycle %0.3f", writes);
+    checkpoint("first writes into one slice");
+
+    // ---- Snapshot reads into one slice, of logged lines and of misses
+    foreach (lines[index])
+      push(1'b0, 1'b1, lines[index], 0);
+    for (int count = 0; count < 400; count++)
+      push(1'b0, 1'b1, fresh_line(1 + random.below(2), 1), 0);
+    checkpoint("snapshot reads into one slice");
+  endtask
+
+  // ==========================================================================
+  // latency: host handshake to the first DRAM request on an index hit
+  // ==========================================================================
+
+  // One request into an idle engine: its first DRAM request must come within
+  // the index-hit latency, and it must issue exactly the DRAM requests of
+  // the specification's table in its own channel only
+  task automatic latency_probe(input bit write, input bit alias_window, input logic [31:0] line,
+                               input int requests, inout int worst);
+    longint issued[CHANNELS];
+    int     slice;
+    wait_quiet();
+    wait_cycles(8);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      issued[channel] = dram_requests[channel];
+    slice = line_slice(line);
+    push_probe(write, alias_window, line);
+    probe_latency = -1;
+    for (int count = 0; count < 300 && probe_latency < 0; count++)
+      @(posedge core_clk);
+    if (probe_latency < 0)
+      fail($sformatf("no DRAM request for the request to line %0h", line));
+    if (probe_latency > worst)
+      worst = probe_latency;
+    if (probe_latency > HIT_LATENCY_LIMIT)
+      fail($sformatf("line %0h, write %0b, alias %0b: first DRAM request %0d cycles after the handshake",
+                     line, write, alias_window, probe_latency));
+    wait_quiet();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (dram_requests[channel] - issued[channel] != ((channel == slice) ? requests : 0))
+        fail($sformatf("line %0h, write %0b, alias %0b: %0d DRAM requests in channel %0d, expected %0d",
+                       line, write, alias_window, dram_requests[channel] - issued[channel], channel,
+                       (channel == slice) ? requests : 0));
+  endtask
+
+  task automatic test_latency();
+    logic [31:0] lines[$];
+    logic [31:0] spare[$];
+    int          worst;
+
+    power_up(8, 1'b0);
+    open_region(1);
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines.push_back(fresh_line(1, slice));
+      spare.push_back(fresh_line(1, slice));
+      push(1'b1, 1'b0, lines[slice], 0);
+      push(1'b1, 1'b0, spare[slice], 0);
+    end
+    wait_quiet();
+
+    worst = 0;
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      latency_probe(1'b1, 1'b0, lines[slice], 1, worst);
+      latency_probe(1'b0, 1'b1, lines[slice], 1, worst);
+      latency_probe(1'b0, 1'b0, lines[slice], 1, worst);
+    end
+
+    // ---- Entries from an older epoch: the old-line read comes first. The
+    // slice first takes a segment for the region with another line, because
+    // a write that needs a segment waits for it.
+    open_region(1);
+    foreach (spare[slice])
+      push(1'b1, 1'b0, spare[slice], 0);
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      latency_probe(1'b0, 1'b1, lines[slice], 1, worst);
+      latency_probe(1'b1, 1'b0, lines[slice], 3, worst);
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    read_back(lines, 1'b1);
+    checkpoint("latency");
+  endtask
+
+  // ==========================================================================
+  // snapshot: logging, snapshot reads, open and close, same-line order
+  // ==========================================================================
+
+  task automatic test_snapshot();
+    logic [31:0] first[$];
+    logic [31:0] second[$];
+    logic [31:0] untouched[$];
+
+    power_up(8, 1'b1);
+    set_irq_enable(32'(1) << STATUS_CMD_DONE);
+
+    // ---- Disabled region: plain writes, refused snapshot reads and alias writes
+    for (int index = 0; index < 12; index++)
+      first.push_back(fresh_line(2, index % 4));
+    foreach (first[index]) begin
+      push(1'b1, 1'b0, first[index], 0);
+      push(1'b0, 1'b1, first[index], 0);
+      push(1'b1, 1'b1, first[index], 0);
+      push(1'b0, 1'b0, first[index], 0);
+    end
+    checkpoint("disabled region");
+
+    // ---- Open: first writes log, snapshot reads return the line at the open
+    snapshot_command(2, OP_OPEN, 1'b0);
+    checkpoint("open with CMD_DONE pending");
+    clear_sticky(32'(1) << STATUS_CMD_DONE);
+    check_irq("CMD_DONE cleared");
+    open_region(5);
+    for (int index = 0; index < 12; index++) begin
+      second.push_back(fresh_line(5, index % 4));
+      untouched.push_back(fresh_line(5, index % 4));
+    end
+    foreach (first[index]) begin
+      push(1'b0, 1'b1, first[index], 0);
+      push(1'b1, 1'b0, first[index], 0);
+      push(1'b0, 1'b1, first[index], 0);
+      push(1'b1, 1'b0, first[index], 0);
+      push(1'b0, 1'b0, first[index], 0);
+      push(1'b0, 1'b1, first[index], 0);
+    end
+    foreach (second[index]) begin
+      push(1'b1, 1'b0, second[index], 0);
+      push(1'b0, 1'b1, second[index], 0);
+      push(1'b1, 1'b1, second[index], 0);
+      push(1'b0, 1'b1, untouched[index], 0);
+    end
+    checkpoint("first writes");
+
+    // ---- Close: plain writes, refused snapshot reads, segments returned
+    close_region(2);
+    read_back(first, 1'b1);
+    checkpoint("closed region");
+
+    // ---- Reopen: the snapshot is the live data at the open
+    open_region(2);
+    read_back(first, 1'b1);
+    open_region(5);
+    read_back(second, 1'b1);
+    read_back(untouched, 1'b1);
+    checkpoint("reopened regions");
+
+    // ---- Same-line order at many spacings, and requests meeting a release
+    for (int kind = 0; kind < 5; kind++) begin
+      spacing_sweep(2, 0, 20, 1, kind, 1'b0);
+      spacing_sweep(5, 0, 20, 1, kind, 1'b1);
+    end
+    spacing_sweep(2, 180, 250, 2, 1, 1'b0);
+    spacing_sweep(5, 180, 250, 2, 2, 1'b0);
+    spacing_sweep(2, 180, 250, 2, 3, 1'b0);
+    meeting_cases();
+    checkpoint("same-line order");
+  endtask
+
+  // Cases of the specification's table of requests that meet on one line
+  task automatic meeting_cases();
+    logic [31:0] lines[$];
+    logic [31:0] line;
+    longint      base;
+
+    // ---- Write, snapshot read, write, snapshot read, live read back to back
+    line = fresh_line(5, 1);
+    base = cycle + 4;
+    push_at(1'b1, 1'b0, line, base);
+    push_at(1'b0, 1'b1, line, base + 1);
+    push_at(1'b1, 1'b0, line, base + 2);
+    push_at(1'b0, 1'b1, line, base + 3);
+    push_at(1'b0, 1'b0, line, base + 4);
+    wait_drained(5000);
+
+    // ---- Snapshot read, then first write in the next cycle
+    line = fresh_line(2, 3);
+    base = cycle + 4;
+    push_at(1'b0, 1'b1, line, base);
+    push_at(1'b1, 1'b0, line, base + 1);
+    push_at(1'b0, 1'b1, line, base + 2);
+    wait_drained(5000);
+
+    // ---- Live reads of a line while it is being logged
+    line = fresh_line(5, 0);
+    base = cycle + 4;
+    push_at(1'b1, 1'b0, line, base);
+    for (int step = 1; step < 12; step++)
+      push_at(step % 3 == 0, 1'b0, line, base + 17 * step);
+    wait_drained(5000);
+
+    // ---- Two lines of one set written while the other's fill is out
+    lines_in_set(5, 2, random.below(INDEX_SETS), 2, 1'b0, lines);
+    base = cycle + 4;
+    push_at(1'b1, 1'b0, lines[0], base);
+    push_at(1'b1, 1'b0, lines[1], base + 1);
+    push_at(1'b0, 1'b1, lines[0], base + 2);
+    push_at(1'b1, 1'b0, lines[0], base + 3);
+    push_at(1'b0, 1'b1, lines[1], base + 4);
+    wait_drained(5000);
+    read_back(lines, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // index: same-set updates, fills, evictions and write-backs
+  // ==========================================================================
+
+  task automatic test_index();
+    logic [31:0] lines[$];
+    logic [31:0] older[CHANNELS][$];
+    logic [31:0] all_lines[$];
+    longint      base;
+    int          spacings[$];
+
+    power_up(8, 1'b1);
+    open_regions(3, 4);
+
+    // ---- First writes into one set in consecutive cycles, entries from an
+    // older epoch
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines_in_set(3, slice, random.below(INDEX_SETS), 4, 1'b0, older[slice]);
+      foreach (older[slice][index])
+        push(1'b1, 1'b0, older[slice][index], 0);
+    end
+    wait_quiet();
+    open_region(3);
+    base = cycle + 4;
+    for (int slice = 0; slice < CHANNELS; slice++)
+      foreach (older[slice][index]) begin
+        push_at(1'b1, 1'b0, older[slice][index], base + 4 * index + slice);
+        all_lines.push_back(older[slice][index]);
+      end
+    wait_drained(20000);
+    read_back(all_lines, 1'b1);
+    checkpoint("same-set first writes on older entries");
+
+    // ---- First writes into one set in consecutive cycles, all missing
+    all_lines.delete();
+    base = cycle + 4;
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines_in_set(3, slice, random.below(INDEX_SETS), 3, 1'b0, lines);
+      foreach (lines[index]) begin
+        push_at(1'b1, 1'b0, lines[index], base + 3 * slice + index);
+        all_lines.push_back(lines[index]);
+      end
+    end
+    wait_drained(20000);
+    read_back(all_lines, 1'b1);
+    checkpoint("same-set first writes on misses");
+
+    // ---- An update of a set while a fill of that set is outstanding
+    spacings = '{1, 2, 3, 4, 6, 9, 14, 30, 70, 120, 170, 190, 198, 202, 206, 215, 240};
+    all_lines.delete();
+    foreach (spacings[index]) begin
+      lines_in_set(4, index % 4, random.below(INDEX_SETS), 3, 1'b0, lines);
+      push(1'b1, 1'b0, lines[1], 0);
+      push(1'b1, 1'b0, lines[2], 0);
+      foreach (lines[member])
+        all_lines.push_back(lines[member]);
+    end
+    wait_quiet();
+    open_region(4);
+    base = cycle + 4;
+    foreach (spacings[index]) begin
+      push_at(1'b1, 1'b0, all_lines[3 * index], base + 2 * index);
+      push_at(1'b1, 1'b0, all_lines[3 * index + 1], base + 2 * index + spacings[index]);
+      push_at(1'b0, 1'b1, all_lines[3 * index], base + 2 * index + spacings[index] + 1);
+      push_at(1'b1, 1'b0, all_lines[3 * index + 2], base + 2 * index + spacings[index] + 2);
+    end
+    wait_drained(20000);
+    read_back(all_lines, 1'b1);
+    checkpoint("updates during fills");
+
+    // ---- Evictions, write-backs and re-access of the evicted lines
+    spacings = '{1, 5, 20, 50, 100, 180, 260, 400};
+    all_lines.delete();
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines_in_set(3, slice, random.below(INDEX_SETS), 8, 1'b0, lines);
+      base = cycle + 4 + 40 * slice;
+      foreach (lines[index]) begin
+        push_at(1'b1, 1'b0, lines[index], base + 2 * index);
+        all_lines.push_back(lines[index]);
+      end
+      foreach (spacings[index]) begin
+        push_at(1'b1, 1'b0, lines[index % 4], base + 16 + spacings[index]);
+        push_at(1'b0, 1'b1, lines[(index + 1) % 4], base + 17 + spacings[index]);
+      end
+    end
+    wait_drained(20000);
+    read_back(all_lines, 1'b0);
+    checkpoint("evictions");
+
+    // ---- Two evictions into one bucket within a round trip, and a lookup
+    // of the bucket while they are written back
+    all_lines.delete();
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines_in_set(3, slice, random.below(INDEX_SETS), 7, 1'b1, lines);
+      base = cycle + 4 + 20 * slice;
+      foreach (lines[index]) begin
+        push_at(1'b1, 1'b0, lines[index], base + index);
+        all_lines.push_back(lines[index]);
+      end
+      push_at(1'b1, 1'b0, lines[0], base + 30);
+      push_at(1'b1, 1'b0, lines[1], base + 31);
+      push_at(1'b0, 1'b1, lines[2], base + 32);
+      push_at(1'b0, 1'b1, lines[0], base + 230);
+      push_at(1'b0, 1'b1, lines[1], base + 231);
+    end
+    wait_drained(20000);
+    read_back(all_lines, 1'b1);
+    checkpoint("two evictions into one bucket");
+
+    // ---- Entries found in their buckets after a new open
+    open_region(3);
+    read_back(all_lines, 1'b1);
+    checkpoint("bucket entries from an older epoch");
+  endtask
+
+  // ==========================================================================
+  // limits: register rules, full bucket, epoch wrap, free list
+  // ==========================================================================
+
+  task automatic apb_refusal(input bit write, input logic [11:0] address);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    apb_transfer(write, address, 32'hFFFF_FFFF, data, error, aborted);
+    if (!error || data !== '0)
+      fail($sformatf("APB %s of undefined address %03h: error %0b, data %08h",
+                     write ? "write" : "read", address, error, data));
+  endtask
+
+  task automatic test_limits();
+    logic [31:0] lines[$];
+    logic [31:0] wrap_lines[$];
+    logic [31:0] status;
+    longint      issued;
+
+    // ---- Register rules before initialization
+    power_up_resets();
+    check_reset_registers();
+    reg_write(REG_TABLE_SIZE, 32'd7);
+    reg_write(REG_TABLE_SIZE, 32'd25);
+    reg_expect(REG_TABLE_SIZE, 32'hFFFF_FFFF, 32'd16, "TABLE_SIZE after values out of range");
+    reg_write(REG_COMMAND, (32'(OP_OPEN) << 8) | 32'd3);
+    reg_expect(REG_EPOCH + 12'(4 * 3), 32'hFFFF_FFFF, 32'h0, "EPOCH[3] after a command before initialization");
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a command before initialization");
+    apb_refusal(1'b0, 12'h068);
+    apb_refusal(1'b1, 12'h0FC);
+    apb_refusal(1'b0, 12'h800);
+    apb_refusal(1'b1, 12'hFFC);
+    apb_refusal(1'b0, 12'h009);
+    apb_refusal(1'b1, 12'h016);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_EPOCH, 32'hFF);
+    reg_write(REG_FREE_COUNT, 32'h1FF);
+    reg_write(REG_REGION_ENABLE, 32'hFFFF);
+    reg_write(REG_MBIST_RESULT, 32'h7F_FFFF);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_expect(REG_EPOCH, 32'hFFFF_FFFF, 32'h0, "EPOCH[0] after a write");
+    reg_expect(REG_FREE_COUNT, 32'hFFFF_FFFF, 32'h0, "FREE_COUNT after a write");
+    reg_expect(REG_REGION_ENABLE, 32'hFFFF_FFFF, 32'h0, "REGION_ENABLE after a write");
+    reg_expect(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST_RESULT after a write");
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL");
+    reg_expect(REG_COMMAND, 32'hFFFF_FFFF, 32'h0, "COMMAND");
+    set_irq_enable(32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, STATUS_STICKY, "IRQ_ENABLE");
+
+    // ---- MBIST_START and INIT_START during initialization are ignored
+    fork
+      start_init(8);
+      begin
+        wait (initializing);
+        reg_write(REG_CONTROL, 32'(1) << CONTROL_MBIST_START);
+        reg_write(REG_CONTROL, 32'(1) << CONTROL_INIT_START);
+      end
+    join
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'(1) << STATUS_INIT_DONE, "STATUS after initialization");
+    issued = dram_requests[0] + dram_requests[1] + dram_requests[2] + dram_requests[3];
+    reg_write(REG_CONTROL, 32'(1) << CONTROL_INIT_START);
+    reg_write(REG_TABLE_SIZE, 32'd12);
+    reg_write(REG_COMMAND, 32'h0000_0007);
+    reg_write(REG_COMMAND, 32'h0000_0307);
+    wait_cycles(300);
+    if (dram_requests[0] + dram_requests[1] + dram_requests[2] + dram_requests[3] != issued)
+      fail("DRAM requests after an INIT_START written with INIT_DONE set");
+    reg_expect(REG_TABLE_SIZE, 32'hFFFF_FFFF, 32'd8, "TABLE_SIZE written after INIT_START");
+    checkpoint("register rules");
+
+    // ---- A command or MBIST_START while a command drains is ignored
+    open_region(7);
+    for (int count = 0; count < 24; count++)
+      push(1'b1, 1'b0, fresh_line(7, 0), 0);
+    dram_setting[0].stall_start = cycle + 20;
+    dram_setting[0].stall_end   = cycle + 1500;
+    wait_cycles(60);
+    hold_region(10);
+    reg_write(REG_COMMAND, (32'(OP_OPEN) << 8) | 32'd10);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_CMD_BUSY])
+      fail("STATUS.CMD_BUSY clear while a command drains behind a stalled DRAM port");
+    reg_write(REG_COMMAND, (32'(OP_OPEN) << 8) | 32'd11);
+    reg_write(REG_CONTROL, 32'(1) << CONTROL_MBIST_START);
+    do
+      reg_read(REG_STATUS, status);
+    while (status[STATUS_CMD_BUSY]);
+    board.command_done(10, OP_OPEN);
+    blocked_region = -1;
+    clear_sticky(32'(1) << STATUS_CMD_DONE);
+    checkpoint("command during a drain");
+
+    // ---- Full bucket: nine dirty entries evicted into one bucket of eight
+    open_region(6);
+    lines_in_set(6, 1, random.below(INDEX_SETS), 13, 1'b1, lines);
+    foreach (lines[index])
+      push_at(1'b1, 1'b0, lines[index], cycle + 4 + 24 * index);
+    wait_quiet();
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_BUCKET_FULL])
+      fail("STATUS.BUCKET_FULL not set after nine evictions into one bucket");
+    board.lost[6] = 1'b1;
+    board.sticky[STATUS_BUCKET_FULL] = 1'b1;
+    checkpoint("full bucket");
+    read_back(lines, 1'b1);
+    checkpoint("writes to a lost region");
+    clear_sticky(32'(1) << STATUS_BUCKET_FULL);
+    check_irq("after clearing BUCKET_FULL");
+    open_region(6);
+    read_back(lines, 1'b1);
+    checkpoint("region reopened after a full bucket");
+
+    // ---- Epoch wrap: 256 commands, the last scrubbing the index and buckets
+    open_region(9);
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines_in_set(9, slice, random.below(INDEX_SETS), 6, 1'b0, lines);
+      foreach (lines[index])
+        wrap_lines.push_back(lines[index]);
+    end
+    foreach (wrap_lines[index])
+      push(1'b1, 1'b0, wrap_lines[index], 0);
+    wait_quiet();
+    while (board.epoch[9] != 255) begin
+      snapshot_command(9, (board.epoch[9] % 7 == 3) ? OP_CLOSE : OP_OPEN, 1'b0);
+      if (board.epoch[9] % 64 == 0)
+        reg_expect(REG_EPOCH + 12'(4 * 9), 32'hFFFF_FFFF, 32'(board.epoch[9]), "EPOCH[9] while counting up");
+    end
+    reg_expect(REG_STATUS, 32'(1) << STATUS_EPOCH_SCRUB, 32'h0, "EPOCH_SCRUB before the wrap");
+    snapshot_command(9, OP_OPEN, 1'b0);
+    checkpoint("epoch wrap");
+    clear_sticky((32'(1) << STATUS_EPOCH_SCRUB) | (32'(1) << STATUS_CMD_DONE));
+    check_irq("after clearing EPOCH_SCRUB");
+    open_region(9);
+    read_back(wrap_lines, 1'b1);
+    checkpoint("epoch reused after the scrub");
+
+    // ---- Segments return to the free list on close
+    close_region(9);
+    close_region(6);
+    checkpoint("free list after closes");
+  endtask
+
+  // ==========================================================================
+  // open_traffic: commands and register reads under host traffic
+  // ==========================================================================
+
+  task automatic test_open_traffic();
+    bit          traffic_done;
+    logic [31:0] value;
+
+    power_up(8, 1'b1);
+    open_regions(0, 5);
+    set_irq_enable(32'(1) << STATUS_BUCKET_FULL);
+    gap_percent  = 10;
+    traffic_done = 1'b0;
+    fork
+      begin
+        for (int batch = 0; batch < 8; batch++) begin
+          push_mix(450, 30, 35, 30, 60, 0, 9, 4'hF, 500);
+          while (request_queue.size() > 100)
+            @(posedge core_clk);
+        end
+        wait_drained(60000);
+        traffic_done = 1'b1;
+      end
+      begin
+        while (!traffic_done) begin
+          wait_cycles(150 + random.below(400));
+          if (!traffic_done) begin
+            int region;
+            region = random.below(10);
+            snapshot_command(region, (board.enabled[region] && random.chance(30)) ? OP_CLOSE : OP_OPEN, 1'b1);
+          end
+        end
+      end
+      begin
+        while (!traffic_done) begin
+          reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID under traffic");
+          reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'(1) << STATUS_BUCKET_FULL, "IRQ_ENABLE under traffic");
+          reg_expect(REG_LOST_REGIONS, 32'hFFFF_FFFF, 32'h0, "LOST_REGIONS under traffic");
+          reg_expect(REG_TABLE_SIZE, 32'hFFFF_FFFF, 32'd8, "TABLE_SIZE under traffic");
+          reg_read(REG_STATUS, value);
+          if (value[STATUS_MBIST_BUSY] || !value[STATUS_INIT_DONE] || value[STATUS_BUCKET_FULL])
+            fail($sformatf("STATUS %08h under traffic", value));
+          if (blocked_region < 0) begin
+            reg_read(REG_REGION_ENABLE, value);
+            if (blocked_region < 0 && value[15:0] !== board.enable_mask())
+              fail($sformatf("REGION_ENABLE %04h under traffic, expected %04h", value[15:0], board.enable_mask()));
+          end
+        end
+      end
+    join
+    checkpoint("open and close under traffic");
+  endtask
+
+  // ==========================================================================
+  // reset_core: core reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    logic [31:0] stale[$];
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    real         offsets[$];
+    longint      accepted_before;
+
+    offsets = '{0.1, 0.3, 0.45, 0.2};
+    power_up(8, 1'b1);
+    for (int phase = 0; phase < 10; phase++) begin
+      open_regions(0, 3);
+      stale_bucket_setup(1, stale);
+      push_mix(700, 35, 35, 25, 50, 0, 5, 4'hF, 300);
+      wait_cycles(50 + random.below(200));
+      case (phase)
+        0, 3, 5: reset_at_phase(phase, 2000, offsets[phase % 4]);
+        1: begin
+          // Host port closed by a full response path
+          rsp_hold_start = cycle;
+          rsp_hold_end   = cycle + 3000;
+          progress_limit = 6000;
+          reset_at_phase(1, 2500, offsets[phase % 4]);
+        end
+        2: begin
+          rsp_ready_percent = 40;
+          reset_at_phase(2, 2000, offsets[phase % 4]);
+        end
+        4: begin
+          // DRAM port stalled with reads outstanding
+          dram_setting[1].stall_start = cycle + 2;
+          dram_setting[1].stall_end   = cycle + 400;
+          reset_at_phase(4, 350, offsets[phase % 4]);
+        end
+        6: begin
+          // In the middle of initialization
+          core_reset(CORE_RESET_CYCLES, 0.25);
+          reset_host_settings();
+          dram_defaults();
+          manual_init_start();
+          wait_cycles(300);
+          core_reset(CORE_RESET_CYCLES, 0.35);
+        end
+        7: begin
+          // While a snapshot command drains
+          fork
+            snapshot_command(2, OP_OPEN, 1'b1);
+            begin
+              wait_cycles(20);
+              core_reset(CORE_RESET_CYCLES, 0.15);
+            end
+          join
+        end
+        8: begin
+          // In each half cycle of an APB transfer
+          for (int offset = 0; offset < 8; offset++) begin
+            fork
+              begin
+                apb_transfer(offset % 2, REG_IRQ_ENABLE, 32'h0000_1000, data, error, aborted);
+                if (aborted)
+                  fail("APB transfer abandoned by a core reset alone");
+                if (error && offset % 2 == 0 && data !== '0)
+                  fail("APB transfer cut by a core reset returned data");
+              end
+              begin
+                @(posedge apb_clk);
+                #(APB_PERIOD_NS * (0.5 * offset) + 0.7);
+                core_reset(CORE_RESET_CYCLES, 0.4);
+              end
+            join
+            wait_cycles(30);
+            reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after a core reset");
+          end
+        end
+        default: begin
+          // In the first cycle in which the host port is open again
+          core_reset(CORE_RESET_CYCLES, 0.3);
+          reset_host_settings();
+          dram_defaults();
+          push_early_requests();
+          accepted_before = board.accepted;
+          manual_init_start();
+          for (int count = 0; count < 20000 && board.accepted == accepted_before; count++)
+            @(posedge core_clk);
+          if (board.accepted == accepted_before)
+            fail("host port not open after initialization");
+          #(core_period_ns * 0.3);
+          core_reset(CORE_RESET_CYCLES, 0.3);
+        end
+      endcase
+      recover_from_core_reset();
+      wait_drained(60000);
+      stale_bucket_check(1, stale);
+      checkpoint($sformatf("core reset in phase %0d", phase));
+    end
+  endtask
+
+  // ==========================================================================
+  // reset_apb: APB reset alone, at each cycle of a transfer
+  // ==========================================================================
+
+  task automatic test_reset_apb();
+    bit          traffic_done;
+    logic [31:0] data;
+    logic [31:0] enable_value;
+    bit          error;
+    bit          aborted;
+
+    // ---- APB reset while initialization runs
+    power_up_resets();
+    check_reset_registers();
+    push_early_requests();
+    fork
+      start_init(8);
+      begin
+        wait (initializing);
+        wait_cycles(40 + random.below(200));
+        apb_reset(APB_RESET_CYCLES, 0.6);
+      end
+    join
+    open_regions(0, 3);
+    set_irq_enable(32'(1) << STATUS_CMD_DONE);
+    snapshot_command(4, OP_OPEN, 1'b0);
+
+    traffic_done = 1'b0;
+    fork
+      begin
+        for (int batch = 0; batch < 8; batch++) begin
+          push_mix(300, 35, 35, 25, 50, 0, 4, 4'hF, 300);
+          while (request_queue.size() > 60)
+            @(posedge core_clk);
+        end
+        wait_drained(60000);
+        traffic_done = 1'b1;
+      end
+      begin
+        // ---- In each half cycle of a transfer, under host traffic
+        for (int offset = 0; offset < 14; offset++) begin
+          enable_value = (offset % 3 == 0) ? 32'h0 : (32'(1) << STATUS_CMD_DONE);
+          fork
+            apb_transfer(offset % 2, (offset % 4 < 2) ? REG_IRQ_ENABLE : REG_STATUS,
+                         (offset % 4 < 2) ? enable_value : 32'h0, data, error, aborted);
+            begin
+              @(posedge apb_clk);
+              #(APB_PERIOD_NS * (0.5 * offset) + 0.3 * (offset % 3) + 0.4);
+              apb_reset(APB_RESET_CYCLES, 0.6 + 0.1 * (offset % 4));
+            end
+          join
+          if (offset % 3 == 1) begin
+            // A transfer offered during the reset is not taken
+            fork
+              apb_reset(2 * APB_RESET_CYCLES, 0.9);
+              begin
+                #1.0;
+                apb_transfer(1'b1, REG_IRQ_ENABLE, 32'h0, data, error, aborted);
+                if (!aborted)
+                  fail("APB transfer completed during an APB reset");
+              end
+            join
+          end
+          // First cycle after the reset ends
+          reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after an APB reset");
+          reg_read(REG_IRQ_ENABLE, data);
+          if (data !== irq_enable && data !== (enable_value & STATUS_STICKY))
+            fail($sformatf("IRQ_ENABLE %08h after an abandoned write", data));
+          set_irq_enable(32'(1) << STATUS_CMD_DONE);
+          check_irq("after an APB reset");
+          wait_cycles(random.below(100));
+        end
+
+        // ---- While a command runs
+        fork
+          snapshot_command(3, OP_OPEN, 1'b0);
+          begin
+            wait (blocked_region == 3);
+            repeat (3 + random.below(6)) @(posedge apb_clk);
+            apb_reset(APB_RESET_CYCLES, 0.5);
+          end
+        join
+      end
+    join
+    checkpoint("APB resets under traffic");
+
+    // ---- While MBIST runs
+    push_mix(400, 35, 35, 25, 50, 0, 4, 4'hF, 300);
+    wait_cycles(100);
+    fork
+      run_mbist('0);
+      begin
+        wait (host_closed_until == NEVER);
+        wait_cycles(600);
+        apb_reset(APB_RESET_CYCLES, 0.2);
+      end
+    join
+    open_regions(0, 3);
+    push_mix(300, 35, 35, 25, 50, 0, 4, 4'hF, 300);
+    checkpoint("APB reset during MBIST");
+  endtask
+
+  // ==========================================================================
+  // reset_both: both resets together in mid-traffic
+  // ==========================================================================
+
+  task automatic test_reset_both();
+    logic [31:0] stale[$];
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+
+    power_up(8, 1'b1);
+    for (int variant = 0; variant < 6; variant++) begin
+      open_regions(0, 2);
+      stale_bucket_setup(1, stale);
+      push_mix(600, 35, 35, 25, 50, 0, 4, 4'hF, 300);
+      wait_cycles(80 + random.below(200));
+      #(core_period_ns * 0.1 * (variant + 1));
+      case (variant)
+        0: both_resets(0.2, 0.7);
+        1: begin
+          // Core held past the APB reset: APB transfers end with an error
+          apb_rst_n    = 1'b0;
+          apb_in_reset = 1'b1;
+          fork
+            core_reset(20 * CORE_RESET_CYCLES, 0.1);
+            begin
+              repeat (APB_RESET_CYCLES) @(posedge apb_clk);
+              #0.3;
+              apb_rst_n    = 1'b1;
+              apb_in_reset = 1'b0;
+              apb_transfer(1'b0, REG_ID, '0, data, error, aborted);
+              if (!error || data !== '0)
+                fail($sformatf("APB read in core reset: error %0b, data %08h", error, data));
+              apb_transfer(1'b1, REG_IRQ_ENABLE, 32'hFFFF_FFFF, data, error, aborted);
+              if (!error)
+                fail("APB write in core reset answered without an error");
+            end
+          join
+        end
+        2: begin
+          // Core first, APB while the core is in reset
+          fork
+            core_reset(CORE_RESET_CYCLES, 0.3);
+            begin
+              wait_cycles(7);
+              apb_reset(APB_RESET_CYCLES, 0.2);
+            end
+          join
+        end
+        3: begin
+          // APB first, core during the APB reset
+          fork
+            apb_reset(APB_RESET_CYCLES, 0.5);
+            begin
+              repeat (2) @(posedge apb_clk);
+              core_reset(CORE_RESET_CYCLES, 0.25);
+            end
+          join
+        end
+        4: begin
+          // Both during an APB transfer
+          fork
+            apb_transfer(1'b0, REG_STATUS, '0, data, error, aborted);
+            begin
+              repeat (2) @(posedge apb_clk);
+              #3.3;
+              both_resets(0.35, 0.15);
+            end
+          join
+        end
+        default: begin
+          // Both during initialization
+          both_resets(0.2, 0.2);
+          reset_host_settings();
+          dram_defaults();
+          manual_init_start();
+          wait_cycles(200);
+          both_resets(0.4, 0.6);
+        end
+      endcase
+      check_reset_registers();
+      recover_from_core_reset();
+      wait_drained(60000);
+      stale_bucket_check(1, stale);
+      checkpoint($sformatf("both resets, variant %0d", variant));
+    end
+  endtask
+
+  // ==========================================================================
+  // mbist: MBIST under traffic, with the fault named by +sve_sram_fault
+  // ==========================================================================
+
+  task automatic test_mbist();
+    string kind;
+
+    kind = "";
+    void'($value$plusargs("sve_sram_fault=%s", kind));
+    fault_mask    = fault_bits(kind);
+    test_clock_on = 1'b1;
+    #0.1;
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    check_shift_clock();
+    power_up(8, 1'b1);
+    set_irq_enable(32'(1) << STATUS_SNAPSHOTS_DISCARDED);
+    open_regions(0, 3);
+    push_mix(600, 30, 40, 25, 50, 0, 5, 4'hF, 200);
+    wait_cycles(300);
+    run_mbist(fault_mask);
+    open_regions(0, 3);
+    push_mix(600, 30, 40, 25, 50, 0, 5, 4'hF, 200);
+    checkpoint("traffic after MBIST");
+  endtask
+
+  // ==========================================================================
+  // stress: reordering memory, stalls, full response path, MBIST
+  // ==========================================================================
+
+  task automatic test_stress();
+    logic [31:0] lines[$];
+    logic [31:0] line;
+
+    power_up(8, 1'b1);
+    open_regions(0, 7);
+    set_irq_enable(STATUS_STICKY);
+
+    // ---- Reordering memory with ready stalls, host with gaps
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      dram_setting[channel].jitter        = 60;
+      dram_setting[channel].ready_percent = 85;
+    end
+    gap_percent       = 5;
+    rsp_ready_percent = 70;
+    push_mix(1500, 30, 40, 25, 60, 0, 9, 4'hF, 400);
+    checkpoint("reordering memory");
+
+    // ---- host_rsp_ready low past the staging, both pairs returning in the
+    // same cycles
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      dram_setting[channel].jitter        = 0;
+      dram_setting[channel].ready_percent = 100;
+      dram_setting[channel].burst_period  = 32;
+      dram_setting[channel].burst_length  = 8;
+    end
+    gap_percent       = 0;
+    rsp_ready_percent = 100;
+    progress_limit    = 8000;
+    push_mix(900, 70, 15, 15, 40, 0, 9, 4'hF, 400);
+    wait_cycles(20);
+    rsp_hold_start = cycle + 40;
+    rsp_hold_end   = cycle + 40 + 12 * STAGING_LINES + 800;
+    wait_drained(60000);
+    dram_defaults();
+    reset_host_settings();
+    checkpoint("response path full");
+
+    // ---- One DRAM port stalled for 400 cycles under a write burst
+    for (int count = 0; count < 240; count++) begin
+      line = fresh_line(random.below(8), 2);
+      lines.push_back(line);
+      push(1'b1, 1'b0, line, 0);
+      if (count % 3 == 0)
+        push(1'b1, 1'b0, lines[random.below(lines.size())], 0);
+    end
+    dram_setting[2].stall_start = cycle + 30;
+    dram_setting[2].stall_end   = cycle + 430;
+    push_mix(400, 40, 40, 20, 50, 0, 7, 4'hB, 400);
+    wait_drained(60000);
+    read_back(lines, 1'b0);
+    checkpoint("stalled DRAM port");
+
+    // ---- Commands under reordering traffic
+    for (int channel = 0; channel < CHANNELS; channel++)
+      dram_setting[channel].jitter = 30;
+    push_mix(600, 30, 40, 25, 60, 0, 9, 4'hF, 400);
+    wait_cycles(100);
+    open_region(2);
+    close_region(6);
+    open_region(9);
+    wait_drained(60000);
+    dram_defaults();
+    checkpoint("commands under reordering");
+
+    // ---- MBIST started under traffic passes, and needs initialization
+    push_mix(800, 30, 40, 25, 60, 0, 9, 4'hF, 400);
+    wait_cycles(150);
+    run_mbist('0);
+    open_regions(0, 3);
+    push_mix(600, 30, 40, 25, 60, 0, 5, 4'hF, 400);
+    checkpoint("traffic after MBIST");
+  endtask
