@@ -234,7 +234,8 @@ def check_top_macros(plan, masters, macros):
     for left, right in zip(boxes, boxes[1:]):
         gap = right[0] - left[2]
         check(0 < gap <= CHANNEL + TOLERANCE, f"channel between slices {gap:.2f} um, at most {CHANNEL:g}")
-    check(all(box[1] <= plan["die"][1] + TOLERANCE for box in boxes), "slices on the south edge")
+    check(all(box[1] <= plan["die"][1] + plan["south_feed"] + TOLERANCE for box in boxes),
+          "slices on the south edge")
 
 
 def edge_of(pin, die, notch=None):

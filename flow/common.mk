@@ -31,6 +31,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ADDITIONAL_FAST_LIB
 
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/dont_use.tcl
 export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+# Macros are placed by script; the stock placer only keeps cells off them
+export MACRO_PLACE_HALO   = 2 2
 export MIN_ROUTING_LAYER  = M2
 export MIN_CLK_ROUTING_LAYER = M4
 

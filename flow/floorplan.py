@@ -16,7 +16,7 @@ from pathlib import Path
 # ------------------------------------------------------------------------------
 
 UTILIZATION    = 0.63     # cells and macros over the slice core, keep-outs left out
-CHANNEL        = 12.0     # between slices, and between slices and the top's region
+CHANNEL        = 11.988   # at most 12 um, a whole number of sites
 BAND_HEIGHT    = 45.0     # east-pair buses, stages and shift clock trunks
 NOTCH_WIDTH    = 0.55     # of the bounding box width
 NOTCH_HEIGHT   = 0.40     # of the bounding box height
@@ -27,6 +27,7 @@ CORE_MARGIN    = 1.08     # die edge to rows, 20 sites and 4 rows
 PIN_KEEPOUT    = 5.0      # in front of a macro's pin edge
 MACRO_HALO     = 2.0      # around the other macro edges
 EDGE_STRIP     = 10.0     # port registers between the pins and the macros
+SOUTH_FEED     = 2.16     # top's DRAM pins to the slices' south pins
 
 SITE_WIDTH     = 0.054
 ROW_HEIGHT     = 0.27
@@ -162,7 +163,7 @@ def top_outline(area, macros, slice_plan):
     slice_height = slice_plan["die"][3]
 
     width = SLICES * slice_width + (SLICES - 1) * CHANNEL
-    band_bottom = slice_height + CHANNEL
+    band_bottom = SOUTH_FEED + slice_height + CHANNEL
     height = snap_up((band_bottom + BAND_HEIGHT) / (1.0 - NOTCH_HEIGHT), HEIGHT_STEP)
     notch_bottom = snap_up(height * (1.0 - NOTCH_HEIGHT), HEIGHT_STEP)
     notch_left = snap_up(width * (1.0 - NOTCH_WIDTH), WIDTH_STEP)
@@ -170,13 +171,13 @@ def top_outline(area, macros, slice_plan):
     slices = []
     for index in range(SLICES):
         slices.append({"name": f"u_slice{index}",
-                       "origin": [round_grid(index * (slice_width + CHANNEL)), 0.0],
+                       "origin": [round_grid(index * (slice_width + CHANNEL)), SOUTH_FEED],
                        "orientation": "R0"})
 
+    macro_area = sum(w * h for m, _, w, h in macros if m != "sve_slice")
     die_area = width * height
     outline_area = die_area - (width - notch_left) * (height - notch_bottom)
-    region_area = outline_area - SLICES * slice_width * slice_height \
-        - (SLICES - 1) * CHANNEL * slice_height - width * CHANNEL
+    region_area = outline_area - width * band_bottom
 
     # Bumps on a 50 um grid over the outline, VDD and VSS alternating
     bumps = []
@@ -200,15 +201,16 @@ def top_outline(area, macros, slice_plan):
                   round_grid(width), round_grid(height)],
         "band": [round_grid(band_bottom), round_grid(notch_bottom)],
         "channel": CHANNEL,
+        "south_feed": SOUTH_FEED,
         "slice_size": [slice_width, slice_height],
         "slices": slices,
         "divider": [round_grid(width / 2), round_grid((band_bottom + notch_bottom) / 2)],
         "cell_area_um2": round(area["cells"], 1),
-        "macro_area_um2": round(area["macros"], 1),
+        "macro_area_um2": round(macro_area, 1),
         "die_area_um2": round(die_area, 1),
         "outline_area_um2": round(outline_area, 1),
         "region_area_um2": round(region_area, 1),
-        "utilization": round((area["cells"] + area["macros"]) / region_area, 4),
+        "utilization": round((area["cells"] + macro_area) / region_area, 4),
         "flops": area["flops"],
         "macro_halo": MACRO_HALO,
         "pin_keepout": PIN_KEEPOUT,
@@ -241,6 +243,7 @@ def write_make(plan, path):
             "export FLOORPLAN_NOTCH     = " + " ".join(f"{v:g}" for v in plan["notch"]),
             "export FLOORPLAN_BAND      = " + " ".join(f"{v:g}" for v in plan["band"]),
             f"export FLOORPLAN_CHANNEL   = {plan['channel']:g}",
+            f"export FLOORPLAN_SOUTH_FEED = {plan['south_feed']:g}",
             "export FLOORPLAN_SLICE     = " + " ".join(f"{v:g}" for v in plan["slice_size"]),
             "export FLOORPLAN_DIVIDER   = " + " ".join(f"{v:g}" for v in plan["divider"]),
             f"export FLOORPLAN_BUMP_PITCH = {plan['bump_pitch']:g}",

@@ -109,7 +109,7 @@ place-top:
 picture-top:
 	QT_QPA_PLATFORM=offscreen \
 	  PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(ABSTRACT_DIR)/sve_slice.lef" \
-	  PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(BUILD_DIR)/top/top-place.png PICTURE_RESOLUTION=1.0 \
+	  PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(BUILD_DIR)/top/top-place.png PICTURE_RESOLUTION=0.25 \
 	  $(PICTURE_EXE) -exit -no_splash $(FLOW_DIR)/picture.tcl
 
 check-top:

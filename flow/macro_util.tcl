@@ -38,10 +38,11 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($unit)}] [expr {[$master getHeight] / double($unit)}]]
 }
 
-# Lower-left corner of the placed outline, snapped to the site and row grid
+# Lower-left corner of the placed outline, snapped down to the site and row
+# grid, so a macro set against the north or east edge stays inside
 proc place_at {inst x y orientation} {
-  set x [expr {round($x / 0.054) * 0.054}]
-  set y [expr {round($y / 0.27) * 0.27}]
+  set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+  set y [expr {floor($y / 0.27 + 1e-6) * 0.27}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

@@ -17,11 +17,14 @@ set channel $::env(FLOORPLAN_CHANNEL)
 
 # The slices are placed later, so their outlines are taken from the floorplan.
 # A channel under 14 um wide would hold rows without taps, so it is kept plain.
-set cuts [list [list $notch_left $notch_bottom $notch_right $notch_top]]
+# The notch takes two rows more on its open sides, whose rails its
+# obstructions would cut off from the grid.
+set feed [expr {$::env(FLOORPLAN_SOUTH_FEED) + $slice_height + $channel}]
+set margin 0.54
+set cuts [list [list [expr {$notch_left - $margin}] [expr {$notch_bottom - $margin}] $notch_right $notch_top]]
 for {set index 0} {$index < 4} {incr index} {
   set left [expr {$index * ($slice_width + $channel)}]
-  lappend cuts [list [expr {$left - $channel}] 0 \
-                     [expr {$left + $slice_width + $channel}] [expr {$slice_height + $channel}]]
+  lappend cuts [list [expr {$left - $channel}] 0 [expr {$left + $slice_width + $channel}] $feed]
 }
 
 clip_rows $cuts

@@ -1,0 +1,60 @@
+# ==============================================================================
+# macros.tcl : slices and top macros placed from the data flow
+# ==============================================================================
+
+source $::env(FLOW_DIR)/macro_util.tcl
+
+lassign [core_box] core_left core_bottom core_right core_top
+lassign $::env(FLOORPLAN_NOTCH) notch_left notch_bottom notch_right notch_top
+lassign $::env(FLOORPLAN_SLICE) slice_width slice_height
+set channel $::env(FLOORPLAN_CHANNEL)
+set keepout $::env(FLOORPLAN_KEEPOUT)
+set halo    $::env(FLOORPLAN_HALO)
+
+# ------------------------------------------------------------------------------
+# Slices: south edge, west to east, one orientation
+# ------------------------------------------------------------------------------
+
+# A short feed below each slice joins the top's DRAM pins on the die edge to
+# the slice's own, which the slice's obstructions would otherwise cover.
+set x 0.0
+foreach slice [find_macros sve_slice u_slice*] {
+  place_at $slice $x $::env(FLOORPLAN_SOUTH_FEED) R0
+  set x [expr {$x + $slice_width + $channel}]
+}
+
+# ------------------------------------------------------------------------------
+# Response staging: next to the host response register at the host edge
+# ------------------------------------------------------------------------------
+
+# Stacked against the north edge, mirrored so that the pins face east, with
+# the egress logic between them and the host pins.
+set egress_width 30.0
+set staging [find_macros fakeram7_64x256 *u_host_egress*]
+set staging_y $core_top
+foreach macro $staging {
+  lassign [macro_size $macro] staging_width staging_height
+  set staging_x [expr {$notch_left - $egress_width - $staging_width}]
+  set staging_y [expr {$staging_y - $staging_height}]
+  place_at $macro $staging_x $staging_y MY
+  set staging_y [expr {$staging_y - 2 * $halo}]
+}
+
+# ------------------------------------------------------------------------------
+# Context links: beside the context logic in the north-west block
+# ------------------------------------------------------------------------------
+
+# The context unit talks to every slice, to the host ingress and to the
+# registers on the west edge, so it sits mid-way across the block, just above
+# the band, with its pins toward the host side.
+set links [find_macro fakeram_256x64 *u_context*]
+lassign [macro_size $links] links_width links_height
+place_at $links [expr {($core_left + $staging_x) / 2}] [expr {$notch_bottom + $halo}] MY
+
+# ------------------------------------------------------------------------------
+# Pin-escape keep-outs
+# ------------------------------------------------------------------------------
+
+foreach macro [concat $staging $links] {
+  pin_keepout $macro $keepout $halo
+}
