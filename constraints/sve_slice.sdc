@@ -135,6 +135,13 @@ if {$functional} {
     set_input_delay  {*}$core -min 0   $dram_inputs
     set_output_delay {*}$core -max 420 $dram_outputs
     set_output_delay {*}$core -min 0   $dram_outputs
+
+    # Scan pins carry nothing in func but stay timed at the core clock: the
+    # top's 100 ps plus its route from the west edge, half the period in all
+    set_input_delay  {*}$core -max 476 $scan_inputs
+    set_input_delay  {*}$core -min 0   $scan_inputs
+    set_output_delay {*}$core -max 476 $scan_outputs
+    set_output_delay {*}$core -min 0   $scan_outputs
 }
 
 # ==============================================================================
@@ -159,10 +166,10 @@ if {$test} {
     set_output_delay {*}$shift -min 0    {*}$add $dram_outputs
 
     # Scan chains: the top's budget plus 1.5 ns for its route from the west edge
-    set_input_delay  {*}$shift -max 5500 $scan_inputs
-    set_input_delay  {*}$shift -min 2000 $scan_inputs
-    set_output_delay {*}$shift -max 5500 $scan_outputs
-    set_output_delay {*}$shift -min 0    $scan_outputs
+    set_input_delay  {*}$shift -max 5500 {*}$add $scan_inputs
+    set_input_delay  {*}$shift -min 2000 {*}$add $scan_inputs
+    set_output_delay {*}$shift -max 5500 {*}$add $scan_outputs
+    set_output_delay {*}$shift -min 0    {*}$add $scan_outputs
 }
 
 # Scan enable switches in the flow only; every other mode holds it

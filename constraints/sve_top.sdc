@@ -205,6 +205,13 @@ if {$functional} {
     set_input_delay  {*}$apb -min 0    $apb_inputs
     set_output_delay {*}$apb -max 4000 $apb_outputs
     set_output_delay {*}$apb -min 0    $apb_outputs
+
+    # Scan pins carry nothing in func but stay timed at the core clock. The
+    # tester's share is small, so the route to a slice fits in the period.
+    set_input_delay  {*}$core -max 100 [get_ports scan_in*]
+    set_input_delay  {*}$core -min 0   [get_ports scan_in*]
+    set_output_delay {*}$core -max 100 [get_ports scan_out*]
+    set_output_delay {*}$core -min 0   [get_ports scan_out*]
 }
 
 # ==============================================================================
@@ -227,10 +234,10 @@ if {$test} {
     set_output_delay {*}$shift(0) -min 0    {*}$add [concat $host_outputs $apb_outputs]
 
     # Scan chains of the top
-    set_input_delay  {*}$shift(0) -max 4000 [get_ports $scan_in_names(top)]
-    set_input_delay  {*}$shift(0) -min 2000 [get_ports $scan_in_names(top)]
-    set_output_delay {*}$shift(0) -max 4000 [get_ports $scan_out_names(top)]
-    set_output_delay {*}$shift(0) -min 0    [get_ports $scan_out_names(top)]
+    set_input_delay  {*}$shift(0) -max 4000 {*}$add [get_ports $scan_in_names(top)]
+    set_input_delay  {*}$shift(0) -min 2000 {*}$add [get_ports $scan_in_names(top)]
+    set_output_delay {*}$shift(0) -max 4000 {*}$add [get_ports $scan_out_names(top)]
+    set_output_delay {*}$shift(0) -min 0    {*}$add [get_ports $scan_out_names(top)]
 
     # DRAM channels and scan chains of each slice
     for {set slice 0} {$slice < 4} {incr slice} {
@@ -238,10 +245,10 @@ if {$test} {
         set_input_delay  {*}$shift($slice) -min 2000 {*}$add $dram_inputs($slice)
         set_output_delay {*}$shift($slice) -max 4000 {*}$add $dram_outputs($slice)
         set_output_delay {*}$shift($slice) -min 0    {*}$add $dram_outputs($slice)
-        set_input_delay  {*}$shift($slice) -max 4000 [get_ports $scan_in_names($slice)]
-        set_input_delay  {*}$shift($slice) -min 2000 [get_ports $scan_in_names($slice)]
-        set_output_delay {*}$shift($slice) -max 4000 [get_ports $scan_out_names($slice)]
-        set_output_delay {*}$shift($slice) -min 0    [get_ports $scan_out_names($slice)]
+        set_input_delay  {*}$shift($slice) -max 4000 {*}$add [get_ports $scan_in_names($slice)]
+        set_input_delay  {*}$shift($slice) -min 2000 {*}$add [get_ports $scan_in_names($slice)]
+        set_output_delay {*}$shift($slice) -max 4000 {*}$add [get_ports $scan_out_names($slice)]
+        set_output_delay {*}$shift($slice) -min 0    {*}$add [get_ports $scan_out_names($slice)]
     }
 }
 
