@@ -201,9 +201,22 @@ module sve_index_miss
   logic                   order_pop;
   logic [VICTIM_BITS-1:0] head_victim;
   logic [BUCKET_BITS-1:0] head_bucket;
+  logic                   head_fresh;
 
-  assign head_victim = order[order_head];
-  assign head_bucket = victim_buckets[head_victim];
+  // The head and its bucket are registered, so a write-back starts from
+  // registered values only. They are taken as current one cycle after the
+  // head last changed.
+  always_ff @(posedge clock) begin
+    head_victim <= order[order_head];
+    head_bucket <= victim_buckets[order[order_head]];
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || initialize)
+      head_fresh <= 1'b0;
+    else
+      head_fresh <= (order_count != '0) && !order_pop;
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n || initialize) begin
@@ -431,7 +444,7 @@ module sve_index_miss
 
   assign lock_bucket  = bucket_hash(lock_line) & mask;
   assign ahead_bucket = bucket_hash(ahead_line) & mask;
-  assign query_head   = !lock_valid;
+  assign query_head   = !lock_valid && head_fresh;
   assign query_bucket = query_head ? head_bucket[LOCK_BITS-1:0] : lock_bucket[LOCK_BITS-1:0];
 
   always_comb begin
@@ -475,11 +488,20 @@ module sve_index_miss
   logic [10:0]                clear_cycles;
   logic [6:0]                 scrub_outstanding;
   logic                       request_free;
+  logic                       skid_valid;
+  logic                       skid_write;
+  logic [DRAM_ADDR_BITS-1:0]  skid_address;
+  logic [DRAM_TAG_BITS-1:0]   skid_tag;
+  logic                       new_write;
+  logic [DRAM_ADDR_BITS-1:0]  new_address;
+  logic [DRAM_TAG_BITS-1:0]   new_tag;
+  logic                       new_valid;
+  logic                       request_load;
   logic                       clear_issue;
   logic                       scrub_issue;
   logic                       writeback_issue;
 
-  assign request_free    = !request_valid || request_take;
+  assign request_free    = !skid_valid;
   assign sweep_last      = (sweep_bucket[BUCKET_BITS-1:0] == mask) || sweep_bucket[BUCKET_BITS];
   assign clear_issue     = (mode == MODE_CLEAR) && !sweep_bucket[BUCKET_BITS] && request_free;
   assign scrub_issue     = (mode == MODE_SCRUB) && !sweep_bucket[BUCKET_BITS] && request_free && image_available;
@@ -521,13 +543,13 @@ module sve_index_miss
           clear_cycles <= clear_cycles + 1'b1;
         scrub_outstanding <= scrub_outstanding + 7'(scrub_issue) - 7'(bucket_written && bucket_written_scrub);
         if ((mode == MODE_CLEAR) && sweep_bucket[BUCKET_BITS] && (clear_cycles == 11'(CLEAR_CYCLES))
-         && !index_sweep_busy && request_free) begin
+         && !index_sweep_busy && !request_valid && !skid_valid) begin
           mode        <= MODE_RUN;
           initialized <= 1'b1;
           busy        <= 1'b0;
         end
         if ((mode == MODE_SCRUB) && sweep_bucket[BUCKET_BITS] && (scrub_outstanding == '0)
-         && !index_sweep_busy && request_free) begin
+         && !index_sweep_busy && !request_valid && !skid_valid) begin
           mode <= MODE_RUN;
           busy <= 1'b0;
         end
@@ -535,30 +557,47 @@ module sve_index_miss
     end
   end
 
-  // Request register toward the arbiter
+  // Request register toward the arbiter, with a skid register so that a new
+  // request is decided from registered state alone
+  assign new_valid = clear_issue || scrub_issue || writeback_issue;
+
+  always_comb begin
+    new_write   = 1'b0;
+    new_address = bucket_address(head_bucket);
+    new_tag     = merge_tag(1'b0, head_victim, image_line);
+    if (clear_issue) begin
+      new_write   = 1'b1;
+      new_address = bucket_address(sweep_bucket[BUCKET_BITS-1:0]);
+      new_tag     = '0;
+    end else if (scrub_issue) begin
+      new_address = bucket_address(sweep_bucket[BUCKET_BITS-1:0]);
+      new_tag     = merge_tag(1'b1, '0, image_line);
+    end
+  end
+
+  assign request_load = !request_valid || request_take;
+
   always_ff @(posedge clock) begin
     if (!reset_n || init_start) begin
       request_valid <= 1'b0;
-    end else if (clear_issue || scrub_issue || writeback_issue) begin
-      request_valid <= 1'b1;
-    end else if (request_take) begin
-      request_valid <= 1'b0;
+      skid_valid    <= 1'b0;
+    end else if (request_load) begin
+      request_valid <= skid_valid || new_valid;
+      skid_valid    <= 1'b0;
+    end else if (new_valid) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (clear_issue) begin
-      request_write   <= 1'b1;
-      request_address <= bucket_address(sweep_bucket[BUCKET_BITS-1:0]);
-      request_tag     <= '0;
-    end else if (scrub_issue) begin
-      request_write   <= 1'b0;
-      request_address <= bucket_address(sweep_bucket[BUCKET_BITS-1:0]);
-      request_tag     <= merge_tag(1'b1, '0, image_line);
-    end else if (writeback_issue) begin
-      request_write   <= 1'b0;
-      request_address <= bucket_address(head_bucket);
-      request_tag     <= merge_tag(1'b0, head_victim, image_line);
+    if (request_load) begin
+      request_write   <= skid_valid ? skid_write : new_write;
+      request_address <= skid_valid ? skid_address : new_address;
+      request_tag     <= skid_valid ? skid_tag : new_tag;
+    end else if (new_valid) begin
+      skid_write   <= new_write;
+      skid_address <= new_address;
+      skid_tag     <= new_tag;
     end
   end
 
@@ -646,6 +685,6 @@ module sve_index_miss
   // Status
   // ==========================================================================
 
-  assign idle = (victim_valid == '0) && (miss_used == '0) && !request_valid && !busy;
+  assign idle = (victim_valid == '0) && (miss_used == '0) && !request_valid && !skid_valid && !busy;
 
 endmodule
