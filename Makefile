@@ -44,6 +44,9 @@ $(eval $(call missing_fragment,floorplan,flow/flow.mk))
 $(eval $(call missing_fragment,place,flow/flow.mk))
 endif
 
+# Layout starts from the synthesized netlists
+floorplan place: synth
+
 # ==============================================================================
 # Synthesis
 # ==============================================================================
@@ -104,3 +107,42 @@ signoff: $(foreach level,$(LEVELS),signoff-$(level))
 
 # Other fragments add their checks as prerequisites of test
 test:
+
+# ------------------------------------------------------------------------------
+# make ci : what every landing runs, step by step, with a closing tally
+# ------------------------------------------------------------------------------
+
+CI_OUT   := $(BUILD)/signoff_ci
+CI_STEPS := test synth-slice synth-top \
+            ci-function-sve_slice ci-function-sve_top \
+            floorplan-slice place-slice abstract-slice floorplan-top place-top \
+            ci-early-sve_slice ci-early-sve_top
+
+# Function checks of each level's RTL and bench, the lock included
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/$*
+
+# Constraints and taps of each placed level
+ci-early-sve_slice:
+	$(SIGNOFF) run signoff/sve_slice.toml -j $(SIGNOFF_CORES) \
+	  --early $(BUILD)/flow/slice/results/asap7/sve_slice/base/3_place.def --out $(CI_OUT)/sve_slice.early
+
+ci-early-sve_top:
+	$(SIGNOFF) run signoff/sve_top.toml -j $(SIGNOFF_CORES) \
+	  --early $(BUILD)/flow/top/results/asap7/sve_top/base/3_place.def --out $(CI_OUT)/sve_top.early
+
+.PHONY: ci ci-early-sve_slice ci-early-sve_top
+
+# Every step runs, even after a failure, so one landing shows every fault
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== ci step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "==== ci step $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "==== ci step $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
