@@ -366,6 +366,7 @@ def check_chains(layout, masters):
     stitched = set()
     lengths = []
     mixed = []
+    open_ends = []
     bit = 0
     while f"scan_in[{bit}]" in port_net:
         net = port_net[f"scan_in[{bit}]"]
@@ -378,8 +379,8 @@ def check_chains(layout, masters):
             flop, reached = next_flop(output) if output else (None, set())
         if chain:
             _, reached = next_flop(net_of[(chain[-1], "QN")])
-            port = port_net.get(f"scan_out[{bit}]")
-            check(port in reached, f"chain {bit} ends at scan_out[{bit}]")
+            if port_net.get(f"scan_out[{bit}]") not in reached:
+                open_ends.append(bit)
             lengths.append(len(chain))
             roots = {clock_root(net_of[(name, "CLK")]) for name in chain}
             if len(roots) > 1:
@@ -387,6 +388,7 @@ def check_chains(layout, masters):
         bit += 1
 
     check(bool(lengths), f"scan chains found ({len(lengths)})")
+    check(not open_ends, f"each chain ends at its own scan_out ({len(open_ends)} do not)")
     if lengths:
         check(max(lengths) <= CHAIN_LIMIT,
               f"chains hold at most {CHAIN_LIMIT} flops (longest {max(lengths)}, {len(lengths)} chains)")

@@ -47,3 +47,4 @@ export SCAN_ENABLE_FANOUT = 32
 
 export POST_FLOORPLAN_TCL            ?= $(FLOW_DIR)/scan/swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scan/stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl

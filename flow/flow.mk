@@ -7,7 +7,7 @@ FLOW_DIR    := $(PROJECT_DIR)/flow
 BUILD_DIR   ?= $(PROJECT_DIR)/build/flow
 FLOW_HOME   ?= /opt/orfs/flow
 
-include $(firstword $(wildcard $(PROJECT_DIR)/tools/tools.mk) $(PROJECT_DIR)/tools/pnr.mk)
+include $(PROJECT_DIR)/tools/tools.mk
 
 # Five threads in every step, so runs repeat
 THREADS     := 5
@@ -59,18 +59,26 @@ floorplan-slice:
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(call orfs,slice,SLICE) do-1_synth do-floorplan
 
+# Placement ends with a timing repair on the legal placement, so the level is
+# judged, and its views written, as the clock tree step will find it. The
+# timing before that repair is reported too.
+PLACED := 3_6_place_repair_timing
+
 place-slice:
-	$(call orfs,slice,SLICE) do-place
-	$(call orfs,slice,SLICE) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	$(call orfs,slice,SLICE) do-place do-$(PLACED)
+	for stage in 3_place $(PLACED); do \
+	  $(call orfs,slice,SLICE) run CORNERS=slow REPORT_STAGE=$$stage RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl \
+	    RUN_LOG_NAME_STEM=report_$$stage || exit 1; \
+	done
 	$(MAKE) -f $(FLOW_DIR)/flow.mk picture-slice check-slice
 
 picture-slice:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" \
-	  PICTURE_DEF=$(SLICE_RESULTS)/3_place.def PICTURE_PNG=$(BUILD_DIR)/slice/slice-place.png PICTURE_RESOLUTION=0.25 \
+	  PICTURE_DEF=$(SLICE_RESULTS)/$(PLACED).def PICTURE_PNG=$(BUILD_DIR)/slice/slice-place.png PICTURE_RESOLUTION=0.25 \
 	  $(PICTURE_EXE) -exit -no_splash $(FLOW_DIR)/picture.tcl
 
 check-slice:
-	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level slice --def $(SLICE_RESULTS)/3_place.def \
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level slice --def $(SLICE_RESULTS)/$(PLACED).def \
 	  --plan $(BUILD_DIR)/slice/floorplan.json --config $(FLOW_DIR)/slice/config.mk \
 	  $(foreach lef,$(KIT_CELL_LEFS) $(KIT_MACRO_LEFS),--lef $(lef))
 
@@ -80,9 +88,10 @@ check-slice:
 # otherwise count into every arc.
 abstract-slice:
 	mkdir -p $(ABSTRACT_DIR)
-	cp $(SLICE_SDC) $(SLICE_RESULTS)/3_place_abstract.sdc
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/$(PLACED)_abstract.sdc
 	for corner in slow fast; do \
 	  SDC_NO_DRIVERS=1 $(call orfs,slice,SLICE) run CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	    ABSTRACT_SOURCE=$(PLACED) \
 	    RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
 
@@ -101,19 +110,21 @@ floorplan-top:
 	$(call orfs,top,TOP) ABSTRACT_DIR=$(ABSTRACT_DIR) do-1_synth do-floorplan
 
 place-top:
-	$(call orfs,top,TOP) ABSTRACT_DIR=$(ABSTRACT_DIR) do-place
-	$(call orfs,top,TOP) ABSTRACT_DIR=$(ABSTRACT_DIR) run CORNERS=slow RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl \
-	  RUN_LOG_NAME_STEM=3_report
+	$(call orfs,top,TOP) ABSTRACT_DIR=$(ABSTRACT_DIR) do-place do-$(PLACED)
+	for stage in 3_place $(PLACED); do \
+	  $(call orfs,top,TOP) ABSTRACT_DIR=$(ABSTRACT_DIR) run CORNERS=slow REPORT_STAGE=$$stage \
+	    RUN_SCRIPT=$(FLOW_DIR)/report_place.tcl RUN_LOG_NAME_STEM=report_$$stage || exit 1; \
+	done
 	$(MAKE) -f $(FLOW_DIR)/flow.mk picture-top check-top
 
 picture-top:
 	QT_QPA_PLATFORM=offscreen \
 	  PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(ABSTRACT_DIR)/sve_slice.lef" \
-	  PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(BUILD_DIR)/top/top-place.png PICTURE_RESOLUTION=0.25 \
+	  PICTURE_DEF=$(TOP_RESULTS)/$(PLACED).def PICTURE_PNG=$(BUILD_DIR)/top/top-place.png PICTURE_RESOLUTION=0.25 \
 	  $(PICTURE_EXE) -exit -no_splash $(FLOW_DIR)/picture.tcl
 
 check-top:
-	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level top --def $(TOP_RESULTS)/3_place.def \
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level top --def $(TOP_RESULTS)/$(PLACED).def \
 	  --plan $(BUILD_DIR)/top/floorplan.json --config $(FLOW_DIR)/top/config.mk \
 	  $(foreach lef,$(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(ABSTRACT_DIR)/sve_slice.lef,--lef $(lef))
 

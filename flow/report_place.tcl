@@ -2,14 +2,15 @@
 # report_place.tcl : timing and area of the placed level at SS
 # ==============================================================================
 
+set stage $::env(REPORT_STAGE)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $stage.odb 3_place.sdc
 estimate_parasitics -placement
 
 # Picture and check read the layout as DEF
-write_def $::env(RESULTS_DIR)/3_place.def
+write_def $::env(RESULTS_DIR)/$stage.def
 
-set report $::env(REPORTS_DIR)/3_place_timing.rpt
+set report $::env(REPORTS_DIR)/${stage}_timing.rpt
 proc heading {report text} {
   set file [open $report a]
   puts $file "\n$text"
@@ -42,4 +43,4 @@ heading $report "Worst ends of core_clk"
 report_checks -path_delay max -path_group core_clk -group_path_count 40 -format end >> $report
 heading $report "Worst paths"
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance} -digits 1 >> $report
-report_failing_paths -format tsv -max_count 60 -file $::env(REPORTS_DIR)/3_place_failing.tsv
+report_failing_paths -format tsv -bits -file $::env(REPORTS_DIR)/${stage}_failing.tsv

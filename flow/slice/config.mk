@@ -38,4 +38,4 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/slice/pins.tcl
 # Abstract
 # ------------------------------------------------------------------------------
 
-export ABSTRACT_SOURCE      = 3_place
+export ABSTRACT_SOURCE      = 3_6_place_repair_timing
