@@ -37,8 +37,8 @@ package sve_pkg;
   localparam int TABLE_SIZE_MAX     = 24;
 
   // ---- Scan ---------------------------------------------------------------
-  localparam int SLICE_SCAN_CHAINS = 56;
-  localparam int TOP_SCAN_CHAINS   = 32;
+  localparam int SLICE_SCAN_CHAINS = 110;
+  localparam int TOP_SCAN_CHAINS   = 80;
   localparam int TOP_SCAN_PINS     = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // ---- Memory test --------------------------------------------------------
