@@ -3,7 +3,8 @@
 // ============================================================================
 
 // The select is a mode pin that only changes with both clocks stopped, so no
-// glitch-free switching is needed.
+// glitch-free switching is needed. Kit cells are instantiated so that a
+// constant select cuts the unselected input in timing analysis.
 module sve_clock_mux (
   input  logic clock_a,
   input  logic clock_b,
@@ -11,6 +12,19 @@ module sve_clock_mux (
   output logic clock_out
 );
 
-  assign clock_out = select ? clock_b : clock_a;
+  logic select_n;
+
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_select_gate (
+    .A1 (clock_a),
+    .A2 (select_n),
+    .B1 (clock_b),
+    .B2 (select),
+    .Y  (clock_out)
+  );
 
 endmodule

@@ -24,6 +24,12 @@ module sve_reset_sync (
     end
   end
 
-  assign reset_n_out = test_mode ? reset_n_in : second_stage;
+  // Bypass select
+  sve_clock_mux u_bypass (
+    .clock_a   (second_stage),
+    .clock_b   (reset_n_in),
+    .select    (test_mode),
+    .clock_out (reset_n_out)
+  );
 
 endmodule
