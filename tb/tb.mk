@@ -16,7 +16,8 @@ TB_PERIOD_NS  := 0.952
 TB_THREADS    := 2
 TB_RTL        := rtl/sve_pkg.sv $(filter-out rtl/sve_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
                  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/models/*.sv))
-TB_CELLS      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_CELLS      := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+                 asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 TB_SOURCES    := tb/sve_tb_pkg.sv tb/sve_tb_dram.sv tb/sve_tb.sv
 TB_INCLUDES   := tb/sve_tb_tests.svh
 TB_FILES      := $(TB_RTL) $(TB_CELLS) $(TB_SOURCES)
