@@ -46,6 +46,12 @@ output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.476]
+output_ns = [0.0, 0.476]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
 modes     = ["shift", "capture"]
 input_ns  = [2.0, 5.5]
 output_ns = [0.0, 5.5]
@@ -61,6 +67,12 @@ name      = ["req_*", "rsp_*", "seg_*", "ctl_*", "mbist_*"]
 modes     = ["shift", "capture"]
 input_ns  = [0.0, 8.75]
 output_ns = [0.0, 8.75]
+
+# Drivers and loads of every other port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 # ------------------------------------------------------------------------------
 # Macros

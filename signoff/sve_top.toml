@@ -28,14 +28,37 @@ name = "capture"
 sdc  = ["constraints/sve_top.sdc"]
 
 # ------------------------------------------------------------------------------
+# Clocks beyond the specification's
+# ------------------------------------------------------------------------------
+
+# The test clock also runs in func, where it only holds the divider
+[[timing.clock]]
+name           = "test_clk"
+modes          = ["func"]
+period_ns      = 2.5
+uncertainty_ns = [0.010, 0.075]
+
+# ------------------------------------------------------------------------------
 # Test-mode port budgets, from the plan, section 7.2
 # ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*", "host_*", "apb_*", "irq", "dram*"]
 modes     = ["shift", "capture"]
 input_ns  = [2.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Drivers and loads of every other port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 # ------------------------------------------------------------------------------
 # Macros
