@@ -89,7 +89,10 @@ module sve_index_miss
   input  logic [DRAM_TAG_BITS-1:0]    response_tag,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [LINE_BITS-1:0]        response_data,
-  output logic [LINE_BITS-1:0]        merged_data,
+  input  logic [LINE_BITS-1:0]        stored_data,
+  output logic [BUCKET_ENTRIES-1:0]   merge_replace,
+  output logic [BUCKET_ENTRIES-1:0]   merge_clear,
+  output logic [63:0]                 merge_word,
   output logic                        merged_discard,
 
   // ---- Limits and status --------------------------------------------------
@@ -316,12 +319,19 @@ module sve_index_miss
   logic [VICTIM_BITS-1:0]      response_victim;
   logic                        search_valid;
   logic                        merge_valid;
+  logic                        merge_pending;
+  logic                        merge_scrub;
+  logic [VICTIM_BITS-1:0]      merge_slot;
   entry_t                      merge_victim;
   logic [63:0]                 bucket_entry  [BUCKET_ENTRIES];
   logic [SLICE_ADDR_BITS-1:0]  entry_line    [BUCKET_ENTRIES];
   logic [EPOCH_BITS-1:0]       entry_epoch   [BUCKET_ENTRIES];
-  logic [REGION_BITS-1:0]      entry_region  [BUCKET_ENTRIES];
   logic [BUCKET_ENTRIES-1:0]   entry_valid;
+  logic [63:0]                 stored_entry  [BUCKET_ENTRIES];
+  logic [SLICE_ADDR_BITS-1:0]  stored_line   [BUCKET_ENTRIES];
+  logic [EPOCH_BITS-1:0]       stored_epoch  [BUCKET_ENTRIES];
+  logic [REGION_BITS-1:0]      stored_region [BUCKET_ENTRIES];
+  logic [BUCKET_ENTRIES-1:0]   stored_valid;
   logic [BUCKET_ENTRIES-1:0]   entry_search;
   logic [BUCKET_ENTRIES-1:0]   entry_same;
   logic [BUCKET_ENTRIES-1:0]   entry_stale;
@@ -342,7 +352,21 @@ module sve_index_miss
   assign response_victim = response_tag[10:6];
   assign search_valid    = response_valid && (response_kind == TAG_SEARCH);
   assign merge_valid     = response_valid && (response_kind == TAG_MERGE);
-  assign merge_victim    = victims[response_victim];
+
+  // A merge response is written into the line buffer one cycle after it
+  // arrives; its victim is registered now and the entries are compared then.
+  always_ff @(posedge clock) begin
+    if (!reset_n || initialize)
+      merge_pending <= 1'b0;
+    else
+      merge_pending <= merge_valid;
+  end
+
+  always_ff @(posedge clock) begin
+    merge_scrub  <= response_scrub;
+    merge_slot   <= response_victim;
+    merge_victim <= victims[response_victim];
+  end
 
   always_comb begin
     search_offset = '0;
@@ -351,14 +375,23 @@ module sve_index_miss
       entry_valid[index]  = bucket_entry[index][63];
       entry_line[index]   = bucket_entry[index][62:33];
       entry_epoch[index]  = bucket_entry[index][32:25];
-      entry_region[index] = entry_line[index][SLICE_ADDR_BITS-1 -: REGION_BITS];
       entry_search[index] = entry_valid[index] && (entry_line[index] == miss_lines[response_miss])
                          && (entry_epoch[index] == miss_epochs[response_miss]);
-      entry_same[index]   = entry_valid[index] && (entry_line[index] == merge_victim.line);
-      entry_stale[index]  = entry_valid[index] && (entry_epoch[index] != region_epoch[entry_region[index]]);
-      entry_clear[index]  = entry_valid[index] && (entry_region[index] == scrub_region);
       if (entry_search[index])
         search_offset = search_offset | bucket_entry[index][24:1];
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < BUCKET_ENTRIES; index++) begin
+      stored_entry[index]  = stored_data[64*index +: 64];
+      stored_valid[index]  = stored_entry[index][63];
+      stored_line[index]   = stored_entry[index][62:33];
+      stored_epoch[index]  = stored_entry[index][32:25];
+      stored_region[index] = stored_line[index][SLICE_ADDR_BITS-1 -: REGION_BITS];
+      entry_same[index]    = stored_valid[index] && (stored_line[index] == merge_victim.line);
+      entry_stale[index]   = stored_valid[index] && (stored_epoch[index] != region_epoch[stored_region[index]]);
+      entry_clear[index]   = stored_valid[index] && (stored_region[index] == scrub_region);
     end
   end
 
@@ -375,7 +408,7 @@ module sve_index_miss
     .WIDTH      (BUCKET_ENTRIES),
     .INDEX_BITS (3)
   ) u_invalid (
-    .bits  (~entry_valid),
+    .bits  (~stored_valid),
     .found (invalid_found),
     .index (invalid_index)
   );
@@ -392,22 +425,23 @@ module sve_index_miss
   assign place_found = same_found || invalid_found || stale_found;
   assign place_index = same_found ? same_index : (invalid_found ? invalid_index : stale_index);
 
+  // The merge is applied to the data as it is written into the line buffer,
+  // so only the choice of entry is made here.
   always_comb begin
-    merged_data = response_data;
-    for (int index = 0; index < BUCKET_ENTRIES; index++) begin
-      if (response_kind == TAG_MERGE) begin
-        if (response_scrub) begin
-          if (entry_clear[index])
-            merged_data[64*index +: 64] = '0;
-        end else if (place_index == 3'(index)) begin
-          merged_data[64*index +: 64] = bucket_word(merge_victim);
-        end
-      end
+    merge_replace = '0;
+    merge_clear   = '0;
+    if (merge_pending) begin
+      if (merge_scrub)
+        merge_clear = entry_clear;
+      else if (place_found)
+        merge_replace[place_index] = 1'b1;
     end
   end
 
+  assign merge_word = bucket_word(merge_victim);
+
   // A full bucket is not written, and its victim is dropped
-  assign merged_discard = merge_valid && !response_scrub && !place_found;
+  assign merged_discard = merge_pending && !merge_scrub && !place_found;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -611,7 +645,7 @@ module sve_index_miss
   // ==========================================================================
 
   assign victim_done      = (bucket_written && !bucket_written_scrub) || (merged_discard);
-  assign victim_done_slot = merged_discard ? response_victim : bucket_written_victim;
+  assign victim_done_slot = merged_discard ? merge_slot : bucket_written_victim;
 
   always_ff @(posedge clock) begin
     if (!reset_n || initialize) begin

@@ -51,9 +51,13 @@ module sve_line_buffer
   input  logic                        store_valid,
   input  logic [BUFFER_LINE_BITS-1:0] store_line,
   input  logic [LINE_BITS-1:0]        store_data,
+  input  logic [BUCKET_ENTRIES-1:0]   store_replace,
+  input  logic [BUCKET_ENTRIES-1:0]   store_clear,
+  input  logic [63:0]                 store_word,
   input  logic                        store_discard,
 
   // ---- Lines read out -----------------------------------------------------
+  output logic [LINE_BITS-1:0]        stored_data,
   output logic                        out_valid,
   output logic [2:0]                  out_action,
   output logic [BUCKET_BITS-1:0]      out_address,
@@ -228,9 +232,10 @@ module sve_line_buffer
   logic                        store_pending;
   logic [BUFFER_LINE_BITS-1:0] store_pending_line;
   logic [LINE_BITS-1:0]        store_register;
+  logic [LINE_BITS-1:0]        store_write;
   logic                        store_clock;
 
-  assign store_keep = store_valid && !store_discard && (line_action[store_line] != ACTION_DROP);
+  assign store_keep = store_valid && (line_action[store_line] != ACTION_DROP);
 
   sve_clock_gate u_store_gate (
     .clock       (clock),
@@ -241,6 +246,21 @@ module sve_line_buffer
 
   always_ff @(posedge store_clock) begin
     store_register <= store_data;
+  end
+
+  // Bucket merge or scrub, one 64-bit entry at a time, chosen by the miss
+  // handler from the registered line
+  assign stored_data = store_register;
+
+  always_comb begin
+    for (int index = 0; index < BUCKET_ENTRIES; index++) begin
+      if (store_replace[index])
+        store_write[64*index +: 64] = store_word;
+      else if (store_clear[index])
+        store_write[64*index +: 64] = '0;
+      else
+        store_write[64*index +: 64] = store_register[64*index +: 64];
+    end
   end
 
   always_ff @(posedge clock) begin
@@ -368,7 +388,7 @@ module sve_line_buffer
           if (store_valid && (store_line == BUFFER_LINE_BITS'(line)) && !store_keep)
             line_state[line] <= LINE_FREE;
           else if (store_pending && (store_pending_line == BUFFER_LINE_BITS'(line)))
-            line_state[line] <= LINE_PRESENT;
+            line_state[line] <= store_discard ? LINE_FREE : LINE_PRESENT;
           else if (read_enable && (read_line == BUFFER_LINE_BITS'(line)))
             line_state[line] <= LINE_FREE;
           else if ((line_state[line] == LINE_PRESENT) && (line_action[line] == ACTION_DROP))
@@ -401,7 +421,8 @@ module sve_line_buffer
   logic                        macro_we;
   logic [BUFFER_LINE_BITS-1:0] macro_line;
 
-  assign macro_ce   = store_pending || read_enable;
+  // A full bucket is not written back, so its image line is freed unwritten
+  assign macro_ce   = (store_pending && !store_discard) || read_enable;
   assign macro_we   = store_pending;
   assign macro_line = store_pending ? store_pending_line : read_line;
 
@@ -410,7 +431,7 @@ module sve_line_buffer
     .ce           (macro_ce),
     .we           (macro_we),
     .addr         (macro_line),
-    .wdata        (store_register[255:0]),
+    .wdata        (store_write[255:0]),
     .rdata        (buffer_read[255:0]),
     .bist_en      (mbist_en),
     .bist_ce      (mbist_ce),
@@ -426,7 +447,7 @@ module sve_line_buffer
     .ce           (macro_ce),
     .we           (macro_we),
     .addr         (macro_line),
-    .wdata        (store_register[511:256]),
+    .wdata        (store_write[511:256]),
     .rdata        (buffer_read[511:256]),
     .bist_en      (mbist_en),
     .bist_ce      (mbist_ce),

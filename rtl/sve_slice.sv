@@ -471,8 +471,11 @@ module sve_slice
   logic                        response_valid;
   logic [DRAM_TAG_BITS-1:0]    response_tag;
   logic [LINE_BITS-1:0]        response_data;
-  logic [LINE_BITS-1:0]        merged_data;
+  logic [BUCKET_ENTRIES-1:0]   merge_replace;
+  logic [BUCKET_ENTRIES-1:0]   merge_clear;
+  logic [63:0]                 merge_word;
   logic                        merged_discard;
+  logic [LINE_BITS-1:0]        stored_data;
   logic                        bucket_full_valid;
   logic [REGION_BITS-1:0]      bucket_full_region;
   logic                        miss_idle;
@@ -539,7 +542,10 @@ module sve_slice
     .response_valid        (response_valid),
     .response_tag          (response_tag),
     .response_data         (response_data),
-    .merged_data           (merged_data),
+    .stored_data           (stored_data),
+    .merge_replace         (merge_replace),
+    .merge_clear           (merge_clear),
+    .merge_word            (merge_word),
     .merged_discard        (merged_discard),
     .bucket_full_valid     (bucket_full_valid),
     .bucket_full_region    (bucket_full_region),
@@ -628,8 +634,12 @@ module sve_slice
     .image_scrub        (image_scrub),
     .store_valid        (store_valid),
     .store_line         (response_tag[BUFFER_LINE_BITS-1:0]),
-    .store_data         (merged_data),
+    .store_data         (response_data),
+    .store_replace      (merge_replace),
+    .store_clear        (merge_clear),
+    .store_word         (merge_word),
     .store_discard      (merged_discard),
+    .stored_data        (stored_data),
     .out_valid          (out_valid),
     .out_action         (out_action),
     .out_address        (out_address),
