@@ -3,6 +3,9 @@
 # ==============================================================================
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Included by the project's Makefile, this file leaves its default goal alone
+FLOW_OUTER_GOAL := $(.DEFAULT_GOAL)
 FLOW_DIR    := $(PROJECT_DIR)/flow
 BUILD_DIR   ?= $(PROJECT_DIR)/build/flow
 FLOW_HOME   ?= /opt/orfs/flow
@@ -12,7 +15,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 # Five threads in every step, so runs repeat
 THREADS     := 5
 PYTHON      ?= python3
-PICTURE_EXE ?= openroad
+PICTURE_EXE ?= $(OPENROAD)
 
 SLICE_NETLIST ?= $(PROJECT_DIR)/build/synth/sve_slice/sve_slice.v
 SLICE_SDC     ?= $(PROJECT_DIR)/constraints/sve_slice.sdc
@@ -137,3 +140,5 @@ orfs-slice:
 
 orfs-top:
 	$(call orfs,top,TOP) ABSTRACT_DIR=$(ABSTRACT_DIR) $(STAGE)
+
+.DEFAULT_GOAL := $(FLOW_OUTER_GOAL)

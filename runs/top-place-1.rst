@@ -31,9 +31,9 @@ to slice 3 of about 700 um. Lines from ``3_6_place_repair_timing_timing.rpt``:
 
 ::
 
-    core_clk: wns -448.0 tns -18096.5 failing ends 154
-    dram3_rsp_ready (output)              523.40  971.40 -448.00 (VIOLATED)
-    u_slice3/rst_n (sve_slice)            -11.13  425.41 -436.54 (VIOLATED)
+    core_clk: wns -452.5 tns -17529.2 failing ends 151
+    dram3_rsp_ready (output)              523.40  975.89 -452.49 (VIOLATED)
+    u_slice3/rst_n (sve_slice)             -5.37  435.16 -440.53 (VIOLATED)
     failing ends by start: u_core_reset_sync.second_stage 58, u_slice3/scan_out 53, scan_in 34
 
 The worst paths outside core_clk are between shift phases in the flow's
@@ -52,10 +52,10 @@ across the die.
 ===========================  ============  ============
 Figure at SS                 Placed        Repaired
 ===========================  ============  ============
-core_clk WNS                 -479.3 ps     -448.0 ps
-core_clk TNS                 -38.0 ns      -18.1 ns
-Failing core_clk ends        253           154
-Worst slack, every group     -2856 ps      -2845 ps
+core_clk WNS                 -480.2 ps     -452.5 ps
+core_clk TNS                 -38.1 ns      -17.5 ns
+Failing core_clk ends        253           151
+Worst slack, every group     -2857 ps      -2846 ps
 SLVT cells                   0             0
 ===========================  ============  ============
 

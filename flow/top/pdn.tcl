@@ -16,7 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 2.5 um either side of the bump centre, under its pad.
 set pitch  $::env(FLOORPLAN_BUMP_PITCH)
 set width  1.6
-set offset [expr {$pitch / 2 - 2.5 - $width / 2}]
+set offset [expr {$pitch / 2 - 2.5}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
