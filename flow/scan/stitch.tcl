@@ -76,23 +76,22 @@ puts "Scan: $total scan flops on [dict size $groups] clock roots, [llength $chai
 # Each clock root gets its own chains, at least enough for the length limit,
 # and the rest in proportion to its flops. With too few ports declared, the
 # chains are stitched longer and the floorplan check reports them.
-set shares [dict create]
-set given 0
-dict for {root flops} $groups {
-  set least [expr {int(ceil([llength $flops] / double($limit)))}]
-  set share [expr {max(1, int([llength $flops] * [llength $chains] / double($total)))}]
-  if {$least * [dict size $groups] <= [llength $chains]} {
-    set share [expr {max($least, $share)}]
-  }
-  dict set shares $root $share
-  incr given $share
-}
 set needed 0
 dict for {root flops} $groups {
   incr needed [expr {int(ceil([llength $flops] / double($limit)))}]
 }
 if {$needed > [llength $chains]} {
   utl::warn FLW 900 "Scan: $needed chains of at most $limit flops needed, [llength $chains] ports declared"
+}
+set shares [dict create]
+set given 0
+dict for {root flops} $groups {
+  set share [expr {max(1, int([llength $flops] * [llength $chains] / double($total)))}]
+  if {$needed <= [llength $chains]} {
+    set share [expr {max($share, int(ceil([llength $flops] / double($limit))))}]
+  }
+  dict set shares $root $share
+  incr given $share
 }
 while {$given < [llength $chains]} {
   set roomiest {}
