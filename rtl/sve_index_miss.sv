@@ -50,6 +50,7 @@ module sve_index_miss
   input  logic [BUFFER_LINE_BITS-1:0] miss_buffer_line,
   input  logic [LOCK_BITS-1:0]        miss_bucket,
   output logic [MISS_BITS-1:0]        miss_slot,
+  input  logic [MISS_BITS-1:0]        lookup_slot,
   input  logic [MISS_BITS-1:0]        result_slot,
   output logic                        result_found,
   output logic [LOG_BITS-1:0]         result_offset,
@@ -112,15 +113,13 @@ module sve_index_miss
   // Table size and bucket hash
   // ==========================================================================
 
-  logic [TABLE_SIZE_BITS-1:0] table_size;
-  logic [BUCKET_BITS-1:0]     mask;
+  logic [BUCKET_BITS-1:0] mask;
 
   always_ff @(posedge clock) begin
     if (init_start)
-      table_size <= init_table_size;
+      mask <= bucket_mask(init_table_size);
   end
 
-  assign mask       = bucket_mask(table_size);
   assign table_mask = mask;
 
   // ==========================================================================
@@ -304,10 +303,13 @@ module sve_index_miss
   assign resolve_entry = miss_entries[resolve_slot];
   assign resolve_miss  = resolve_slot;
 
-  // Result of the resolution pass in cycle 7
-  assign result_found       = miss_found[result_slot];
-  assign result_offset      = miss_offsets[result_slot];
-  assign result_buffer_line = miss_buffers[result_slot];
+  // Result of the resolution pass, read in cycle 6 for cycle 7. A slot does
+  // not change while its resolution pass is in flight.
+  always_ff @(posedge clock) begin
+    result_found       <= miss_found[lookup_slot];
+    result_offset      <= miss_offsets[lookup_slot];
+    result_buffer_line <= miss_buffers[lookup_slot];
+  end
 
   // ==========================================================================
   // DRAM responses: bucket search and merge

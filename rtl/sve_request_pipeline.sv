@@ -64,6 +64,7 @@ module sve_request_pipeline
   input  logic                        log_pending,
 
   // ---- Cycle 7: miss result -----------------------------------------------
+  output logic [MISS_BITS-1:0]        lookup_slot,
   output logic [MISS_BITS-1:0]        result_slot,
   input  logic                        result_found,
   input  logic [LOG_BITS-1:0]         result_offset,
@@ -158,6 +159,7 @@ module sve_request_pipeline
   logic                index_seven;
   logic [SET_BITS-1:0] set_seven;
   logic                hazard;
+  logic [BUCKET_BITS-1:0] bucket;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -213,6 +215,7 @@ module sve_request_pipeline
     pass_seven.entry      <= pass_six.arrival ? allocate_entry : pass_six.entry;
     pass_seven.request    <= pass_six.request;
     set_seven             <= set_six;
+    bucket                <= bucket_hash(pass_six.request.line) & table_mask;
   end
 
   // ==========================================================================
@@ -231,11 +234,11 @@ module sve_request_pipeline
   logic [1:0]                hit_way;
   logic [LOG_BITS-1:0]       hit_offset;
   logic [INDEX_TAG_BITS-1:0] line_tag;
-  logic [BUCKET_BITS-1:0]    bucket;
 
   assign request       = pass_seven.request;
   assign region        = request.line[SLICE_ADDR_BITS-1 -: REGION_BITS];
   assign result_slot   = pass_seven.miss;
+  assign lookup_slot   = pass_six.miss;
   assign live_read     = !request.write && !request.snapshot;
   assign plain_write   = request.write && !request.snapshot;
   assign refused_write = request.write && request.snapshot;
@@ -245,7 +248,6 @@ module sve_request_pipeline
   assign hit_current   = (|way_current) || victim_hit;
   assign hit_older     = (|way_hit) && !hit_current;
   assign line_tag      = request.line[SLICE_ADDR_BITS-1 -: INDEX_TAG_BITS];
-  assign bucket        = bucket_hash(request.line) & table_mask;
 
   always_comb begin
     hit_way = '0;

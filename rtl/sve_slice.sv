@@ -283,6 +283,7 @@ module sve_slice
   logic [LOG_BITS-1:0]         log_offset;
   logic                        log_lost;
   logic                        log_pending;
+  logic [MISS_BITS-1:0]        lookup_slot;
   logic [MISS_BITS-1:0]        result_slot;
   logic                        result_found;
   logic [LOG_BITS-1:0]         result_offset;
@@ -367,6 +368,7 @@ module sve_slice
     .log_offset         (log_offset),
     .log_lost           (log_lost),
     .log_pending        (log_pending),
+    .lookup_slot        (lookup_slot),
     .result_slot        (result_slot),
     .result_found       (result_found),
     .result_offset      (result_offset),
@@ -515,6 +517,7 @@ module sve_slice
     .miss_buffer_line      (miss_buffer_line),
     .miss_bucket           (miss_bucket),
     .miss_slot             (miss_slot),
+    .lookup_slot           (lookup_slot),
     .result_slot           (result_slot),
     .result_found          (result_found),
     .result_offset         (result_offset),
