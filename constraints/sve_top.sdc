@@ -252,10 +252,14 @@ if {$test} {
     }
 }
 
-# Scan enable switches in the flow only; every other mode holds it
+# Scan enable switches in the flow only; every other mode holds it. The
+# tester changes it only with every shift clock stopped for at least one
+# period, so its setup is bounded to that period from the port, and not to
+# the 2.5 ns between shift_clk0 and the next phase. Its hold stays timed.
 if {$mode eq "flow"} {
     set_input_delay  {*}$shift(0) -max 4000 [get_ports scan_en]
     set_input_delay  {*}$shift(0) -min 2000 [get_ports scan_en]
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 }
 
 # ==============================================================================
@@ -270,6 +274,24 @@ if {$functional} {
     set_max_delay 952   -ignore_clock_latency -from [get_ports core_rst_n] -to [all_registers -async_pins]
     set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]  -to [all_registers -async_pins]
     set_false_path -hold                      -from [get_ports {core_rst_n apb_rst_n}]
+
+    # The synchronized core reset enters each slice at rst_n, where it clears
+    # the slice's own synchronizer and closes the slice's ports, with no clock
+    # edge between. As a core_clk cycle that assertion would carry the slice's
+    # reset gates against the DRAM port budget. It is bounded instead to two
+    # periods from the top's synchronizer to the channel's register and to
+    # every slice register, well inside the 16-cycle minimum reset, and has
+    # no hold check. The slice resynchronizes the release.
+    set_max_delay 1904 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_slice*/rst_n] \
+                                             -to   [get_clocks core_clk]
+    set_false_path -hold                     -through [get_pins u_slice*/rst_n]
+
+    # In test mode rst_n follows core_rst_n, which shift and capture hold
+    # inactive, so the top's synchronizer never drives it on shift_clk0. Only
+    # the flow's combined mode sees that path.
+    if {$mode eq "flow"} {
+        set_false_path -from [get_clocks shift_clk0] -through [get_pins u_slice*/rst_n]
+    }
 
     # The APB bridge crosses to the register file by a request and acknowledge
     # handshake through sve_sync; the address and data it qualifies are held
