@@ -17,13 +17,14 @@ export CORNERS         = slow fast
 PLATFORM_LIB           = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PLATFORM_LEF           = $(FLOW_HOME)/platforms/asap7/lef
 
-# The macros ship one typical view, which stands in both corners
+# The macros ship one typical view, which stands in every corner
 MACRO_LIBS             = $(foreach macro,$(MACROS),$(PLATFORM_LIB)/$(macro).lib)
 export ADDITIONAL_LEFS += $(foreach macro,$(MACROS),$(PLATFORM_LEF)/$(macro).lef)
 export ADDITIONAL_LIBS += $(MACRO_LIBS)
 
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ADDITIONAL_SLOW_LIBS)
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ADDITIONAL_FAST_LIBS)
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ADDITIONAL_SLOW_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ADDITIONAL_TYPICAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(ADDITIONAL_FAST_LIBS)
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -85,14 +85,17 @@ check-slice:
 	  --plan $(BUILD_DIR)/slice/floorplan.json --config $(FLOW_DIR)/slice/config.mk \
 	  $(foreach lef,$(KIT_CELL_LEFS) $(KIT_MACRO_LEFS),--lef $(lef))
 
-# Each corner's view is written in a session of its own: with both corners
-# loaded, the fast view takes the slow clock-to-output and hides hold at the
-# top. The views are written without the SDC's driving cells, which would
-# otherwise count into every arc.
+# Each corner's view is written in a session of its own: with several
+# corners loaded, the fast view takes the slow clock-to-output and hides hold
+# at the top. The typical view serves the top's power and IR analysis. The
+# views are written without the SDC's driving cells, which would otherwise
+# count into every arc.
+ABSTRACT_CORNERS := slow typical fast
+
 abstract-slice:
 	mkdir -p $(ABSTRACT_DIR)
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/$(PLACED)_abstract.sdc
-	for corner in slow fast; do \
+	for corner in $(ABSTRACT_CORNERS); do \
 	  SDC_NO_DRIVERS=1 $(call orfs,slice,SLICE) run CORNERS=$$corner ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	    ABSTRACT_SOURCE=$(PLACED) \
 	    RUN_SCRIPT=$(FLOW_DIR)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \

@@ -18,10 +18,11 @@ export SDC_FILE       ?= $(PROJECT_DIR)/constraints/sve_top.sdc
 # The four slices are hardened blocks, read as their abstract and one timing
 # view per corner
 ABSTRACT_DIR          ?= $(PROJECT_DIR)/build/flow/slice/abstract
-export ADDITIONAL_LEFS      += $(ABSTRACT_DIR)/sve_slice.lef
-export ADDITIONAL_LIBS      += $(ABSTRACT_DIR)/sve_slice_slow.lib
-export ADDITIONAL_SLOW_LIBS  = $(ABSTRACT_DIR)/sve_slice_slow.lib
-export ADDITIONAL_FAST_LIBS  = $(ABSTRACT_DIR)/sve_slice_fast.lib
+export ADDITIONAL_LEFS         += $(ABSTRACT_DIR)/sve_slice.lef
+export ADDITIONAL_LIBS         += $(ABSTRACT_DIR)/sve_slice_slow.lib
+export ADDITIONAL_SLOW_LIBS     = $(ABSTRACT_DIR)/sve_slice_slow.lib
+export ADDITIONAL_TYPICAL_LIBS  = $(ABSTRACT_DIR)/sve_slice_typical.lib
+export ADDITIONAL_FAST_LIBS     = $(ABSTRACT_DIR)/sve_slice_fast.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
