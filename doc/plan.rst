@@ -17,28 +17,41 @@ line address bits [1:0]. Each slice owns one DRAM channel, its part of every
 region's log and its own index. The behaviour at the ports and registers is
 specified in the interface specification. This document gives the
 structure, the floorplan, the clocking and the budgets, and derives the main
-sizes and margins. Figures marked as estimates rest on the architecture
-plan's area method and on typical-only SRAM views, and are replaced at the
-first synthesis.
+sizes and margins. Sizes are those of the first synthesis and placement,
+and each names the run it comes from. Figures marked as estimates rest on
+typical-only SRAM views or on the area method used before the first
+synthesis.
 
 
 1  Levels and memories
 ======================
 
-The levels and their macros are listed below. The instance counts are
-estimates until the first synthesis.
+The levels, their size and their macros are listed below. The planned
+instances are the requirement's estimates. The synthesized cells and flops
+are those that ``make synth-slice`` and ``make synth-top`` report.
 
-=========  ===========  ======  ===================  ==============================================
-Level      Module       Copies  Planned instances    Macros in each copy
-=========  ===========  ======  ===================  ==============================================
-top        sve_top      1       33,000 (own logic)   2 x fakeram7_64x256, 1 x fakeram_256x64
-slice      sve_slice    4       66,000               2 x fakeram_256x128, 1 x fakeram7_128x64,
-                                                     2 x fakeram7_64x256
-=========  ===========  ======  ===================  ==============================================
+=========  ===========  ======  ==========  ===========  =======  ==============================================
+Level      Module       Copies  Planned     Synthesized  Flops    Macros in each copy
+                                instances   cells
+=========  ===========  ======  ==========  ===========  =======  ==============================================
+top        sve_top      1       33,000      44,014       20,048   2 x fakeram7_64x256, 1 x fakeram_256x64
+slice      sve_slice    4       66,000      105,546      29,378   2 x fakeram_256x128, 1 x fakeram7_128x64,
+                                                                  2 x fakeram7_64x256
+=========  ===========  ======  ==========  ===========  =======  ==============================================
 
-This gives 23 macros and about 297,000 instances. The sizing parameter is
+This gives 23 macros and 466,198 synthesized cells, against the 297,000
+instances planned. The engine is larger than planned mainly because the
+slice has about twice the flops of the estimate (section 5.1). A slice is
+still under the sign-off capacity of 132,000 cells and under the 110,000
+synthesized cells that one sign-off run of a level fits on this machine, so
+the sizing parameter stays at its default. The sizing parameter is
 ``TRACKER_ENTRIES`` of ``sve_slice`` (32 to 128, default 112), set by its
 default only, because a hardened block is placed with no parameter override.
+
+Slice placement 1, whose outline section 5 gives, ran on an earlier
+netlist of the slice (105,600 cells, 29,288 flops). Registering the miss
+handler's write-back start then added 90 flops. The later change to the
+bucket merge in the slice has not been synthesized yet.
 
 The macros are single-port with no write mask. Their sizes and the power used
 for IR analysis are listed below. The platform ships typical views only, so
@@ -119,11 +132,19 @@ Clock                         Source            Period    Setup      Modes      
 ============================  ================  ========  =========  ===========  =========================
 core_clk                      port core_clk     952 ps    28.6 ps    func         top and every slice
 apb_clk                       port apb_clk      10 ns     300 ps     func         APB side of the bridge
-test_clk                      port test_clk     2.5 ns    75 ps      shift,       shift clock divider
-                                                                     capture
+test_clk                      port test_clk     2.5 ns    75 ps      every mode   shift clock divider
 shift_clk0 to shift_clk3      divider outputs   10 ns     300 ps     shift,       slice k on its shift_clk,
                                                                      capture      the top on shift_clk0
+shift_clk_out                 shift_clk0 at     10 ns     300 ps     shift,       the tester
+                              its port                               capture
 ============================  ================  ========  =========  ===========  =========================
+
+``test_clk`` is defined in every mode. In func the divider's synchronous
+clear holds its outputs at 0, 0, 1 and 1 (``shift_clk0`` to
+``shift_clk3``), and the constraints set these values as constants. The
+test clock then times only the divider's two flops, and no shift clock
+reaches a register, a slice or ``shift_clk_out``. In shift and capture
+``core_clk`` and ``apb_clk`` are held at 0 and are not defined.
 
 ``apb_clk`` is asynchronous to ``core_clk``. Every crossing between them goes
 through ``sve_sync`` in the APB bridge's handshake or through
@@ -169,10 +190,11 @@ Trunks from the divider to the slice pins    +/- 100 ps  Matched length, the nea
 Clock tree inside the slice                  +/- 30 ps   Identical hardened copies in one orientation
 ===========================================  ==========  ==============================================
 
-The divider sits on the band at the die's centre line (x = 346 um). The
-horizontal distances to the ``shift_clk`` pins at the slice centres are
-264, 88, 88 and 264 um, so the trunks of slices 1 and 2 are routed with a
-detour to the length of the outer ones.
+The divider sits on the band at the die's centre line, fenced in a 10 um
+square at x = 430.1 um in top placement 1. The horizontal distances to the
+``shift_clk`` pins at the slice centres are 327, 109, 109 and 327 um, so the
+trunks of slices 1 and 2 are routed with a detour to the length of the outer
+ones. The trunks are not built yet, because the flow ends at placement.
 
 2.3  Resets
 -----------
@@ -216,21 +238,29 @@ Cycle  Stage                                          Unit                     L
 =====  =============================================  =======================  ==============================
 1      Host request register                          sve_host_ingress         host pins, adjacent
 2      Decode, epoch stamp, credit check, steering    sve_host_ingress         local
-3      Band register (east pair) or vertical          sve_bus_stage            303 um (east), 243 um (west)
+3      Band register (east pair) or vertical          sve_bus_stage            370 um (east), 285 um (west)
        register (west pair)
-4      Slice input register                           sve_slice_ingress        122 um
+4      Slice input register                           sve_slice_ingress        144 um
 5      Tracker match, index read, victim search       sve_tracker,             macro access
                                                       sve_index_cache
 6      Tracker allocate, way and epoch compare        sve_tracker,             macro output
                                                       sve_index_cache
-7      DRAM arbitration                               sve_dram_arbiter         across the slice, 151 um
+7      DRAM arbitration                               sve_dram_arbiter         across the slice, 201 um
 8      DRAM request register                          sve_dram_arbiter         local, pins adjacent
 =====  =============================================  =======================  ==============================
 
 The band register of the east pair stands where the bus splits, above the
-channel between slices 2 and 3 (x = 522 um). The vertical register of the
-west pair stands above the channel between slices 0 and 1 (x = 170 um). The
-response buses run the same way back with one stage each.
+channel between slices 2 and 3 (x = 648 um). The vertical register of the
+west pair stands above the channel between slices 0 and 1 (x = 212 um). The
+wire lengths are Manhattan distances from the middle of the host edge to
+these points on the band's centre line, and from there to the slice's
+north pins. The response buses run the same way back with one stage each.
+
+Nothing holds the request stages at these points yet. In top placement 1
+the placer put the east stage at about x = 457 um, nearer the host edge,
+which moves most of its wire into cycle 4 (about 320 um to slice 3). No
+path of cycles 3 and 4 failed there, with wires estimated from the
+placement.
 
 The tracker compares the request against registered entry fields in cycle 5
 and allocates in cycle 6 from a free pointer computed one cycle ahead. One
@@ -253,56 +283,82 @@ compares, the victim search and the allocation decision.
 5.1  Slice area
 ---------------
 
-The slice area is estimated with 0.36 um2 per scan flop and 0.08 um2 per
-other cell. The flop count is estimated from the slice's contents as listed
-below.
+Before the first synthesis the slice area was estimated with 0.36 um2 per
+scan flop and 0.08 um2 per other cell, from 14,400 flops counted from the
+slice's contents. That gave 15,594 um2 of cells and macros and an outline of
+164 x 151 um at 63%.
 
-===========================================================  =========
-Flop group                                                   Flops
-===========================================================  =========
-Port registers, north and south                              2,300
-Tracker match fields (112 x line, state and order link)      4,700
-Index dirty and pseudo-LRU bits                              1,800
-Victim buffer and bucket lock list                           2,900
-Data pipeline stages                                         1,500
-Log pointers, epochs, counters and control                   1,200
-Total                                                        14,400
-===========================================================  =========
+Synthesis gives the slice 29,378 flops, about twice the estimate. The flops
+of each unit are listed below.
 
-The remaining 51,600 of the 66,000 instances take 4,128 um2 and the flops
-5,184 um2, so the cells take 9,300 um2. With the macros (6,282 um2) that is
-15,594 um2, which at 63% utilization needs 24,750 um2. The slice outline is
-164 x 151 um (24,764 um2, 63.0%). This is an estimate, replaced at the first
-synthesis.
+=================  =======  ===============================================================
+Unit               Flops    Largest registers
+=================  =======  ===============================================================
+sve_line_buffer    10,200   12 write-data lines of 512 bits (6,144), two queue stages and
+                            the store register (1,604), state and address of 64 lines
+sve_index_miss     6,276    Victim buffer and its bucket numbers (2,752), outstanding misses
+                            (lines, offsets, buckets and epochs)
+sve_tracker        4,843    Match fields of 112 entries
+sve_index_cache    2,493    Dirty and pseudo-LRU bits (1,792), rows read and rows pending
+sve_slice_egress   2,207    Three 528-bit data places and the response register
+sve_dram_arbiter   2,004    Request, response and skid data registers (1,536), issue queue
+sve_slice_ingress  585      Input data register and credit counters
+sve_log_writer     560      Segment and next slot per region
+Other              210      Request pipeline, reset synchronizer, slice body
+Total              29,378
+=================  =======  ===============================================================
+
+The estimate missed mainly 512-bit data registers. The 12 write-data lines
+are held in flops beside the line-buffer macros, not in them, and the line
+buffer, the arbiter and the egress hold further 512-bit stages (about 5,200
+flops) that cut their paths to one cycle. The miss handler also keeps its
+outstanding misses and the victim buffer's bucket numbers in flops, 6,276
+against the 2,900 estimated.
+
+The outline is derived from the synthesized netlist by the floorplan
+script. With every flop counted at the size of its scan twin the cells take
+18,309.7 um2. With the macros (6,282.3 um2) at 63% and the pin-escape
+keep-outs of the macros (1,416.0 um2) the core needs 40,451 um2. The slice
+outline is 206.064 x 200.88 um with a 1.08 um margin to the rows, so the
+core is 203.904 x 198.72 um and is filled to 62.9% (slice placement 1).
+That is 1.67 times the area of the estimated outline.
 
 5.2  Outline
 ------------
 
 The outline is an L with a 2:1 bounding box of width W and height H. The CXL
 controller's notch takes the north-east 0.55 W x 0.4 H. The four slices stand
-side by side on the south edge, west to east, with 12 um channels between
-them, so W = 4 x 164 + 3 x 12 = 692 um and H = 346 um. The band along the
-notch's south edge is what remains under the notch:
-346 - 138 (notch) - 12 (channel) - 151 (slice) = 45 um. The slice width is
-the one free choice, and 164 um is chosen because it gives the band the
-height that its wires need (section 5.3). The outline is listed below.
+side by side on the south edge, west to east, with 11.988 um channels
+between them (12 um rounded down to whole sites), so
+W = 4 x 206.064 + 3 x 11.988 = 860.22 um. Under the notch, 0.6 H holds a
+2.16 um feed strip under the slices, the slice height, one channel and a
+band of at least 45 um. The floorplan script chooses the slice's width and
+height together so that this column meets H = W / 2, and then rounds H up
+to whole rows: H = 434.16 um. The band is what remains under the notch:
+434.16 - 172.8 (notch) - 11.988 (channel) - 200.88 (slice) - 2.16 (feed)
+= 46.332 um. The outline of the first estimate and of top placement 1 are
+listed below.
 
-=====================================  ===============================
-Item                                   Value
-=====================================  ===============================
-Bounding box                           692 x 346 um
-Notch (north-east)                     381 x 138 um
-Die area                               186,854 um2
-Slice outline, four copies             164 x 151 um
-Channels                               12 um
-Band, along the notch's south edge     381 x 45 um
-North-west block of the top            311 x 183 um
-=====================================  ===============================
+=====================================  ======================  ==========================
+Item                                   First estimate          Top placement 1
+=====================================  ======================  ==========================
+Bounding box                           692 x 346 um            860.22 x 434.16 um
+Notch (north-east)                     381 x 138 um            472.716 x 172.8 um
+Bounding box area                      186,854 um2             373,473 um2
+L outline area                         134,276 um2             291,788 um2
+Slice outline, four copies             164 x 151 um            206.064 x 200.88 um
+Channels                               12 um                   11.988 um
+Band, along the notch's south edge     381 x 45 um             472.716 x 46.332 um
+North-west block of the top            311 x 183 um            387.504 x 219.132 um
+Top's own region                       74,058 um2              106,816 um2
+=====================================  ======================  ==========================
 
-The top's region (the north-west block and the band, 74,058 um2) holds the
-top's estimated 7,200 um2 of cells (about 16,400 flops, most of them in the
-egress FIFOs) and 3,814 um2 of macros. That is 17,500 um2 at 63%, so the
-region has ample room. Unused area is filled with decap.
+The slices are larger than estimated, so the die is too. The notch stays at
+0.55 W x 0.4 H of the larger box, so the area left to the controller grows
+with it. The top's region holds the top's 9,800 um2 of cells (flops at their
+scan size) and 3,814 um2 of macros, which fill 12.8% of it. Its size is set
+by the slices and the band, not by its own logic. Unused area is to be
+filled with decap.
 
 5.3  Band
 ---------
@@ -320,37 +376,40 @@ Segment ports of slices 2 and 3                    30
 Control ports                                      46
 Memory-test ports                                  36
 Reset, test mode and scan enable                   6
-Scan chains of slices 2 and 3 (56 each, in, out)   224
+Scan chains of slices 2 and 3 (110 each, in, out)  440
 Shift clock trunks                                 2
-Total                                              1,454
+Total                                              1,670
 =================================================  =======
 
 The horizontal layers M2, M4 and M6 give 62.4 tracks per um (M2 has 7
-tracks per 270 nm row). At 70% use, 1,454 wires need 33 um. The band's 45 um
-leave the rest for the stage registers' pin access and the clock trunks.
+tracks per 270 nm row). At 70% use, 1,670 wires need 38 um. The band's
+46.3 um leave the rest for the stage registers' pin access and the clock
+trunks.
 
 5.4  Pins
 ---------
 
-Host pins are on the notch's west-facing edge, DRAM pins on the south edge
-under their slices, and APB, test and reset pins on the west edge. In each
+Host pins are on the notch's west-facing edge, with ``core_clk``, which
+the controller drives, at the edge's south end. DRAM pins are on the south
+edge directly under their slices' pins, on the slice pins' own layers. APB,
+test and reset pins are on the west edge above the slices' channel. In each
 slice the request and control pins are on the north edge and the DRAM pins on
-the south edge. The pin counts against the slots of each edge are listed
-below. A slot is every second track of the two pin layers named.
+the south edge. The pin counts of top placement 1's outline, with the chain
+counts of section 9, are listed below against the slots of each edge. A
+slot is every second track of the two pin layers named.
 
-==============================  =====  ========  ==========  ======
-Edge                            Pins   Length    Layers      Slots
-==============================  =====  ========  ==========  ======
-Top, host (notch, west-facing)  1,096  138 um    M4, M6      2,515
-Top, DRAM, under each slice     1,109  164 um    M5, M7      2,989
-Top, west                       602    346 um    M4, M6      6,307
-Slice, north                    1,278  164 um    M3, M5      3,986
-Slice, south                    1,109  164 um    M3, M5      3,986
-==============================  =====  ========  ==========  ======
+==============================  =====  ==========  ==========  ======
+Edge                            Pins   Length      Layers      Slots
+==============================  =====  ==========  ==========  ======
+Top, host (notch, west-facing)  1,097  172.8 um    M4, M6      3,150
+Top, DRAM, under each slice     1,109  206.064 um  M3, M5      5,008
+Top, west, above the slices     1,129  219.132 um  M4, M6      3,993
+Slice, north                    1,386  206.064 um  M3, M5      5,008
+Slice, south                    1,109  206.064 um  M3, M5      5,008
+==============================  =====  ==========  ==========  ======
 
-The west edge count uses the RTL's first chain counts (32 and 56). It grows
-with the chain counts fixed at the first synthesis and stays far below its
-slots.
+The scan pins (520 in and 520 out) take most of the west edge, which still
+has 3.5 slots per pin.
 
 5.5  Macro placement
 --------------------
@@ -378,7 +437,8 @@ block.
 Slices route on M1 to M6 and bring their supply pins out on M6. The top routes
 signals on M1 to M7 and runs its grid on M7 to M9. M8 and M9 carry power from
 VDD and VSS bumps on a 50 um grid over the outline, alternating in a
-checkerboard, which gives about 75 bumps over the die.
+checkerboard. Top placement 1's outline holds 117 bumps (59 VDD, 58 VSS),
+none over the notch.
 
 
 6  Throughput and buffer sizing
@@ -528,10 +588,11 @@ maximum over minimum. The slice's budgets are derived from the top's. Its
 DRAM port is wired straight through the top to pins directly under the
 slice, so it gets the top's budget plus 20 ps for the top's short feed.
 Every boundary between the top and a slice is registered on both sides, so
-the slice's north ports get half the period each way. The asynchronous
-assertion of a reset is bounded to one period of its clock at the top
-(``core_rst_n``, ``apb_rst_n``) and to half a period at the slice
-(``rst_n``), like a north port, and has no hold check.
+the slice's north ports get half the period each way. The scan pins carry
+nothing in func but keep a budget at the core clock, so that every port is
+constrained in every mode. The top's share is 100 ps, and the slice's
+476 ps covers the top's 100 ps and its route from the west edge, half the
+period in all.
 
 =======  ==================================  ====================  ====================
 Level    Ports                               Input delay           Output delay
@@ -539,19 +600,36 @@ Level    Ports                               Input delay           Output delay
 top      host_req_*, host_rsp_*              330 / 0 ps            330 / 0 ps
 top      dramk_*                             380 / 0 ps            400 / 0 ps
 top      apb_*, irq (apb_clk)                4.0 / 0 ns            4.0 / 0 ns
+top      scan_in, scan_out                   100 / 0 ps            100 / 0 ps
 slice    dram_*                              400 / 0 ps            420 / 0 ps
 slice    req_*, rsp_*, seg_*, ctl_*,         476 / 0 ps            476 / 0 ps
          mbist_*
+slice    scan_in, scan_out                   476 / 0 ps            476 / 0 ps
 =======  ==================================  ====================  ====================
+
+A reset asserts asynchronously. Its assertion is bounded only from the
+reset pin to the asynchronous clears of the ``sve_reset_sync`` flops, which
+are the only flops with one, and has no hold check. The bound is one period
+of its clock at the top (``core_rst_n`` 952 ps, ``apb_rst_n`` 10 ns) and half
+a period at the slice (``rst_n`` 476 ps, like a north port). It does not
+reach every flop. The paths onward from a synchronizer, to the synchronous
+resets and to the gates that close the ports, are timed from the
+synchronizer's clock like any register path.
+
+Paths between ``apb_clk`` and ``core_clk`` are bounded to one core period
+each way, with no hold check. The bridge's handshake holds the address and
+data until the acknowledge returns, so they settle before the synchronized
+request is seen.
 
 7.2  Test-mode port budgets
 ---------------------------
 
 In shift and capture every port is budgeted against the shift clock of the
-logic behind it, as the tester sees it on ``shift_clk_out`` (shift_clk0)
-plus k x 2.5 ns for ``shift_clk`` k. Inputs change between 2.0 and 4.0 ns
-after the clock edge, and outputs are strobed so that a change up to 4.0 ns
-after the edge is seen. The budgets are listed below, maximum over minimum.
+logic behind it. The top's own ports and chains and the chains of slice 0
+are timed on ``shift_clk0``, and the DRAM and scan pins of slice k on
+``shift_clk`` k. Inputs change between 2.0 and 4.0 ns after the clock edge,
+and outputs are strobed so that a change up to 4.0 ns after the edge is
+seen. The budgets are listed below, maximum over minimum.
 
 =====  ===========================================  ===========  ==========  ===========
 Level  Ports                                        Clock        Input (ns)  Output (ns)
@@ -565,17 +643,34 @@ slice  dram_*                                       shift_clk    4.5 / 2.0   4.5
 slice  req_*, rsp_*, seg_*, ctl_*, mbist_*          shift_clk    8.75 / 0    8.75 / 0
 =====  ===========================================  ===========  ==========  ===========
 
-``shift_clk_out`` is a clock generated from ``shift_clk0`` and forwarded to
-its port, and is the reference for every budget above. ``test_mode`` and
-``scan_en`` are static in each mode and are set as constants. The tester
-changes them only with every shift clock stopped for at least one period.
-The layout flow, which sees shift and capture at once, gives ``scan_en`` the
-budget of ``scan_in`` so that its paths are buffered and held.
-``core_rst_n``, ``apb_rst_n`` and ``rst_n`` are held inactive in shift and
-capture.
+The budgets count from the mean arrival of shift clock k at its
+registers, not from the ``shift_clk_out`` pin. Each delay takes the
+reference that the sign-off command's ``at_mean_arrival`` gives for its
+clock. Once the clock tree is built, that is the clock pin of the level's
+own register of the clock nearest the clock's mean arrival. Before the tree
+it is the clock's ideal edge. Hardened blocks do not count as registers of
+the top, so ``shift_clk1`` to ``shift_clk3``, which clock no register of the
+top's own, keep their edge at the divider output, k x 2.5 ns after
+``shift_clk0``'s, as the reference of the top's budgets for slices 1 to 3.
+In the slice the budgets count from the mean arrival of ``shift_clk`` at
+the slice's registers.
+
+``shift_clk_out`` is defined as a clock generated from ``shift_clk0`` at
+its port, so its delay from the divider is timed and reported, but no budget
+refers to it. The tester sees the phase on ``shift_clk_out`` and must add
+the difference between the reference's arrival and that of
+``shift_clk_out``, which sign-off reports once the clock tree is built.
+
+``test_mode`` and ``scan_en`` are static in each mode and are set as
+constants. The tester changes them only with every shift clock stopped for
+at least one period. The layout flow, which sees shift and capture at once,
+gives ``scan_en`` the budget of ``scan_in`` so that its paths are buffered
+and held. ``core_rst_n``, ``apb_rst_n`` and ``rst_n`` are held inactive, and
+``core_clk`` and ``apb_clk`` are held at 0, in shift and capture.
 
 The slice's scan budgets add 1.5 ns for the top's route from the west edge
-(up to about 700 um), and its DRAM budgets 0.5 ns. In capture, a path from the
+(up to about 880 um to slice 3 in top placement 1), and its DRAM budgets
+0.5 ns. In capture, a path from the
 top (shift_clk0) to slice k or back has a window of 2.5 ns in the worst case
 (into slice 1, and out of slice 3), and it is shared half and half between
 the levels, so the slice's north ports get 1.25 ns of the 10 ns period.
@@ -584,14 +679,17 @@ the levels, so the slice's north ports get 1.25 ns of the 10 ns period.
 ----------------------
 
 The budgets of each level are listed below. The cell capacities are the
-sign-off limits, twice the planned instances.
+sign-off limits, twice the planned instances, and the synthesized cells are
+within them.
 
 ==============================  =========================  =========================
 Budget                          sve_slice                  sve_top
 ==============================  =========================  =========================
 Planned instances               66,000                     33,000
+Synthesized cells               105,546                    44,014
 Cell capacity at sign-off       132,000                    66,000
-Outline                         164 x 151 um, 63%          L outline less the slices
+Outline                         206.064 x 200.88 um,       L outline less the slices,
+                                62.9%                      12.8% filled
 Routing layers                  M1 to M6                   M1 to M7, grid M7 to M9
 Static IR drop at 1.25 x load   0.6%                       1.8%
 SLVT cells                      at most 25%                at most 25%
@@ -621,23 +719,31 @@ That case is analysed by the project's own script.
 9  Scan
 =======
 
-Each level's chain count is fixed at its first synthesis as its scan flop
-count over 270, rounded up, so that every chain holds at most 300 flops with
-room for the flops that later changes add. Each chain is clocked by one shift
-clock, so no chain crosses a phase and no lockup latch is needed. The
-estimates are listed below.
+Each level's chain count is at least its scan flop count over 270, rounded
+up, so that every chain holds at most 300 flops with room for the flops that
+later changes add. Each chain is clocked by one shift clock, so no chain
+crosses a phase and no lockup latch is needed. The reset synchronizers'
+flops, which have an asynchronous clear, and the divider's two flops stay off
+the chains. The counts from the first synthesis are listed below.
 
-=========  ================  ==================  ==============
-Level      Flops, estimate   Chains, estimate    First RTL value
-=========  ================  ==================  ==============
-sve_slice  14,400            54 (267 flops)      56
-sve_top    16,400            61 (269 flops)      32
-=========  ================  ==================  ==============
+=========  ==========  ==========  ===========  ===========  =============
+Level      Flops       Scan flops  Rule         Chains in    Longest chain
+                                   (flops/270)  the RTL      (balanced)
+=========  ==========  ==========  ===========  ===========  =============
+sve_slice  29,378      29,376      109          110          268
+sve_top    20,048      20,040      75           80           251
+=========  ==========  ==========  ===========  ===========  =============
+
+The RTL sets 110 and 80 chains, one and five above the rule. Before the
+first synthesis the counts were estimated at 54 and 61 chains from 14,400
+and 16,400 flops, and the first RTL had 56 and 32. The chains have not been
+stitched at the new counts yet. Slice placement 1 and top placement 1 ran
+with 56 and 32 chains, whose longest chains held 523 and 645 flops.
 
 The scan ports are declared in the RTL with these counts, tied low and
 stitched by location after global placement. The top's scan vector carries
 its own chains and then those of slices 0 to 3, so it has the top's count
-plus four times the slice's.
+plus four times the slice's, 520 pins each way.
 
 
 10  Verification
@@ -646,8 +752,87 @@ plus four times the slice's.
 A Python reference model and two Murphi models (the messages, and the tracker
 and index pipeline) come before the tracker, index and context RTL. The
 self-checking testbench is written from the interface specification by other
-hands than the RTL. Its runs are listed below, and the findings of the
-design review name them.
+hands than the RTL.
+
+10.1  Protocol models
+---------------------
+
+The two Murphi models check the ordering and index protocol of one slice.
+Their sizes, results, broken variants and counterexamples are given in the
+models' datasheet (Dezful-SVE Protocol and Reference Models). Both run at
+the smallest size at which requests collide: two lines of one region that
+share one index set and one bucket, two tracker entries and a one-entry
+victim buffer. ``make model`` runs them outside CI. They are listed below.
+
+================  ================================================  ==========================
+Model             Checks                                            Result
+================  ================================================  ==========================
+sve_messages.m    Slice against DRAM, host and top in atomic        8,255,588 states, 102 s,
+                  transaction steps: requests, DRAM reads and       no error, 11 covers
+                  writes, bucket fetch, merge and write-back, log
+                  append, segment grants, open and close with
+                  drain and scrub, lost regions
+sve_pipeline.m    Slice cycles 4 to 7: tracker match and            1,001,626 states, 39 s,
+                  allocation, both bypasses, index row              no error, 11 covers
+                  read-modify-write with same-set forwarding,
+                  victim buffer, bucket lock, line-buffer
+                  reservation
+================  ================================================  ==========================
+
+Both check ownership (one unlinked entry per line, one index entry per line
+in the way and the victim buffer), data (a snapshot read returns the line
+at the open, a live read the last write, no line logged twice in one epoch),
+the order of same-line releases, and freedom from deadlock once the host
+stops. A message that a state does not expect stops the run with an error.
+
+The message model found one fault in the plan as it stood. A region was
+marked lost only by the top's stamp at ingress, so a snapshot read accepted
+before a full bucket dropped its line could return data written after the
+snapshot. The slice now applies its own lost bit from the cycle of the loss
+(interface specification, section 9.4). Every other counterexample comes
+from a broken variant that removes one rule of this plan: both halves of the
+release bypass, the allocate bypass, same-set forwarding, the victim-buffer
+search, the fill's second pass, the bucket fetch before a write-back, the
+drain before an open and the scrub before an epoch wraps. Each gives a
+counterexample, so each rule is needed. The models' datasheet, section 3,
+gives each counterexample as a testbench case.
+
+Where the plan was open, the models' writer had to decide, and the RTL
+follows these choices (the models' datasheet, section 4):
+
+* A woken entry and the fill of a write miss pass through cycles 5 and 6
+  again, and the fill chooses its victim from the row as it is then.
+* A new request takes the index macro's read. Updates wait in one update
+  register and are written in a cycle with no lookup, and a lookup of the
+  same set takes that register's row.
+* A fill that would evict a dirty current entry into a full victim buffer
+  passes again later.
+* A line-buffer line is reserved when the arbiter grants the read that
+  needs it.
+* A snapshot read that misses releases its entry when its data has been
+  passed on.
+* ``ctl_open`` and ``ctl_scrub`` are sent only while the slice is idle.
+
+The models leave out the write-data lines, ``dram_req_ready`` (always high),
+the response path toward the host, core reset, initialization and MBIST.
+The memory performs each request when it issues and answers reads in any
+order, which is exact because it keeps issue order for one address. The
+message model has no pipeline timing, and the pipeline model has no log
+segments or lost outcome and carries data only as a version label. Neither
+contends for the bucket lock, which needs a third line or a second victim
+entry, and those sizes ran past five minutes. The lock is left to the
+testbench (test=index, two evictions into one bucket and a lookup during
+their write-backs). The pseudo-LRU rule is not specified, so the testbench
+checks a full bucket by the region's lost state, not by the line dropped.
+The free list empties only after more than 192 x 65,536 logged lines, which
+the testbench does not reach at full size, so an empty free list is covered
+by the models and the reference model alone.
+
+10.2  Testbench runs
+--------------------
+
+The runs of the testbench are listed below, and the findings of the design
+review name them.
 
 ==================  ============================================================================
 Run                 Content
@@ -659,17 +844,20 @@ test=latency        Index-hit latency
 test=snapshot       Snapshot semantics, same-line ordering, request meeting a release
 test=index          Same-set updates, update during a fill, evictions, write-backs, two
                     evictions into one bucket, re-access of an evicted line
-test=limits         Empty free list, full bucket, epoch wrap scrub
+test=limits         Register rules, full bucket, epoch wrap scrub, segments freed on close
 test=open_traffic   Snapshot open and close under traffic, APB against host
 test=reset_core     Core reset alone in mid-traffic
 test=reset_apb      APB reset alone in mid-traffic
 test=reset_both     Both resets, from random DRAM contents and at each cycle of a crossing
-test=mbist          MBIST under traffic, passing and with an injected macro fault
+test=mbist          MBIST under traffic, passing and with an injected macro fault, and the
+                    phase of shift_clk_out after test_mode rises
 test=stress         Both pairs returning in one cycle, host_rsp_ready low past the staging,
                     DRAM port stalled 400 cycles under a write burst to one slice
 ==================  ============================================================================
 
-The project's own scripts cover the scan shift through every chain, the
-four-state reset check, flat timing across the hierarchy, the SLVT share, the
-hold-buffer area, the shift clock spacing, the chain lengths, the floorplan
-rules and the shift IR.
+The project's own scripts are to cover the scan shift through every chain,
+the four-state reset check, flat timing across the hierarchy, the SLVT
+share, the hold-buffer area, the shift clock spacing, the chain lengths, the
+floorplan rules and the shift IR. Of these, only the floorplan rules check,
+which also checks the chain lengths, the pin sides and the routing layers,
+has run so far (slice placement 1, top placement 1).
