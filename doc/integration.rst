@@ -1,0 +1,353 @@
+=================================================
+Dezful-SVE Integration Notes
+=================================================
+
+Dezful-SVE is the snapshot versioning engine of a CXL memory-expansion
+controller, in ASAP7 at a 1.05 GHz core clock. It sits between the x16 CXL
+controller and four DDR5 channel controllers. It takes 64-byte host requests
+on one 512-bit request port, keeps one open snapshot for each of 16 host
+regions, and issues line requests on four 512-bit DRAM ports, one for each
+channel. It is delivered as one hard block, ``sve_top``, which contains four
+copies of the hardened partition ``sve_slice`` (``u_slice0`` to
+``u_slice3``). The behaviour at its ports and registers is given in the
+interface specification, and its floorplan, clocking and budgets in the
+plan.
+
+The design has not passed sign-off. The views that exist come from the
+first synthesis and placement, and several hand-off views are not built
+yet (section 9).
+
+
+1  Block summary
+================
+
+The main figures of the block are listed below.
+
+==============================  ==========================================================
+Item                            Value
+==============================  ==========================================================
+Top module                      ``sve_top``, with four ``sve_slice`` blocks inside
+Technology                      ASAP7, one supply domain (VDD, VSS)
+Target corner                   SS, 0.63 V, 100 C, 5% OCV, with hold also at FF
+Core clock                      1.05 GHz (952 ps)
+Bounding box                    860.22 x 434.16 um, less the controller's notch (section 8)
+Synthesized cells               44,014 in the top, 105,546 in each slice, 466,198 in all
+SRAM macros                     23 (3 in the top, 5 in each slice)
+Routing layers                  Signals on M1 to M7, power on M8 and M9
+Bumps                           VDD and VSS on a 50 um grid over the block, 117 in all
+==============================  ==========================================================
+
+
+2  Hand-off views
+=================
+
+The hand-off views, the make targets that build them and their state are
+listed below. Every view is written under ``build/``, which is not part of
+the repository.
+
+=======================  ============  ==============================  ===================================================
+View                     Level         Make target                     State
+=======================  ============  ==============================  ===================================================
+RTL                      both          none (``rtl/*.sv``)             Complete. Port lists in ``rtl/sve_top.sv`` and
+                                                                       ``rtl/sve_slice.sv``, constants in
+                                                                       ``rtl/sve_pkg.sv``
+Synthesized netlist      slice, top    ``make synth-slice``,           Built, in ``build/synth/LEVEL/LEVEL.v``. Before
+                                       ``make synth-top``              scan insertion and timing repair, so it is not
+                                                                       the netlist to integrate
+Placed layout            slice, top    ``make floorplan place``        Built through placement (DEF and database under
+                                                                       ``build/flow/LEVEL``)
+LEF                      slice         ``abstract-slice`` (run by      Built from the slice's repaired placement,
+                                       ``make place``)                 ``build/flow/slice/abstract/sve_slice.lef``
+LEF                      top           none                            Not built
+Liberty, slow and fast   slice         ``abstract-slice`` (run by      Built from the placement, with parasitics
+                                       ``make place``)                 estimated from it, one file per corner
+Liberty                  top           none                            Not built
+Final netlist            slice, top    none                            Not built. Scan is stitched and the netlist
+                                                                       repaired only inside the placed database
+SPEF                     slice, top    none                            Not built. Neither level has been routed
+GDS                      slice, top    none                            Not built. Neither level has been routed
+SDC, by mode             slice, top    none (``constraints/*.sdc``)    Complete, one file per level for every mode
+Sign-off configuration   slice, top    ``make signoff``,               Written. ``make signoff`` needs the final DEF and
+                                       ``make early``                  GDS, which do not exist yet
+=======================  ============  ==============================  ===================================================
+
+``make place`` builds the slice's layout, writes its LEF and Liberty views,
+and then floorplans and places the top with the four slices read from those
+views. The views are placement-based, so every timing figure taken from
+them is an estimate until the slice has been routed and extracted.
+
+Each SDC file holds every mode of its level. The mode is chosen by the Tcl
+variable ``sdc_mode`` (or ``SIGNOFF_MODE``) before the file is read, as
+``func``, ``shift`` or ``capture``. Without it the file gives the layout
+flow's combined set, in which both clock sets are defined and logically
+exclusive. No make target writes a separate file for each mode yet.
+
+
+3  Ports and pin sides
+======================
+
+The port groups of ``sve_top``, their clocks and their pin edges are listed
+below. Every port and its reset value is specified in the interface
+specification, section 2.
+
+==================================  ======================  ==================================================
+Ports                               Clock                   Pin edge
+==================================  ======================  ==================================================
+``host_req_*``, ``host_rsp_*``      core_clk                Notch, west-facing, north of ``core_clk``
+``core_clk``                        -                       Notch, west-facing, south end
+``dram0_*`` to ``dram3_*``          core_clk                South, directly under slice 0 to slice 3
+``apb_p*``, ``irq``                 apb_clk                 West, above the slices
+``apb_clk``, ``apb_rst_n``,         -                       West, above the slices
+``core_rst_n``
+``test_clk``, ``test_mode``,        shift clocks            West, above the slices
+``scan_en``, ``scan_in``,
+``scan_out``, ``shift_clk_out``
+==================================  ======================  ==================================================
+
+The functional budgets of each port group are given in the plan,
+section 7.1. The host ports are budgeted 330 ps each way, because the
+controller is adjacent across the notch edge. The DRAM ports are budgeted
+380 ps in and 400 ps out. The APB port is budgeted 4 ns each way.
+
+
+4  Clocks
+=========
+
+The clocks that the chip supplies, and the one that the block returns, are
+listed below.
+
+===============  ===============  ===========================  ==============================================
+Clock            Frequency        Source                       Use
+===============  ===============  ===========================  ==============================================
+core_clk         1.05 GHz         The CXL controller side      Every functional register, MBIST
+apb_clk          100 MHz          The chip's APB fabric        APB side of the register bridge and ``irq``.
+                                                               Asynchronous to core_clk
+test_clk         400 MHz          The tester                   Divided into the four shift clocks. May run
+                                                               in functional mode
+shift_clk_out    100 MHz          Output of the block          Copy of shift_clk0 for the tester. Low while
+                                                               ``test_mode`` is 0
+===============  ===============  ===========================  ==============================================
+
+The four shift clocks are made inside the block by a two-bit Johnson counter
+on ``test_clk``, each with a 10 ns period and 2.5 ns after the one before. The top
+and slice 0 shift on ``shift_clk0`` and slice k on ``shift_clk`` k. In
+functional mode the counter is held cleared, so no shift clock runs, and
+timing assumes that ``test_clk`` may run. In shift and capture, timing
+assumes that ``core_clk`` and ``apb_clk`` are held low.
+
+
+5  Resets and initialization
+============================
+
+5.1  Resets
+-----------
+
+Both resets are active low, asserted asynchronously and released through
+two-stage synchronizers inside the block. They are independent, and either
+may be asserted alone, in mid-traffic, in any order (interface
+specification, section 11). Their minimum lengths are listed below, counted
+while the named clock runs.
+
+==============  ===================  ======================================================
+Reset           Minimum length       Held in test mode
+==============  ===================  ======================================================
+core_rst_n      16 core_clk cycles   High (inactive)
+apb_rst_n       4 apb_clk cycles     High (inactive)
+==============  ===================  ======================================================
+
+While a reset is asserted, no port behind it accepts a transfer, because
+its ready and valid outputs are forced low by the reset ahead of their
+registers. The four slices are reset by the top from ``core_rst_n`` and
+need no reset of their own.
+
+5.2  Initialization
+-------------------
+
+After a core reset every snapshot is discarded and the host port stays
+closed until software has initialized the engine. The APB port completes
+transfers once both resets have been released. Software must run these
+steps:
+
+1. Write TABLE_SIZE (offset 0x010) with the log2 of the bucket table size
+   per slice, 8 to 24, unless the default of 16 is wanted. The table takes
+   2^TABLE_SIZE lines at ``32'h8000_0000`` in every channel.
+2. Write CONTROL (offset 0x004) with bit 0 (INIT_START) set. TABLE_SIZE is
+   locked from then until the next core reset.
+3. Wait until STATUS.INIT_DONE (offset 0x008, bit 0) is 1. Initialization
+   lasts at least 1,024 cycles, and about 2^TABLE_SIZE cycles at one bucket
+   write per cycle. The host port then opens.
+4. Set IRQ_ENABLE (offset 0x00C) as needed, and open each region that is to
+   keep snapshots with COMMAND (offset 0x014, operation 1 in bits [9:8],
+   region in bits [3:0]). A command is taken only after initialization, and
+   only while STATUS.CMD_BUSY is 0. STATUS.CMD_DONE reports its end.
+
+Until a region has been opened, its writes are plain writes and its
+snapshot reads get an error response. The register map is given in the
+interface specification, section 8.
+
+MBIST is started with CONTROL bit 1 (MBIST_START). It drains the traffic,
+keeps every port closed, runs on ``core_clk`` in functional mode and
+reports in MBIST_RESULT and STATUS. It discards every snapshot, so software
+must then repeat steps 2 to 4. TABLE_SIZE stays as it was.
+
+5.3  Memory
+-----------
+
+Each DRAM channel must back three areas of line addresses (live lines, log
+slots and the bucket table), given in the interface specification,
+section 5.5. The channel controller must perform requests to one address
+in the order of issue and answer every read within 1,024 cycles of its
+request (interface specification, sections 6.1 and 6.4). Responses to reads
+issued before a core reset are taken and dropped during initialization.
+
+
+6  Test mode
+============
+
+6.1  Set-up
+-----------
+
+Scan is mux-D, with every chain on one of the four staggered shift clocks.
+The tester sets the block up in this order:
+
+1. With ``test_mode`` low, run ``test_clk`` for at least one rising edge, so
+   that the divider takes its clear. Hold ``core_rst_n`` and ``apb_rst_n``
+   high, and stop ``core_clk`` and ``apb_clk`` low.
+2. With ``test_clk`` stopped, raise ``test_mode``, and set ``scan_en`` high
+   for shift or low for capture.
+3. Start ``test_clk`` at 400 MHz. ``shift_clk0``, and with it
+   ``shift_clk_out``, rises at its first rising edge, and ``shift_clk`` k
+   rises k ``test_clk`` periods later.
+
+``test_mode`` and ``scan_en`` change only while every shift clock has been
+stopped for at least one period (10 ns), which stopping ``test_clk``
+gives. To leave test mode, stop ``test_clk`` and then lower ``test_mode``.
+
+6.2  Chains
+-----------
+
+The scan vector carries the top's chains in its lowest bits and then the
+chains of slices 0 to 3. ``scan_in`` and ``scan_out`` are 520 bits wide, and
+their bits are listed below.
+
+===========  =========  ======  ===========  ==========================
+Bits         Level      Chains  Shift clock  Longest chain, balanced
+===========  =========  ======  ===========  ==========================
+0 to 79      top        80      shift_clk0   251 flops
+80 to 189    slice 0    110     shift_clk0   268 flops
+190 to 299   slice 1    110     shift_clk1   268 flops
+300 to 409   slice 2    110     shift_clk2   268 flops
+410 to 519   slice 3    110     shift_clk3   268 flops
+===========  =========  ======  ===========  ==========================
+
+No chain holds more than 300 flops. The chains are stitched by location
+after placement, and have not yet been stitched at these counts, so their
+order and exact lengths are not available (plan, section 9). No scan
+description file is written yet.
+
+6.3  Timing at the pins
+-----------------------
+
+Inputs change between 2.0 and 4.0 ns after the edge of their chain's shift
+clock, and outputs must be strobed no earlier than 4.0 ns after it (plan,
+section 7.2). The budgets count from the mean arrival of each shift clock at
+the registers, not from the ``shift_clk_out`` pin. The tester sees the phase
+on ``shift_clk_out`` and must add the offset between the two, and k x 2.5 ns
+for ``shift_clk`` k. The offset is reported by sign-off once the clock tree
+is built, and is not yet measured.
+
+
+7  Power
+========
+
+The block has one supply domain. The top's grid takes VDD and VSS from bumps
+on a 50 um grid over the block, with centres at (25 + 50 i, 25 + 50 j) um.
+VDD bumps are those where i + j is even and VSS bumps the others. No bump
+stands over the notch, which leaves 117 bumps (59 VDD, 58 VSS). Under each
+row and column of bumps, M9 and M8 straps run in VDD and VSS pairs 2.5 um
+either side of the bump centre, so every bump lands on a strap of its own
+net. The top's grid pins are on M9. Each slice brings its supply out as M6
+straps to its edges, where the top's M7 straps meet them.
+
+The requirement allows a static drop of 3% per rail at 1.25 times the worst
+functional load, and again at 1.25 times a random-fill shift. The drops of
+the two levels add, and the budget is shared between them as listed below.
+
+=======  =================================  ======================
+Level    Share at 1.25 x load               At 0.63 V
+=======  =================================  ======================
+slice    0.6%                               3.8 mV
+top      1.8%, all four slices' current     11.3 mV
+=======  =================================  ======================
+
+The shares sum to 2.4%, which leaves 0.6% of the requirement unused. The
+macro power at full rate is 22 mW in each slice and 13 mW in the top, and
+0.2 mW per macro in shift. The logic power has not been measured yet.
+
+
+8  Floorplan next to the controller
+===================================
+
+The block's outline is an L. Its bounding box is 860.22 x 434.16 um, with
+its origin at the south-west corner. The CXL controller and its link
+encryption fill the notch in the north-east corner, 472.716 x 172.8 um from
+(387.504, 261.36) to (860.22, 434.16) um. The block's layout covers the
+whole bounding box and holds a placement blockage and routing obstructions
+on M1 to M9 over the notch, so the notch is left entirely to the chip. No
+L-shaped boundary is written yet.
+
+The block's edges are listed below.
+
+==================================  =================================  ==========================================
+Edge                                Extent                             Pins
+==================================  =================================  ==========================================
+Notch, west-facing (x = 387.5 um)   y = 261.36 to 434.16 um            ``core_clk`` at the south end, then the
+                                                                       host response and request ports in bit
+                                                                       order, on M4 and M6 alternately
+South (y = 0)                       Under each slice, x = 0, 218.052,  DRAM port k under slice k, on M3 and M5,
+                                    436.104 and 654.156 um, each       each pin in line with the slice's own pin
+                                    206.064 um wide
+West (x = 0)                        y = 215.028 to 434.16 um           APB, interrupt, resets, test and scan
+                                                                       ports, on M4 and M6
+North, east, notch south-facing     -                                  No pins
+==================================  =================================  ==========================================
+
+The host pins face the controller across the notch edge, and the 330 ps
+host budgets assume that the controller's registers are close to them.
+Each DRAM channel controller connects below its slice. The four slices
+stand on the south edge in one orientation, 11.988 um apart, with their
+request pins on their north edges and their DRAM pins on their south edges.
+The block uses every metal layer up to M9, so the chip routes nothing over
+it outside the notch.
+
+
+9  Status
+=========
+
+The design has not passed sign-off. No level has been routed, so no GDS,
+SPEF or final netlist exists, and ``make signoff`` has not been run. The
+state of each stage is listed below.
+
+==============================  ===========================================================================
+Stage                           State
+==============================  ===========================================================================
+Protocol models                 Both run with no error (the models' datasheet, section 1.2)
+Testbench                       Twelve runs defined. No run record yet
+Synthesis                       Both levels, no SLVT cells. The last slice RTL change is not synthesized
+Placement                       Both levels. The slice misses the core clock by 65.6 ps with SLVT barred
+                                (slice placement 1) and the top by 448.0 ps (top placement 1)
+Clock tree, routing, GDS        Not run
+Early sign-off check            Run on the placed slice. The configuration items it found missing have
+                                been added since (slice placement 1)
+Static IR drop                  Not run. The platform gives M8 and M9 no resistance, so the top's grid
+                                cannot be judged on those layers as it stands
+Scan shift simulation           Not written
+==============================  ===========================================================================
+
+The open faults are kept in the design review, findings L1 to L5. Those
+that bear on integration are the reset paths from the top's synchronizer,
+which miss the core clock through each slice's DRAM port gates (L4), the
+scan pins' functional budget across the die (L5), and the scan chains,
+which must be stitched again at their new counts (L2). The shift clock
+offset of section 6.3 and the hand-off views of section 2 are also still
+to come.
