@@ -10,8 +10,11 @@ fixed in the plan and the interface specification, except where the table
 gives the reason for none.
 
 The findings are listed below. R1 to R9 come from the first review, S1 to S6
-from the second, and F1 to F4 were found while the interface specification was
-written. Each names the testbench run or the check that covers it.
+from the second, F1 to F4 were found while the interface specification and
+the protocol models were written, and L1 to L5 come from the first synthesis
+and placement. Each names the testbench run, model or check that covers it.
+Where a check is not yet written or a fix is not yet placed, the table says
+so.
 
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | ID  | Failing case                                   | Severity | Fix, or reason for none                  | Test or run                |
@@ -104,10 +107,13 @@ written. Each names the testbench run or the check that covers it.
 |     | payload macro twice and reserves a buffer      |          | only for host data. The rate is measured |                            |
 |     | line.                                          |          | with one-slice traffic.                  |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
-| S5  | The tester cannot know the phase of the        | serious  | The divider is held in a fixed state     | Scan shift simulation      |
-|     | divided shift clocks, so it cannot time        |          | while test_mode is low, and the top      | through every chain,       |
-|     | scan_in and scan_out.                          |          | forwards shift_clk0 on shift_clk_out.    | shift-mode timing at       |
-|     |                                                |          | The scan ports are budgeted against it.  | sign-off                   |
+| S5  | The tester cannot know the phase of the        | serious  | The divider is held in a fixed state     | test=mbist (shift_clk_out  |
+|     | divided shift clocks, so it cannot time        |          | while test_mode is low, and the top      | phase), shift-mode timing  |
+|     | scan_in and scan_out.                          |          | forwards shift_clk0 on shift_clk_out.    | at sign-off, scan shift    |
+|     |                                                |          | The scan ports are budgeted from the     | simulation through every   |
+|     |                                                |          | mean arrival of their shift clock, whose | chain (not yet written)    |
+|     |                                                |          | offset from shift_clk_out is taken from  |                            |
+|     |                                                |          | the timing after the clock tree.         |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | S6  | Initialization after a core reset would clear  | serious  | After a core reset the host port stays   | test=reset_core            |
 |     | a bucket table whose size software has not yet |          | closed and APB open until software       |                            |
@@ -128,8 +134,8 @@ written. Each names the testbench run or the check that covers it.
 |     | granted by the top right after its reset would |          |                                          | initialization)            |
 |     | be missed, and that slice could never answer.  |          |                                          |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
-| F3  | An entry dropped from a full bucket leaves the | serious  | The slice marks the region lost itself   | test=limits (full bucket)  |
-|     | victim buffer. A snapshot read of that line    |          | before the victim leaves the buffer, and |                            |
+| F3  | An entry dropped from a full bucket leaves the | serious  | The slice marks the region lost itself   | test=limits (full bucket), |
+|     | victim buffer. A snapshot read of that line    |          | before the victim leaves the buffer, and | message model              |
 |     | which looks up afterwards misses, finds no     |          | refuses the region's snapshot reads from |                            |
 |     | entry in the bucket and returns the live line, |          | then on.                                 |                            |
 |     | before LOST_REGIONS reaches the slices.        |          |                                          |                            |
@@ -141,8 +147,39 @@ written. Each names the testbench run or the check that covers it.
 |     | about 87% of the cycles, not all of them.      |          | occupancy is reported with the power     |                            |
 |     |                                                |          | figures.                                 |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L1  | The slice has 29,378 flops, about twice the    | serious  | The outline is derived from the          | Slice placement 1, top     |
+|     | 14,400 estimated, because 512-bit data         |          | synthesized area by the floorplan        | placement 1, floorplan     |
+|     | registers were not counted. At 63% it needs    |          | script: slice 206.064 x 200.88 um, die   | rules check                |
+|     | 206 x 201 um, not 164 x 151 um, and the        |          | 860.22 x 434.16 um. Band, pin slots and  |                            |
+|     | engine has 466,198 cells, not about 297,000.   |          | wire lengths are recomputed in the plan, |                            |
+|     |                                                |          | sections 4 and 5.                        |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L2  | The chain counts of the first RTL (56 and 32)  | serious  | 110 chains per slice and 80 in the top,  | Floorplan rules check      |
+|     | put 523 flops on a slice chain and 645 on a    |          | at least flops over 270 (109 and 75).    | (chain length), not yet    |
+|     | top chain, against the limit of 300.           |          | The chains must be stitched again.       | run at the new counts      |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L3  | Slice paths from the write-back queue head and | serious  | Write-backs start from a registered      | Next slice placement,      |
+|     | the DRAM response tag hold up to 29 gates and  |          | queue head through a skid request        | test=index (write-backs),  |
+|     | 698 ps of logic. With SLVT barred the placed   |          | register, and the bucket merge is        | test=limits (full bucket)  |
+|     | slice misses by 65.6 ps at 162 ends.           |          | decided from a registered line and       |                            |
+|     |                                                |          | victim. Neither change is placed yet.    |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L4  | The core reset, timed from the top's           | serious  | None yet. The path through a slice is    | Top placement 1,           |
+|     | synchronizer, misses the core clock: by up to  |          | used only by the assertion, which is     | test=reset_core            |
+|     | 452 ps through each slice's rst_n, its         |          | asynchronous, because a release at the   |                            |
+|     | synchronizer's clear and the DRAM port gates,  |          | slice's clear leaves its synchronizer's  |                            |
+|     | and by up to 228 ps to the top's own flops.    |          | output low for two more edges. It needs  |                            |
+|     |                                                |          | a bound of its own with that reason. The |                            |
+|     |                                                |          | top's own reset net is still open.       |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L5  | The scan pins' func budget (100 ps at the top, | minor    | None yet. The pins carry nothing in      | Top placement 1            |
+|     | 476 ps at the slice) leaves about 350 ps for   |          | func and are timed there only so that    |                            |
+|     | the top's route from the west edge to slice 3, |          | every port keeps a budget. The split     |                            |
+|     | 690 to 880 um. 85 ends miss, by up to 200 ps.  |          | between the levels must allow the route. |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 
 The budgets were also recomputed without a fault in the outline and L shape,
 the slice area at 63%, the pin slots of each edge, the band's tracks, the
 macro-bounded paths of cycles 5 and 6, the shift clock spacing and the IR
-split (0.6% + 1.8% = 3% / 1.25).
+split (0.6% + 1.8% = 3% / 1.25). The first synthesis then showed the flop
+estimate under the slice area to be low (L1).
