@@ -253,8 +253,8 @@ clock, and outputs must be strobed no earlier than 4.0 ns after it (plan,
 section 7.2). The budgets count from the mean arrival of each shift clock at
 the registers, not from the ``shift_clk_out`` pin. The tester sees the phase
 on ``shift_clk_out`` and must add the offset between the two, and k x 2.5 ns
-for ``shift_clk`` k. The offset is reported by sign-off once the clock tree
-is built, and is not yet measured.
+for ``shift_clk`` k. The offset is to be taken from the timing after the
+clock tree is built, and is not yet measured.
 
 
 7  Power

@@ -659,7 +659,8 @@ the slice's registers.
 its port, so its delay from the divider is timed and reported, but no budget
 refers to it. The tester sees the phase on ``shift_clk_out`` and must add
 the difference between the reference's arrival and that of
-``shift_clk_out``, which sign-off reports once the clock tree is built.
+``shift_clk_out``, which is to be taken from the timing after the clock
+tree is built.
 
 ``test_mode`` and ``scan_en`` are static in each mode and are set as
 constants. The tester changes them only with every shift clock stopped for
