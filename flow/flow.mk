@@ -43,7 +43,7 @@ TOP_RESULTS   := $(call results,top)
 ABSTRACT_DIR  := $(BUILD_DIR)/slice/abstract
 
 .PHONY: floorplan-slice place-slice abstract-slice check-slice picture-slice
-.PHONY: floorplan-top place-top check-top picture-top
+.PHONY: floorplan-top place-top check-top picture-top bumps-top
 .PHONY: floorplan place
 
 floorplan: floorplan-slice
@@ -133,6 +133,12 @@ check-top:
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level top --def $(TOP_RESULTS)/$(PLACED).def \
 	  --plan $(BUILD_DIR)/top/floorplan.json --config $(FLOW_DIR)/top/config.mk \
 	  $(foreach lef,$(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(ABSTRACT_DIR)/sve_slice.lef,--lef $(lef))
+
+# Power sources of the top's IR check, one set for each bump, which the top's
+# sign-off configuration includes
+bumps-top:
+	$(PYTHON) $(FLOW_DIR)/bumps.py --plan $(BUILD_DIR)/top/floorplan.json --def $(TOP_RESULTS)/3_place.def \
+	  --out $(PROJECT_DIR)/signoff/sve_top.bumps.toml
 
 # ------------------------------------------------------------------------------
 # One stage of the stock flow, as orfs-LEVEL STAGE=do-3_3_place_gp
