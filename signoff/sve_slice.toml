@@ -90,6 +90,11 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# The top's context memory, which the bench around the slice holds
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
