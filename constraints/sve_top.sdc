@@ -282,15 +282,17 @@ if {$functional} {
     # periods from the top's synchronizer to the channel's register and to
     # every slice register, well inside the 16-cycle minimum reset, and has
     # no hold check. The slice resynchronizes the release.
-    set_max_delay 1904 -ignore_clock_latency -from [get_clocks core_clk] -through [get_pins u_slice*/rst_n] \
-                                             -to   [get_clocks core_clk]
+    set_max_delay 1904 -ignore_clock_latency -through [get_pins u_slice*/rst_n]
     set_false_path -hold                     -through [get_pins u_slice*/rst_n]
 
     # In test mode rst_n follows core_rst_n, which shift and capture hold
-    # inactive, so the top's synchronizer never drives it on shift_clk0. Only
-    # the flow's combined mode sees that path.
+    # inactive, so no shift clock times a path through it. Only the flow's
+    # combined mode sees such paths, and there the bound above would also
+    # override the clock groups against the DRAM ports' shift budgets.
     if {$mode eq "flow"} {
-        set_false_path -from [get_clocks shift_clk0] -through [get_pins u_slice*/rst_n]
+        set shift_clocks [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+        set_false_path -from [list $shift_clocks [get_ports core_rst_n]] -through [get_pins u_slice*/rst_n]
+        set_false_path -through [get_pins u_slice*/rst_n] -to $shift_clocks
     }
 
     # The APB bridge crosses to the register file by a request and acknowledge
