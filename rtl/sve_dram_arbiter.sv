@@ -45,6 +45,9 @@ module sve_dram_arbiter
   output logic                        complete_error,
   output logic                        complete_write,
   output logic [HOST_TAG_BITS-1:0]    complete_tag,
+  output logic                        issued_valid,
+  output logic [HOST_TAG_BITS-1:0]    issued_tag,
+  output logic [1:0]                  complete_held,
   input  logic                        complete_ready,
 
   // ---- DRAM port ----------------------------------------------------------
@@ -213,7 +216,12 @@ module sve_dram_arbiter
     bucket_written_victim <= line_owner[VICTIM_BITS-1:0];
   end
 
-  assign complete_valid = grant[0] && pipeline_step.complete;
+  // A live write completes once its DRAM handshake is done, every other
+  // completion at its grant
+  logic new_complete;
+
+  assign new_complete   = grant[0] && pipeline_step.complete && pipeline_step.dram;
+  assign complete_valid = grant[0] && pipeline_step.complete && !pipeline_step.dram;
   assign complete_error = pipeline_step.error;
   assign complete_write = pipeline_step.write;
   assign complete_tag   = pipeline_step.tag[HOST_TAG_BITS-1:0];
@@ -226,6 +234,8 @@ module sve_dram_arbiter
   // so a taken request is replaced in the same cycle. The skid register
   // takes a request pushed while the output register is held.
   logic                      skid_valid;
+  logic                      skid_complete;
+  logic                      out_complete;
   logic                      skid_write;
   logic [DRAM_ADDR_BITS-1:0] skid_address;
   logic [DRAM_TAG_BITS-1:0]  skid_tag;
@@ -251,6 +261,7 @@ module sve_dram_arbiter
 
   always_ff @(posedge clock) begin
     if (out_load) begin
+      out_complete <= skid_valid ? skid_complete : new_complete;
       if (skid_valid) begin
         dram_req_write <= skid_write;
         dram_req_addr  <= skid_address;
@@ -264,12 +275,31 @@ module sve_dram_arbiter
       end
     end
     if (push && (!out_load || skid_valid)) begin
-      skid_write   <= new_write;
-      skid_address <= new_address;
-      skid_tag     <= new_tag;
-      skid_data    <= new_data;
+      skid_complete <= new_complete;
+      skid_write    <= new_write;
+      skid_address  <= new_address;
+      skid_tag      <= new_tag;
+      skid_data     <= new_data;
     end
   end
+
+  // ---- Completion of an issued live write ---------------------------------
+  // The host tag rides in the live write's DRAM tag. The handshake is
+  // registered first, so dram_req_ready still only loads registers.
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      issued_valid <= 1'b0;
+    else
+      issued_valid <= dram_req_valid && dram_req_ready && out_complete;
+  end
+
+  always_ff @(posedge clock) begin
+    issued_tag <= dram_req_tag[HOST_TAG_BITS-1:0];
+  end
+
+  // Completions on their way, for which the egress keeps places
+  assign complete_held = 2'(dram_req_valid && out_complete) + 2'(skid_valid && skid_complete)
+                       + 2'(issued_valid);
 
   // ==========================================================================
   // Response register and routing
@@ -306,6 +336,7 @@ module sve_dram_arbiter
       reads_pending <= reads_pending + READ_BITS'(push && !new_write) - READ_BITS'(response_valid);
   end
 
-  assign idle = queue_empty && !dram_req_valid && !skid_valid && (reads_pending == '0) && !response_taken;
+  assign idle = queue_empty && !dram_req_valid && !skid_valid && (reads_pending == '0) && !response_taken
+             && !issued_valid;
 
 endmodule

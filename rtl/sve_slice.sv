@@ -664,6 +664,9 @@ module sve_slice
   logic                     complete_error;
   logic                     complete_write;
   logic [HOST_TAG_BITS-1:0] complete_tag;
+  logic                     issued_valid;
+  logic [HOST_TAG_BITS-1:0] issued_tag;
+  logic [1:0]               complete_held;
   logic                     complete_ready;
   logic                     dram_req_valid_q;
   logic                     dram_rsp_ready_q;
@@ -699,6 +702,9 @@ module sve_slice
     .complete_error        (complete_error),
     .complete_write        (complete_write),
     .complete_tag          (complete_tag),
+    .issued_valid          (issued_valid),
+    .issued_tag            (issued_tag),
+    .complete_held         (complete_held),
     .complete_ready        (complete_ready),
     .dram_req_valid        (dram_req_valid_q),
     .dram_req_ready        (dram_req_ready),
@@ -736,6 +742,9 @@ module sve_slice
     .complete_error (complete_error),
     .complete_write (complete_write),
     .complete_tag   (complete_tag),
+    .issued_valid   (issued_valid),
+    .issued_tag     (issued_tag),
+    .complete_held  (complete_held),
     .complete_ready (complete_ready),
     .dropping       (!initialized),
     .testing        (test_en),

@@ -26,6 +26,9 @@ module sve_slice_egress
   input  logic                     complete_error,
   input  logic                     complete_write,
   input  logic [HOST_TAG_BITS-1:0] complete_tag,
+  input  logic                     issued_valid,
+  input  logic [HOST_TAG_BITS-1:0] issued_tag,
+  input  logic [1:0]               complete_held,
   output logic                     complete_ready,
 
   // ---- DRAM response acceptance -------------------------------------------
@@ -45,7 +48,7 @@ module sve_slice_egress
 );
 
   localparam int DATA_PLACES     = 3;
-  localparam int COMPLETE_PLACES = 4;
+  localparam int COMPLETE_PLACES = 8;
   localparam int CREDIT_BITS     = 4;
 
   // ==========================================================================
@@ -143,13 +146,18 @@ module sve_slice_egress
   // Completion queue
   // ==========================================================================
 
-  logic [2:0]               complete_count;
-  logic [1:0]               complete_head;
-  logic [1:0]               complete_tail;
+  logic [3:0]               complete_count;
+  logic [2:0]               complete_head;
+  logic [2:0]               complete_tail;
+  logic [2:0]               issued_place;
   logic                     complete_pop;
   logic [HOST_TAG_BITS-1:0] complete_tags   [COMPLETE_PLACES];
   logic [COMPLETE_PLACES-1:0] complete_errors;
   logic [COMPLETE_PLACES-1:0] complete_writes;
+
+  // Two pushes per cycle: a completion at its grant, then one of a live
+  // write whose DRAM handshake is done
+  assign issued_place = complete_tail + 3'(complete_valid);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -157,11 +165,10 @@ module sve_slice_egress
       complete_head  <= '0;
       complete_tail  <= '0;
     end else begin
-      if (complete_valid)
-        complete_tail <= complete_tail + 1'b1;
+      complete_tail <= issued_place + 3'(issued_valid);
       if (complete_pop)
         complete_head <= complete_head + 1'b1;
-      complete_count <= complete_count + 3'(complete_valid) - 3'(complete_pop);
+      complete_count <= complete_count + 4'(complete_valid) + 4'(issued_valid) - 4'(complete_pop);
     end
   end
 
@@ -171,9 +178,15 @@ module sve_slice_egress
       complete_errors[complete_tail] <= complete_error;
       complete_writes[complete_tail] <= complete_write;
     end
+    if (issued_valid) begin
+      complete_tags[issued_place]   <= issued_tag;
+      complete_errors[issued_place] <= 1'b0;
+      complete_writes[issued_place] <= 1'b1;
+    end
   end
 
-  assign complete_ready = (complete_count < 3'(COMPLETE_PLACES));
+  // Places are kept for the completions still on their way
+  assign complete_ready = ((complete_count + 4'(complete_held)) < 4'(COMPLETE_PLACES));
 
   // ==========================================================================
   // Response register
