@@ -286,12 +286,13 @@ if {$functional} {
     set_false_path -hold                     -through [get_pins u_slice*/rst_n]
 
     # In test mode rst_n follows core_rst_n, which shift and capture hold
-    # inactive, so no shift clock times a path through it. Only the flow's
-    # combined mode sees such paths, and there the bound above would also
-    # override the clock groups against the DRAM ports' shift budgets.
+    # inactive, so no shift clock times a path through it, and test_mode
+    # itself is static. Only the flow's combined mode sees such paths, and
+    # there the bound above would also override the clock groups against the
+    # DRAM ports' shift budgets.
     if {$mode eq "flow"} {
         set shift_clocks [get_clocks {shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
-        set_false_path -from [list $shift_clocks [get_ports core_rst_n]] -through [get_pins u_slice*/rst_n]
+        set_false_path -from [list $shift_clocks [get_ports {core_rst_n test_mode}]] -through [get_pins u_slice*/rst_n]
         set_false_path -through [get_pins u_slice*/rst_n] -to $shift_clocks
     }
 
