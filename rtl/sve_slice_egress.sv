@@ -135,9 +135,12 @@ module sve_slice_egress
   // lands one cycle after the next; a place is kept for it.
   assign data_expected = data_count + 3'(data_push) - 3'(data_pop) + 3'(data_ready);
 
+  // The register resets high, so responses from before a reset are taken
+  // and dropped from the first cycle after it. The slice gates the port
+  // with the reset itself.
   always_ff @(posedge clock) begin
     if (!reset_n)
-      data_ready <= 1'b0;
+      data_ready <= 1'b1;
     else
       data_ready <= !testing && (dropping || (data_expected < 3'(DATA_PLACES)));
   end
