@@ -1,0 +1,26 @@
+.. ============================================================================
+.. runs.rst : table of the layout runs
+.. ============================================================================
+
+Runs
+====
+
+Each layout run that decided something is listed below, with its record. The
+slack is the setup slack over every path group at SS after the timing repair
+that ends placement, with SLVT barred and ideal clocks. Hold is not judged
+before the clock tree, and overflow and DRC count only after routing. Area is
+the design area of the level, the top's with its four slices counted.
+
+=====================  ===========  =========  =========  =====  ========  =====  ===========
+Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC    Area (um2)
+=====================  ===========  =========  =========  =====  ========  =====  ===========
+`slice-place-1`_       placement    -65.6      -1.38      n/a    n/a       n/a    25,755
+`top-place-1`_         placement    -2846      -25.6      n/a    n/a       n/a    180,860
+`slice-place-2`_       placement    0          0          n/a    n/a       n/a    25,680
+`top-place-2`_         placement    -99.3      -5.48      n/a    n/a       n/a    183,391
+=====================  ===========  =========  =========  =====  ========  =====  ===========
+
+.. _slice-place-1: slice-place-1.rst
+.. _top-place-1: top-place-1.rst
+.. _slice-place-2: slice-place-2.rst
+.. _top-place-2: top-place-2.rst
