@@ -2,7 +2,7 @@
 # sve_top.toml : sign-off configuration of the top level
 # ==============================================================================
 
-include = "signoff/sve_top.limits.toml"
+include = ["signoff/sve_top.limits.toml", "signoff/sve_top.bumps.toml"]
 design  = "design.json"
 patience = 4
 
@@ -84,7 +84,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "sve_slice"
 lef  = "build/flow/slice/abstract/sve_slice.lef"
 gds  = "build/flow/slice/results/asap7/sve_slice/base/6_final.gds"
-lib  = { slow = "build/flow/slice/abstract/sve_slice_slow.lib", fast = "build/flow/slice/abstract/sve_slice_fast.lib" }
+lib  = { slow = "build/flow/slice/abstract/sve_slice_slow.lib", typical = "build/flow/slice/abstract/sve_slice_typical.lib", fast = "build/flow/slice/abstract/sve_slice_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan
