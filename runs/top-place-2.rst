@@ -112,8 +112,8 @@ view of the slice, which the views now include:
 
 The same run with ``typical = "build/flow/slice/abstract/sve_slice_typical.lib"``
 added to the slice's ``lib`` and ``signoff/sve_top.bumps.toml`` included,
-from a scratch copy of the configuration outside the repository, gives
-SIGNOFF PARTIAL in about eight minutes:
+as the configuration now has them (commit a7b6937), gives SIGNOFF PARTIAL in
+about eight minutes:
 
 ::
 
