@@ -4,9 +4,7 @@
 
 module sve_host_ingress
   import sve_pkg::*;
-#(
-  parameter int TRACKER_CREDITS = 112
-) (
+(
   input  logic                              clock,
   input  logic                              reset_n,
   input  logic                              test_enable,
@@ -44,6 +42,7 @@ module sve_host_ingress
   output logic                              busy
 );
 
+  // Up to 128 tracker entries and 12 write-data lines per slice
   localparam int TRACKER_COUNT_BITS = 8;
   localparam int WRITE_COUNT_BITS   = 4;
 
@@ -127,7 +126,8 @@ module sve_host_ingress
   // Credits
   // ==========================================================================
 
-  // The top starts with every slice's whole allotment
+  // The top starts with none. Each slice hands out its whole allotment as
+  // pulses once its reset ends, so the top need not know TRACKER_ENTRIES.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
     assign tracker_spend[slice] = held_valid && held_slice == 2'(slice);
     assign write_spend[slice]   = tracker_spend[slice] && held_write;
@@ -138,8 +138,8 @@ module sve_host_ingress
       if (!reset_n) begin
         tracker_credit_seen[slice] <= 1'b0;
         write_credit_seen[slice]   <= 1'b0;
-        tracker_credits[slice]     <= TRACKER_COUNT_BITS'(TRACKER_CREDITS);
-        write_credits[slice]       <= WRITE_COUNT_BITS'(WRITE_DATA_LINES);
+        tracker_credits[slice]     <= '0;
+        write_credits[slice]       <= '0;
       end else begin
         tracker_credit_seen[slice] <= tracker_credit[slice];
         write_credit_seen[slice]   <= write_credit[slice];

@@ -97,10 +97,6 @@ module sve_top
   // Sizes
   // ==========================================================================
 
-  // The top starts with the slice's whole tracker allotment, so this must
-  // equal TRACKER_ENTRIES of sve_slice
-  localparam int TRACKER_CREDITS = 112;
-
   // Response credit loops: 5 cycles from a slice's queue at the pair to the
   // slice and back, 4 from the host end to the pair and back
   localparam int SLICE_PLACES    = 4;
@@ -271,9 +267,7 @@ module sve_top
 
   assign port_close = command_take || mbist_take;
 
-  sve_host_ingress #(
-    .TRACKER_CREDITS (TRACKER_CREDITS)
-  ) u_host_ingress (
+  sve_host_ingress u_host_ingress (
     .clock                  (core_clock),
     .reset_n                (core_reset_n),
     .test_enable            (scan_en),
