@@ -161,7 +161,7 @@ module sve_context
 
   // Every accepted request answered, every slice idle, no segment in flight.
   // The wait lets the last requests reach the slices and their ctl_idle fall.
-  assign drained = wait_count[3] && !request_busy && !response_busy && slices_idle
+  assign drained = (|wait_count[WAIT_BITS-1:3]) && !request_busy && !response_busy && slices_idle
                    && pending == '0 && request_seen == '0 && !grant_take && seg_rsp_valid == '0;
 
   assign discard = (state == MBIST) && mbist_done;
