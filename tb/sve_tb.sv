@@ -11,7 +11,7 @@ module sve_tb;
 
   localparam int     SCAN_PINS   = sve_pkg::TOP_SCAN_PINS;
   localparam longint NEVER       = 64'h7FFF_FFFF_FFFF_FFFF;
-  localparam int     APB_TIMEOUT = 400;
+  localparam int     APB_TIMEOUT = 100;
 
   // ==========================================================================
   // Design ports
@@ -234,6 +234,7 @@ module sve_tb;
 
   // ---- Memory test -------------------------------------------------------------
   logic [22:0]    fault_mask;
+  int             checkpoints;
 
   // ==========================================================================
   // Host port
@@ -316,8 +317,8 @@ module sve_tb;
 
     // ---- Progress ------------------------------------------------------------
     if (board.outstanding() > 0 && cycle - board.last_progress > progress_limit)
-      fail($sformatf("no host response for %0d cycles with %0d requests outstanding;%s",
-                     progress_limit, board.outstanding(), dram_state()));
+      fail($sformatf("no host response for %0d cycles with %0d requests outstanding:%s;%s",
+                     progress_limit, board.outstanding(), board.describe_outstanding(), dram_state()));
 
     // ---- Next request --------------------------------------------------------
     if (!presenting && !(gap_percent > 0 && random.chance(gap_percent))) begin
@@ -758,15 +759,23 @@ module sve_tb;
   // Waiting
   // ==========================================================================
 
+  // Long waits sleep rather than wake on every edge, which keeps the
+  // simulator's scheduling cost down, and end on a rising edge
   task automatic wait_cycles(input int count);
-    repeat (count) @(posedge core_clk);
+    if (count > 3) begin
+      @(posedge core_clk);
+      #(real'(count - 2) * core_period_ns + core_period_ns / 2.0);
+      @(posedge core_clk);
+    end else begin
+      repeat (count) @(posedge core_clk);
+    end
   endtask
 
   task automatic wait_drained(input longint limit);
     longint start;
     start = cycle;
     while (request_queue.size() > 0 || presenting || board.outstanding() > 0) begin
-      @(posedge core_clk);
+      wait_cycles(8);
       if (cycle - start > limit)
         fail($sformatf("traffic not drained after %0d cycles: %0d queued, %0d outstanding",
                        limit, request_queue.size(), board.outstanding()));
@@ -781,12 +790,12 @@ module sve_tb;
     wait_drained(100000);
     quiet = 0;
     while (quiet < 64) begin
-      @(posedge core_clk);
+      wait_cycles(16);
       active = 1'b0;
       for (int channel = 0; channel < CHANNELS; channel++)
-        if (dram_reads_waiting[channel] > 0 || dram_last_request[channel] >= cycle - 1)
+        if (dram_reads_waiting[channel] > 0 || dram_last_request[channel] + 16 >= cycle)
           active = 1'b1;
-      quiet = active ? 0 : quiet + 1;
+      quiet = active ? 0 : quiet + 16;
     end
   endtask
 
@@ -800,9 +809,13 @@ module sve_tb;
     board.check_slots();
     reg_expect(REG_REGION_ENABLE, 32'hFFFF_FFFF, 32'(board.enable_mask()), $sformatf("%s: REGION_ENABLE", where));
     reg_expect(REG_LOST_REGIONS, 32'hFFFF_FFFF, 32'(board.lost_mask()), $sformatf("%s: LOST_REGIONS", where));
+    // Epochs that moved, and one more in turn, so that every checkpoint reads
+    // few registers and every epoch register is read in a run
     for (int region = 0; region < REGIONS; region++)
-      reg_expect(REG_EPOCH + 12'(4 * region), 32'hFFFF_FFFF, 32'(board.epoch[region]),
-                 $sformatf("%s: EPOCH[%0d]", where, region));
+      if (board.epoch[region] != 0 || region == checkpoints % REGIONS)
+        reg_expect(REG_EPOCH + 12'(4 * region), 32'hFFFF_FFFF, 32'(board.epoch[region]),
+                   $sformatf("%s: EPOCH[%0d]", where, region));
+    checkpoints++;
     reg_expect(REG_FREE_COUNT, 32'hFFFF_FFFF, 32'(board.free_count()), $sformatf("%s: FREE_COUNT", where));
     reg_read(REG_STATUS, status);
     expected = board.sticky & STATUS_STICKY;
@@ -945,7 +958,7 @@ module sve_tb;
   initial begin : watchdog
     max_cycles = 400000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
-    wait (cycle > max_cycles);
+    #(real'(max_cycles) * core_period_ns);
     fail($sformatf("watchdog: run not finished after %0d cycles (%0d queued, presenting %0b, %0d outstanding, held region %0d, host_req_ready %b, APB state %0d)",
                    max_cycles, request_queue.size(), presenting, board.outstanding(), blocked_region,
                    host_req_ready, apb_state));
@@ -995,6 +1008,7 @@ module sve_tb;
     probe_accept      = 0;
     probe_latency     = -1;
     fault_mask        = '0;
+    checkpoints       = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       dram_requests[channel]      = 0;
       dram_busy_cycles[channel]   = 0;

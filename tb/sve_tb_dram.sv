@@ -59,8 +59,9 @@ module sve_tb_dram
   // Port rules
   // ==========================================================================
 
-  // After a reset the ready is high until initialization ends, and later it
-  // falls only while host data waits for a response credit
+  // Once the slice has left reset (two synchronizers, in the top and in the
+  // slice) the ready is high until initialization ends, and later it falls
+  // only while host data waits for a response credit
   function automatic void check_refusal();
     if (presented.generation != generation || initializing)
       fail($sformatf("channel %0d: response refused after the reset or during initialization", CHANNEL));
@@ -120,7 +121,7 @@ module sve_tb_dram
         $display("cycle %0d: dram%0d response %08h tag %06h data %016h", cycle, CHANNEL, presented.address,
                  presented.tag, presented.data[63:0]);
       presenting = 1'b0;
-    end else if (presenting && reset_n && high_edges > 2) begin
+    end else if (presenting && reset_n && high_edges > 8) begin
       check_refusal();
     end
 

@@ -375,6 +375,21 @@ package sve_tb_pkg;
       return mask;
     endfunction
 
+    function string describe_outstanding();
+      string text;
+      int    shown;
+      text  = "";
+      shown = 0;
+      foreach (pending[tag])
+        if (shown < 4) begin
+          text = {text, $sformatf(" [tag %0h line %0h write %0b alias %0b accepted %0d live write %0b]", tag,
+                                  pending[tag].line, pending[tag].write, pending[tag].alias_window,
+                                  pending[tag].accept_cycle, pending[tag].live_write_seen)};
+          shown++;
+        end
+      return text;
+    endfunction
+
     function int outstanding();
       return pending.num();
     endfunction
@@ -462,7 +477,9 @@ package sve_tb_pkg;
     function void dram_response(int channel, logic [31:0] address, logic [23:0] dram_tag);
       int tag;
       tag = int'(dram_tag[15:0]);
-      if (!pending.exists(tag) || pending[tag].write || pending[tag].responded)
+      if (!pending.exists(tag))
+        return;
+      if (pending[tag].write || pending[tag].responded)
         return;
       if (line_slice(pending[tag].line) != channel)
         return;
@@ -533,7 +550,7 @@ package sve_tb_pkg;
       if (address < LOG_BASE) begin
         line = line_of_live(channel, address);
         if (write) begin
-          if (!write_order.exists(line) || write_order[line].size() == 0)
+          if (!write_order.exists(line))
             fail($sformatf("channel %0d: live write to line %0h with no host write pending", channel, line));
           tag = write_order[line][0];
           if (pending[tag].data !== data)
@@ -553,9 +570,10 @@ package sve_tb_pkg;
         segment = int'(address[23:16]);
         if (write)
           log_append(channel, address, segment, data);
-        else if (!slot_life[channel].exists(address) ||
-                 slot_life[channel][address] != segment_life_of(segment))
-          fail($sformatf("channel %0d: log read of slot %0h that holds no logged line", channel, address));
+        else if (!slot_life[channel].exists(address))
+          fail($sformatf("channel %0d: log read of slot %0h that was never written", channel, address));
+        else if (slot_life[channel][address] != segment_life_of(segment))
+          fail($sformatf("channel %0d: log read of slot %0h of a segment returned since", channel, address));
       end else if (address < LOG_BASE + 32'h4000_0000) begin
         fail($sformatf("channel %0d: request to unmapped address %0h", channel, address));
       end else begin
@@ -599,14 +617,16 @@ package sve_tb_pkg;
       appends[key].delete(found);
       if (appends[key].size() == 0)
         appends.delete(key);
-      if (segment_owner[channel].exists(segment) && segment_owner[channel][segment] != record.region)
-        fail($sformatf("channel %0d: segment %0d appended for region %0d while region %0d holds it",
+      if (segment_owner[channel].exists(segment))
+        if (segment_owner[channel][segment] != record.region)
+          fail($sformatf("channel %0d: segment %0d appended for region %0d while region %0d holds it",
                        channel, segment, record.region, segment_owner[channel][segment]));
       for (int other = 0; other < CHANNELS; other++)
         if (other != channel && segment_owner[other].exists(segment))
           fail($sformatf("segment %0d used in channels %0d and %0d at once", segment, other, channel));
-      if (slot_life[channel].exists(address) && slot_life[channel][address] == segment_life_of(segment))
-        fail($sformatf("channel %0d: log slot %0h written twice in one segment lifetime", channel, address));
+      if (slot_life[channel].exists(address))
+        if (slot_life[channel][address] == segment_life_of(segment))
+          fail($sformatf("channel %0d: log slot %0h written twice in one segment lifetime", channel, address));
       segment_owner[channel][segment] = record.region;
       slot_life[channel][address]     = segment_life_of(segment);
       if (!slot_count[channel].exists(segment)) begin

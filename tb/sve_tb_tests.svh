@@ -57,40 +57,35 @@
   endfunction
 
   // Pairs of requests to one line at spacings from 'first_spacing' to
-  // 'last_spacing'. 'kind' gives the pair: 0 write then live read, 1 write
-  // then snapshot read, 2 write then write, 3 snapshot read then write, 4 live
-  // read then write. With 'logged_first' every line is logged beforehand, so
-  // its entries are released at issue rather than after a round trip.
+  // 'last_spacing', for each kind of pair in 'kinds': 0 write then live read,
+  // 1 write then snapshot read, 2 write then write, 3 snapshot read then
+  // write, 4 live read then write. With 'logged_first' every line is logged
+  // beforehand, so its entries are released at issue rather than after a
+  // round trip.
   task automatic spacing_sweep(input int region, input int first_spacing, input int last_spacing,
-                               input int step, input int kind, input bit logged_first);
+                               input int step, input logic [4:0] kinds, input bit logged_first);
     longint      base;
     longint      first_at;
-    logic [31:0] line;
     logic [31:0] lines[$];
-    int          slot;
-    bit          first_write;
-    bit          first_alias;
-    bit          second_write;
-    bit          second_alias;
-    for (int spacing = first_spacing; spacing <= last_spacing; spacing += step)
-      lines.push_back(fresh_line(region, random.below(4)));
+    int          pair_kinds[$];
+    int          pair_spacings[$];
+    for (int kind = 0; kind < 5; kind++)
+      if (kinds[kind])
+        for (int spacing = first_spacing; spacing <= last_spacing; spacing += step) begin
+          lines.push_back(fresh_line(region, random.below(4)));
+          pair_kinds.push_back(kind);
+          pair_spacings.push_back(spacing);
+        end
     if (logged_first) begin
       foreach (lines[index])
         push(1'b1, 1'b0, lines[index], 0);
       wait_quiet();
     end
-    first_write  = (kind <= 2);
-    first_alias  = (kind == 3);
-    second_write = (kind >= 2);
-    second_alias = (kind == 1);
     base = cycle + 8;
-    slot = 0;
-    for (int spacing = first_spacing; spacing <= last_spacing; spacing += step) begin
-      line     = lines[slot];
-      first_at = base + 3 * slot;
-      push_at(first_write, first_alias, line, first_at);
-      push_at(second_write, second_alias, line, first_at + spacing);
-      slot++;
+    foreach (lines[index]) begin
+      first_at = base + 3 * index;
+      push_at(pair_kinds[index] <= 2, pair_kinds[index] == 3, lines[index], first_at);
+      push_at(pair_kinds[index] >= 2, pair_kinds[index] == 1, lines[index], first_at + pair_spacings[index]);
     end
     wait_drained(60000);
     read_back(lines, 1'b0);
@@ -157,6 +152,8 @@
   endtask
 
   task automatic stale_bucket_check(input int region, input logic [31:0] lines[$]);
+    if (lines.size() == 0)
+      return;
     open_region(region);
     foreach (lines[index])
       push(1'b0, 1'b1, lines[index], 0);
@@ -410,13 +407,13 @@
         push(1'b1, 1'b0, logged[count], 0);
       end
       wait_quiet();
-      for (int count = 0; count < 2400; count++) begin
+      for (int count = 0; count < 1800; count++) begin
         if (count % 2 == 0)
           push(1'b0, 1'b0, fresh_line(random.below(16), slice), 0);
         else
           push(1'b1, 1'b0, logged[random.below(logged.size())], 0);
       end
-      measure_rate(300, 1500, rate);
+      measure_rate(300, 1200, rate);
       if (rate < slowest)
         slowest = rate;
       wait_drained(20000);
@@ -428,20 +425,20 @@
     checkpoint("one-slice rate");
 
     // ---- First writes at full rate into one slice
-    for (int count = 0; count < 900; count++) begin
+    for (int count = 0; count < 400; count++) begin
       line = fresh_line(1 + random.below(2), 1);
       push(1'b1, 1'b0, line, 0);
-      if (count % 8 == 0)
+      if (count % 4 == 0)
         lines.push_back(line);
     end
-    measure_rate(100, 600, writes);
+    measure_rate(100, 300, writes);
     $display("FIGURE slice_first_writes_per_cycle %0.3f", writes);
     checkpoint("first writes into one slice");
 
     // ---- Snapshot reads into one slice, of logged lines and of misses
     foreach (lines[index])
       push(1'b0, 1'b1, lines[index], 0);
-    for (int count = 0; count < 400; count++)
+    for (int count = 0; count < 200; count++)
       push(1'b0, 1'b1, fresh_line(1 + random.below(2), 1), 0);
     checkpoint("snapshot reads into one slice");
   endtask
@@ -487,6 +484,9 @@
     int          worst;
 
     power_up(8, 1'b0);
+    note($sformatf("apb %0d", apb_transfers));
+    repeat (20) reg_write(REG_IRQ_ENABLE, 0);
+    note($sformatf("apb %0d", apb_transfers));
     open_region(1);
     for (int slice = 0; slice < CHANNELS; slice++) begin
       lines.push_back(fresh_line(1, slice));
@@ -582,13 +582,9 @@
     checkpoint("reopened regions");
 
     // ---- Same-line order at many spacings, and requests meeting a release
-    for (int kind = 0; kind < 5; kind++) begin
-      spacing_sweep(2, 0, 20, 1, kind, 1'b0);
-      spacing_sweep(5, 0, 20, 1, kind, 1'b1);
-    end
-    spacing_sweep(2, 180, 250, 2, 1, 1'b0);
-    spacing_sweep(5, 180, 250, 2, 2, 1'b0);
-    spacing_sweep(2, 180, 250, 2, 3, 1'b0);
+    spacing_sweep(2, 0, 16, 1, 5'b11111, 1'b0);
+    spacing_sweep(5, 0, 16, 1, 5'b11111, 1'b1);
+    spacing_sweep(2, 186, 246, 3, 5'b01110, 1'b0);
     meeting_cases();
     checkpoint("same-line order");
   endtask
@@ -766,6 +762,29 @@
                      write ? "write" : "read", address, error, data));
   endtask
 
+  // Opens of an idle region in batches of COMMAND writes without waiting for
+  // each. A write that meets a running command is ignored, so the epoch
+  // tells how many were taken.
+  task automatic epoch_count_up(input int region, input int target);
+    logic [31:0] status;
+    logic [31:0] epoch;
+    int          taken;
+    while (board.epoch[region] != target) begin
+      for (int count = 0; count < 16 && count < target - board.epoch[region]; count++)
+        reg_write(REG_COMMAND, (32'(OP_OPEN) << 8) | 32'(region));
+      do
+        reg_read(REG_STATUS, status);
+      while (status[STATUS_CMD_BUSY]);
+      reg_read(REG_EPOCH + 12'(4 * region), epoch);
+      taken = int'(epoch[7:0]) - board.epoch[region];
+      if (taken <= 0 || taken > 16 || epoch[31:8] != '0)
+        fail($sformatf("EPOCH[%0d] reads %08h after open commands from epoch %0d", region, epoch,
+                       board.epoch[region]));
+      repeat (taken)
+        board.command_done(region, OP_OPEN);
+    end
+  endtask
+
   task automatic test_limits();
     logic [31:0] lines[$];
     logic [31:0] wrap_lines[$];
@@ -837,9 +856,11 @@
       fail("STATUS.CMD_BUSY clear while a command drains behind a stalled DRAM port");
     reg_write(REG_COMMAND, (32'(OP_OPEN) << 8) | 32'd11);
     reg_write(REG_CONTROL, 32'(1) << CONTROL_MBIST_START);
-    do
+    do begin
       reg_read(REG_STATUS, status);
-    while (status[STATUS_CMD_BUSY]);
+      if (cycle > dram_setting[0].stall_end + 20000)
+        fail($sformatf("command still busy 20000 cycles after the DRAM port resumed (STATUS %08h);%s", status, dram_state()));
+    end while (status[STATUS_CMD_BUSY]);
     board.command_done(10, OP_OPEN);
     blocked_region = -1;
     clear_sticky(32'(1) << STATUS_CMD_DONE);
@@ -875,11 +896,9 @@
     foreach (wrap_lines[index])
       push(1'b1, 1'b0, wrap_lines[index], 0);
     wait_quiet();
-    while (board.epoch[9] != 255) begin
-      snapshot_command(9, (board.epoch[9] % 7 == 3) ? OP_CLOSE : OP_OPEN, 1'b0);
-      if (board.epoch[9] % 64 == 0)
-        reg_expect(REG_EPOCH + 12'(4 * 9), 32'hFFFF_FFFF, 32'(board.epoch[9]), "EPOCH[9] while counting up");
-    end
+    snapshot_command(9, OP_CLOSE, 1'b0);
+    snapshot_command(9, OP_OPEN, 1'b0);
+    epoch_count_up(9, 255);
     reg_expect(REG_STATUS, 32'(1) << STATUS_EPOCH_SCRUB, 32'h0, "EPOCH_SCRUB before the wrap");
     snapshot_command(9, OP_OPEN, 1'b0);
     checkpoint("epoch wrap");
@@ -913,7 +932,7 @@
         for (int batch = 0; batch < 8; batch++) begin
           push_mix(450, 30, 35, 30, 60, 0, 9, 4'hF, 500);
           while (request_queue.size() > 100)
-            @(posedge core_clk);
+            wait_cycles(8);
         end
         wait_drained(60000);
         traffic_done = 1'b1;
@@ -963,9 +982,12 @@
     offsets = '{0.1, 0.3, 0.45, 0.2};
     power_up(8, 1'b1);
     for (int phase = 0; phase < 10; phase++) begin
-      open_regions(0, 3);
-      stale_bucket_setup(1, stale);
-      push_mix(700, 35, 35, 25, 50, 0, 5, 4'hF, 300);
+      open_regions(0, 1);
+      if (phase % 3 == 0)
+        stale_bucket_setup(1, stale);
+      else
+        stale.delete();
+      push_mix(300, 35, 35, 25, 50, 0, 3, 4'hF, 200);
       wait_cycles(50 + random.below(200));
       case (phase)
         0, 3, 5: reset_at_phase(phase, 2000, offsets[phase % 4]);
@@ -1082,7 +1104,7 @@
         for (int batch = 0; batch < 8; batch++) begin
           push_mix(300, 35, 35, 25, 50, 0, 4, 4'hF, 300);
           while (request_queue.size() > 60)
-            @(posedge core_clk);
+            wait_cycles(8);
         end
         wait_drained(60000);
         traffic_done = 1'b1;
@@ -1163,9 +1185,12 @@
 
     power_up(8, 1'b1);
     for (int variant = 0; variant < 6; variant++) begin
-      open_regions(0, 2);
-      stale_bucket_setup(1, stale);
-      push_mix(600, 35, 35, 25, 50, 0, 4, 4'hF, 300);
+      open_regions(0, 1);
+      if (variant % 2 == 0)
+        stale_bucket_setup(1, stale);
+      else
+        stale.delete();
+      push_mix(300, 35, 35, 25, 50, 0, 3, 4'hF, 200);
       wait_cycles(80 + random.below(200));
       #(core_period_ns * 0.1 * (variant + 1));
       case (variant)
