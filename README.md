@@ -8,11 +8,11 @@ is built in ASAP7 for a 952 ps core clock as one top level (`sve_top`) and one
 slice partition (`sve_slice`) placed four times, with 23 SRAM macros and scan
 on four staggered shift clocks.
 
-![Top level after placement](runs/top-place-1.png)
+![Top level after placement](runs/top-place-2.png)
 
 The design has not passed sign-off. Both levels are synthesized at full size
 and placed on their designed floorplans; clock trees, routing and the whole
-sign-off run are still to come, and the testbench does not yet pass on the
+sign-off run are still to come. The testbench passes 11 of its 12 runs on the
 RTL. What is open is listed under Status and in `signoff/pending`.
 
 ## Targets and results
@@ -23,26 +23,28 @@ routed result.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice -65.6 ps, top -452.5 ps (placed, repaired) | slice-place-1, top-place-1 |
-| Instances | about 300,000 | 4 x 105,546 + 44,014 = 466,198 synthesized cells | synthesis at 6e006cf |
-| SRAM macros | 23 | 23 (5 per slice, 3 in the top) | synthesis at 6e006cf |
-| SLVT share | at most 25% of cells | 0% | slice-place-1, top-place-1 |
+| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice 0 ps; top -99.3 ps, all on scan pins timed in func (placed, repaired, ideal clocks) | slice-place-2, top-place-2 |
+| Instances | about 300,000 | 4 x 117,775 + 69,454 = 540,554 placed cells with taps; 4 x 106,424 + 44,865 synthesized | slice-place-2, top-place-2 |
+| SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-place-2, top-place-2 |
+| SLVT share | at most 25% of cells | 0% | slice-place-2, top-place-2 |
 | Hold buffers | under 7% of cell area | not measured (no clock tree yet) | |
-| Partition utilization | 63% | slice 62.9% at synthesis, 65.9% placed | slice-place-1 |
-| Channels between partitions | at most 12 um | 11.988 um | top-place-1 |
-| Outline | L, about 2:1 | 860.22 x 434.16 um box (1.98), notch 472.7 x 172.8 um | top-place-1 |
-| Chains | at most 300 flops, one shift clock each | 523 (slice) and 645 (top) flops at 56 and 32 chains; counts since raised to 110 and 80 | slice-place-1, top-place-1 |
+| Partition utilization | 63% | slice 62.3% at synthesis, 64.8% placed | slice-place-2 |
+| Channels between partitions | at most 12 um | 11.988 um | top-place-2 |
+| Outline | L, about 2:1 | 861.948 x 438.48 um box, notch in the north-east | top-place-2 |
+| Chains | at most 300 flops, one shift clock each | slice 110 chains of 267 to 268; top 80 chains of 252 to 253 | slice-place-2, top-place-2 |
 | Shift-clock phase spacing at slice flops | quarter period within 150 ps | not measured (no clock tree yet) | |
 | Static IR drop, 1.25 x load | under 3% per rail (slice 0.6%, top 1.8%) | not measured | |
-| Throughput | one 64-byte request per cycle | not measured (bench does not pass yet) | |
-| Slice rate | tracker entries/200 lines per cycle | not measured | |
-| Index-hit latency | at most 8 cycles | not measured | |
+| Throughput | one 64-byte request per cycle | 0.981 requests per cycle (missed) | bench test=workload at bc39937 |
+| Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.674 | bench test=slice_rate at bc39937 |
+| Index-hit latency | at most 8 cycles | 7 | bench test=latency at bc39937 |
 
 ## Status
 
 - Specification, interface, design review, protocol models and reference model are written (`doc/`, `model/`).
-- The RTL of both levels and the self-checking testbench are written. The testbench does not yet pass on the RTL: every run stops on its watchdog with requests unanswered.
-- Both levels synthesize and prove equal to their RTL. Both are placed; the slice misses the core clock by 65.6 ps in two logic-deep paths of the miss handler and arbiter, and the top's worst paths are the core reset's assertion across the slice boundary and the scan ports.
+- The RTL of both levels and the self-checking testbench are written. The testbench passes 11 of 12 runs; test=limits fails because a region reopened after a full bucket still reads lost. Mutants and coverage are not yet run, because they wait for a passing bench.
+- The workload run measures 0.981 host requests per cycle against the goal of 1.0.
+- Both levels synthesize and prove equal to their RTL. Both are placed: the slice meets the core clock at placement, and the top misses by 99.3 ps only on its scan pins timed in func, whose budget does not yet allow for the route to slice 3 (design review finding L5).
+- Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). The slice is near the size at which the whole sign-off run fits this machine.
 - Not run yet: clock trees, routing, GDS, the whole sign-off run, the project's own scan, four-state, flat-timing, phase-spacing and shift-IR scripts.
 
 ## Use
