@@ -30,7 +30,7 @@
     },
     {
       "port": "shift_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
