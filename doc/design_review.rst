@@ -164,18 +164,24 @@ so.
 |     | slice misses by 65.6 ps at 162 ends.           |          | decided from a registered line and       |                            |
 |     |                                                |          | victim. Neither change is placed yet.    |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
-| L4  | The core reset, timed from the top's           | serious  | None yet. The path through a slice is    | Top placement 1,           |
-|     | synchronizer, misses the core clock: by up to  |          | used only by the assertion, which is     | test=reset_core            |
-|     | 452 ps through each slice's rst_n, its         |          | asynchronous, because a release at the   |                            |
-|     | synchronizer's clear and the DRAM port gates,  |          | slice's clear leaves its synchronizer's  |                            |
-|     | and by up to 228 ps to the top's own flops.    |          | output low for two more edges. It needs  |                            |
-|     |                                                |          | a bound of its own with that reason. The |                            |
-|     |                                                |          | top's own reset net is still open.       |                            |
+| L4  | The core reset, timed from the top's           | serious  | The assertion through each slice's rst_n | Top placement 2,           |
+|     | synchronizer, misses the core clock: by up to  |          | is bounded to two core periods by a      | test=reset_core            |
+|     | 452 ps through each slice's rst_n, its         |          | maximum delay with a written reason,     |                            |
+|     | synchronizer's clear and the DRAM port gates,  |          | since only the asynchronous assertion    |                            |
+|     | and by up to 228 ps to the top's own flops.    |          | uses that path. Top placement 2 shows    |                            |
+|     |                                                |          | 262 ps of slack on it.                   |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | L5  | The scan pins' func budget (100 ps at the top, | minor    | None yet. The pins carry nothing in      | Top placement 1            |
 |     | 476 ps at the slice) leaves about 350 ps for   |          | func and are timed there only so that    |                            |
 |     | the top's route from the west edge to slice 3, |          | every port keeps a budget. The split     |                            |
 |     | 690 to 880 um. 85 ends miss, by up to 200 ps.  |          | between the levels must allow the route. |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L6  | The single-port line buffer cannot also take   | serious  | The 12 write-data lines are held in      | test=stress (port stalled  |
+|     | host write data: old lines and bucket images   |          | flops (6,144 flops, about 10,000 cells). | under a write burst),      |
+|     | returned by the DRAM can arrive every cycle    |          | The 64 buffer lines hold old lines,      | test=index (write-backs)   |
+|     | and are never refused, so with 12 write        |          | snapshot-read live copies and bucket     |                            |
+|     | credits out about 12 more lines of storage are |          | images. The plan's buffer split stays,   |                            |
+|     | needed whichever port is favoured.             |          | with write data outside the macros.      |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 
 The budgets were also recomputed without a fault in the outline and L shape,
