@@ -46,6 +46,9 @@ module sve_host_ingress
   localparam int TRACKER_COUNT_BITS = 8;
   localparam int WRITE_COUNT_BITS   = 4;
 
+  // Two requests may sit in the host register and the decode stage before
+  // their credits are taken, because the ready is registered.
+  localparam int PIPELINE_RESERVE   = 2;
 
   logic                                      ready;
   logic                                      accept;
@@ -63,8 +66,6 @@ module sve_host_ingress
   logic [SLICES-1:0][WRITE_COUNT_BITS-1:0]   write_credits;
   logic [SLICES-1:0]                         tracker_spend;
   logic [SLICES-1:0]                         write_spend;
-  logic [SLICES-1:0]                         tracker_taking;
-  logic [SLICES-1:0]                         write_taking;
   logic [SLICES-1:0]                         credits_ok;
 
   // ==========================================================================
@@ -128,17 +129,10 @@ module sve_host_ingress
   // The top starts with none. Each slice hands out its whole allotment as
   // pulses once its reset ends, so the top need not know TRACKER_ENTRIES.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
-    assign tracker_spend[slice]  = held_valid && held_slice == 2'(slice);
-    assign write_spend[slice]    = tracker_spend[slice] && held_write;
-    assign tracker_taking[slice] = accept && host_req_addr[1:0] == 2'(slice);
-    assign write_taking[slice]   = tracker_taking[slice] && host_req_write;
-
-    // Next cycle's request needs a credit beyond the one being spent now
-    // and the one just accepted, whose credit is spent a cycle later
-    assign credits_ok[slice] = tracker_credits[slice] > TRACKER_COUNT_BITS'(tracker_spend[slice])
-                                                        + TRACKER_COUNT_BITS'(tracker_taking[slice])
-                               && write_credits[slice] > WRITE_COUNT_BITS'(write_spend[slice])
-                                                         + WRITE_COUNT_BITS'(write_taking[slice]);
+    assign tracker_spend[slice] = held_valid && held_slice == 2'(slice);
+    assign write_spend[slice]   = tracker_spend[slice] && held_write;
+    assign credits_ok[slice]    = tracker_credits[slice] > TRACKER_COUNT_BITS'(PIPELINE_RESERVE)
+                                  && write_credits[slice] > WRITE_COUNT_BITS'(PIPELINE_RESERVE);
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
@@ -159,8 +153,7 @@ module sve_host_ingress
     end
   end
 
-  // Registered ready: every slice must cover its requests in the pipeline
-  // and one more, whichever slice that one goes to
+  // Registered ready: every slice must cover the pipeline and one more
   always_ff @(posedge clock) begin
     if (!reset_n)
       ready <= 1'b0;
