@@ -5,7 +5,7 @@
 module sve_host_egress
   import sve_pkg::*;
 #(
-  parameter int PAIR_PLACES = 5
+  parameter int PAIR_PLACES = 4
 ) (
   input  logic                          clock,
   input  logic                          reset_n,

@@ -8,7 +8,7 @@
 module sve_pair_merge #(
   parameter int PAYLOAD_BITS = 1,
   parameter int SLICE_PLACES = 4,
-  parameter int PAIR_PLACES  = 5
+  parameter int PAIR_PLACES  = 4
 ) (
   input  logic                         clock,
   input  logic                         reset_n,
