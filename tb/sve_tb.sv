@@ -361,7 +361,10 @@ module sve_tb;
 
   // The master runs on the clock edge, so the bus changes with non-blocking
   // assignments and never races the design's sampling. Tasks hand it one
-  // transfer at a time, in the order in which they asked.
+  // transfer at a time, in the order in which they asked. They poll on the
+  // clock edge rather than wait on an expression, because the simulator
+  // copies a task into every call and would evaluate each copy's expression
+  // in every time step.
   bit           apb_go;
   bit           apb_done;
   bit           apb_write_next;
@@ -460,13 +463,16 @@ module sve_tb;
     int ticket;
     ticket = apb_tickets;
     apb_tickets++;
-    wait (apb_serving == ticket);
+    while (apb_serving != ticket)
+      @(posedge apb_clk);
     apb_write_next   = write;
     apb_address_next = address;
     apb_wdata_next   = wdata;
     apb_done         = 1'b0;
     apb_go           = 1'b1;
-    wait (apb_done);
+    do
+      @(posedge apb_clk);
+    while (!apb_done);
     apb_go  = 1'b0;
     rdata   = apb_rdata_last;
     error   = apb_error_last;

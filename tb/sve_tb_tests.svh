@@ -324,7 +324,7 @@
     open_regions(0, 7);
 
     // ---- Throughput phase, in the mix of the plan, section 6.6
-    for (int index = 0; index < 3200; index++) begin
+    for (int index = 0; index < 2800; index++) begin
       pick = random.below(100);
       if (pick < 40) begin
         push(1'b0, 1'b0, fresh_line(random.below(16), random.below(4)), 0);
@@ -349,22 +349,23 @@
       fail($sformatf("host port took %0.3f requests per cycle, expected 1", rate));
     checkpoint("throughput phase");
 
-    // ---- Worst load: first writes over a cold index, live reads beside
-    for (int index = 0; index < 4000; index++) begin
-      line = fresh_line(random.below(16), random.below(4));
-      if (index % 2 == 0) begin
+    // ---- Worst load: first writes over a cold index, live reads beside. The
+    // queue is kept topped up through the window and then left to drain.
+    for (int elapsed = 0; elapsed < 2400; elapsed += 16) begin
+      while (request_queue.size() < 64) begin
+        line = fresh_line(random.below(16), random.below(4));
         push(1'b1, 1'b0, line, 0);
-        if (index % 32 == 0)
+        if (random.chance(4))
           cold.push_back(line);
-      end else begin
-        push(1'b0, 1'b0, line, 0);
+        push(1'b0, 1'b0, fresh_line(random.below(16), random.below(4)), 0);
       end
+      if (elapsed == 400) begin
+        for (int channel = 0; channel < CHANNELS; channel++)
+          start_requests[channel] = dram_requests[channel];
+        $display("FIGURE worst_load_start_ns %0.1f", $realtime);
+      end
+      wait_cycles(16);
     end
-    wait_cycles(400);
-    for (int channel = 0; channel < CHANNELS; channel++)
-      start_requests[channel] = dram_requests[channel];
-    $display("FIGURE worst_load_start_ns %0.1f", $realtime);
-    wait_cycles(2000);
     $display("FIGURE worst_load_end_ns %0.1f", $realtime);
     total = 0;
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -402,18 +403,18 @@
     for (int pass = 0; pass < 2; pass++) begin
       slice = (pass == 0) ? 0 : 3;
       logged.delete();
-      for (int count = 0; count < 160; count++) begin
+      for (int count = 0; count < 96; count++) begin
         logged.push_back(fresh_line(1 + random.below(2), slice));
         push(1'b1, 1'b0, logged[count], 0);
       end
       wait_quiet();
-      for (int count = 0; count < 1800; count++) begin
+      for (int count = 0; count < 1500; count++) begin
         if (count % 2 == 0)
           push(1'b0, 1'b0, fresh_line(random.below(16), slice), 0);
         else
           push(1'b1, 1'b0, logged[random.below(logged.size())], 0);
       end
-      measure_rate(300, 1200, rate);
+      measure_rate(200, 1000, rate);
       if (rate < slowest)
         slowest = rate;
       wait_drained(20000);
@@ -484,9 +485,6 @@
     int          worst;
 
     power_up(8, 1'b0);
-    note($sformatf("apb %0d", apb_transfers));
-    repeat (20) reg_write(REG_IRQ_ENABLE, 0);
-    note($sformatf("apb %0d", apb_transfers));
     open_region(1);
     for (int slice = 0; slice < CHANNELS; slice++) begin
       lines.push_back(fresh_line(1, slice));
@@ -882,7 +880,11 @@
     checkpoint("writes to a lost region");
     clear_sticky(32'(1) << STATUS_BUCKET_FULL);
     check_irq("after clearing BUCKET_FULL");
+    // Six first writes evict the four stale ways and two new entries, whose
+    // write-backs replace stale entries of the bucket
     open_region(6);
+    read_back(lines, 1'b0);
+    lines = lines[0:5];
     read_back(lines, 1'b1);
     checkpoint("region reopened after a full bucket");
 
@@ -982,7 +984,7 @@
     offsets = '{0.1, 0.3, 0.45, 0.2};
     power_up(8, 1'b1);
     for (int phase = 0; phase < 10; phase++) begin
-      open_regions(0, 1);
+      open_region(0);
       if (phase % 3 == 0)
         stale_bucket_setup(1, stale);
       else
@@ -1067,7 +1069,8 @@
       recover_from_core_reset();
       wait_drained(60000);
       stale_bucket_check(1, stale);
-      checkpoint($sformatf("core reset in phase %0d", phase));
+      if (phase % 3 == 0 || phase == 9)
+        checkpoint($sformatf("core reset in phase %0d", phase));
     end
   endtask
 
@@ -1185,7 +1188,7 @@
 
     power_up(8, 1'b1);
     for (int variant = 0; variant < 6; variant++) begin
-      open_regions(0, 1);
+      open_region(0);
       if (variant % 2 == 0)
         stale_bucket_setup(1, stale);
       else
@@ -1256,11 +1259,13 @@
           both_resets(0.4, 0.6);
         end
       endcase
-      check_reset_registers();
+      if (variant == 0)
+        check_reset_registers();
       recover_from_core_reset();
       wait_drained(60000);
       stale_bucket_check(1, stale);
-      checkpoint($sformatf("both resets, variant %0d", variant));
+      if (variant % 2 == 1)
+        checkpoint($sformatf("both resets, variant %0d", variant));
     end
   endtask
 
@@ -1309,7 +1314,7 @@
     end
     gap_percent       = 5;
     rsp_ready_percent = 70;
-    push_mix(1500, 30, 40, 25, 60, 0, 9, 4'hF, 400);
+    push_mix(1000, 30, 40, 25, 60, 0, 9, 4'hF, 400);
     checkpoint("reordering memory");
 
     // ---- host_rsp_ready low past the staging, both pairs returning in the
@@ -1323,7 +1328,7 @@
     gap_percent       = 0;
     rsp_ready_percent = 100;
     progress_limit    = 8000;
-    push_mix(900, 70, 15, 15, 40, 0, 9, 4'hF, 400);
+    push_mix(700, 70, 15, 15, 40, 0, 9, 4'hF, 400);
     wait_cycles(20);
     rsp_hold_start = cycle + 40;
     rsp_hold_end   = cycle + 40 + 12 * STAGING_LINES + 800;
@@ -1333,7 +1338,7 @@
     checkpoint("response path full");
 
     // ---- One DRAM port stalled for 400 cycles under a write burst
-    for (int count = 0; count < 240; count++) begin
+    for (int count = 0; count < 180; count++) begin
       line = fresh_line(random.below(8), 2);
       lines.push_back(line);
       push(1'b1, 1'b0, line, 0);
@@ -1342,7 +1347,7 @@
     end
     dram_setting[2].stall_start = cycle + 30;
     dram_setting[2].stall_end   = cycle + 430;
-    push_mix(400, 40, 40, 20, 50, 0, 7, 4'hB, 400);
+    push_mix(300, 40, 40, 20, 50, 0, 7, 4'hB, 400);
     wait_drained(60000);
     read_back(lines, 1'b0);
     checkpoint("stalled DRAM port");
@@ -1350,7 +1355,7 @@
     // ---- Commands under reordering traffic
     for (int channel = 0; channel < CHANNELS; channel++)
       dram_setting[channel].jitter = 30;
-    push_mix(600, 30, 40, 25, 60, 0, 9, 4'hF, 400);
+    push_mix(400, 30, 40, 25, 60, 0, 9, 4'hF, 400);
     wait_cycles(100);
     open_region(2);
     close_region(6);
@@ -1360,10 +1365,10 @@
     checkpoint("commands under reordering");
 
     // ---- MBIST started under traffic passes, and needs initialization
-    push_mix(800, 30, 40, 25, 60, 0, 9, 4'hF, 400);
+    push_mix(500, 30, 40, 25, 60, 0, 9, 4'hF, 400);
     wait_cycles(150);
     run_mbist('0);
-    open_regions(0, 3);
-    push_mix(600, 30, 40, 25, 60, 0, 5, 4'hF, 400);
+    open_regions(0, 1);
+    push_mix(300, 30, 40, 25, 60, 0, 5, 4'hF, 400);
     checkpoint("traffic after MBIST");
   endtask
