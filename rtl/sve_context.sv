@@ -240,7 +240,7 @@ module sve_context
 
         // ctl_busy is ignored for four cycles after the pulse
         SCRUB: begin
-          if (wait_count[2] && slices_quiet) begin
+          if ((|wait_count[WAIT_BITS-1:2]) && slices_quiet) begin
             state     <= FREE;
             free_step <= '0;
           end
