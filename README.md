@@ -12,8 +12,8 @@ on four staggered shift clocks.
 
 The design has not passed sign-off. Both levels are synthesized at full size
 and placed on their designed floorplans; clock trees, routing and the whole
-sign-off run are still to come. The testbench passes 11 of its 12 runs on the
-RTL. What is open is listed under Status and in `signoff/pending`.
+sign-off run are still to come. The testbench passes all 12 runs on the RTL;
+mutants and coverage are not yet run. What is open is listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
@@ -34,14 +34,14 @@ routed result.
 | Chains | at most 300 flops, one shift clock each | slice 110 chains of 267 to 268; top 80 chains of 252 to 253 | slice-place-2, top-place-2 |
 | Shift-clock phase spacing at slice flops | quarter period within 150 ps | not measured (no clock tree yet) | |
 | Static IR drop, 1.25 x load | under 3% per rail (slice 0.6%, top 1.8%) | not measured | |
-| Throughput | one 64-byte request per cycle | 0.981 requests per cycle (missed) | bench test=workload at bc39937 |
-| Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.674 | bench test=slice_rate at bc39937 |
-| Index-hit latency | at most 8 cycles | 7 | bench test=latency at bc39937 |
+| Throughput | one 64-byte request per cycle | 0.981 requests per cycle (missed) | bench test=workload at bc39937 (11 of 12 runs passed then) |
+| Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.674 | bench test=slice_rate at bc39937 (11 of 12 runs passed then) |
+| Index-hit latency | at most 8 cycles | 7 | bench test=latency at bc39937 (11 of 12 runs passed then) |
 
 ## Status
 
 - Specification, interface, design review, protocol models and reference model are written (`doc/`, `model/`).
-- The RTL of both levels and the self-checking testbench are written. The testbench passes 11 of 12 runs; test=limits fails because a region reopened after a full bucket still reads lost. Mutants and coverage are not yet run, because they wait for a passing bench.
+- The RTL of both levels and the self-checking testbench are written. The testbench passes all 12 runs at ef25a34; mutants and coverage are not yet run.
 - The workload run measures 0.981 host requests per cycle against the goal of 1.0.
 - Both levels synthesize and prove equal to their RTL. Both are placed: the slice meets the core clock at placement, and the top misses by 99.3 ps only on its scan pins timed in func, whose budget does not yet allow for the route to slice 3 (design review finding L5).
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). The slice is near the size at which the whole sign-off run fits this machine.
