@@ -4,10 +4,10 @@
 
 module sve_tb;
 
-  import sve_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import sve_tb_pkg::*;
 
   localparam int     SCAN_PINS   = sve_pkg::TOP_SCAN_PINS;
   localparam longint NEVER       = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -212,6 +212,7 @@ module sve_tb;
 
   // ---- Reset tracking -------------------------------------------------------
   int             core_low_edges;
+  longint         core_reset_last_cycle;
   int             apb_low_edges;
   bit             core_reset_acted;
   bit             apb_reset_acted;
@@ -377,7 +378,6 @@ module sve_tb;
   int           apb_wait;
   longint       apb_start_cycle;
   longint       apb_start_ready_edges;
-  longint       core_reset_last_cycle;
 
   always @(posedge apb_clk) begin : apb_side
     bit core_steady;
@@ -1021,6 +1021,7 @@ module sve_tb;
       dram_reads_waiting[channel] = 0;
       dram_last_request[channel]  = 0;
       dram_refused_since[channel] = -1;
+      dram_hold_seen[channel]     = 1'b0;
     end
     dram_defaults();
 

@@ -76,6 +76,7 @@ module sve_tb_dram
 
   always @(posedge clock) begin : channel
     read_t  entry;
+    int     candidates[8];
     int     eligible;
     int     choice;
     int     position;
@@ -143,6 +144,8 @@ module sve_tb_dram
         if (open_tags.exists(int'(req_tag)))
           fail($sformatf("channel %0d: read tag %0h issued while a read with that tag is open", CHANNEL, req_tag));
         open_tags[int'(req_tag)] = 1'b1;
+        if (req_addr == dram_setting[CHANNEL].hold_address && cycle < dram_setting[CHANNEL].hold_until)
+          dram_hold_seen[CHANNEL] = 1'b1;
         entry.tag        = req_tag;
         entry.address    = req_addr;
         entry.generation = generation;
@@ -165,14 +168,20 @@ module sve_tb_dram
     window = 1'b1;
     if (dram_setting[CHANNEL].burst_period > 0)
       window = (cycle % dram_setting[CHANNEL].burst_period) < dram_setting[CHANNEL].burst_length;
+    // A held address answers only after the hold ends; others pass it
     if (!presenting && window && reads.size() > 0 && reads[0].due <= cycle) begin
-      eligible = 1;
-      while (eligible < reads.size() && eligible < 8 && reads[eligible].due <= cycle)
-        eligible++;
-      choice = (dram_setting[CHANNEL].jitter > 0) ? random.below(eligible) : 0;
-      presented = reads[choice];
-      reads.delete(choice);
-      presenting = 1'b1;
+      eligible = 0;
+      for (int index = 0; index < reads.size() && eligible < 8 && reads[index].due <= cycle; index++)
+        if (reads[index].address != dram_setting[CHANNEL].hold_address || cycle >= dram_setting[CHANNEL].hold_until) begin
+          candidates[eligible] = index;
+          eligible++;
+        end
+      if (eligible > 0) begin
+        choice = candidates[(dram_setting[CHANNEL].jitter > 0) ? random.below(eligible) : 0];
+        presented = reads[choice];
+        reads.delete(choice);
+        presenting = 1'b1;
+      end
     end
     dram_reads_waiting[CHANNEL] = reads.size() + (presenting ? 1 : 0);
 

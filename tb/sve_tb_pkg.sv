@@ -246,6 +246,7 @@ package sve_tb_pkg;
     bit           live_write_seen;
     longint       live_write_cycle;
     bit           responded;
+    bit           error_allowed;
   } host_entry_t;
 
   typedef struct {
@@ -273,6 +274,7 @@ package sve_tb_pkg;
     line_t           snapshot[logic [31:0]];
     bit              enabled[REGIONS];
     bit              lost[REGIONS];
+    bit              loss_pending[REGIONS];
     int              epoch[REGIONS];
     bit              segment_held[REGIONS][CHANNELS];
     logic [31:0]     sticky;
@@ -315,6 +317,7 @@ package sve_tb_pkg;
       for (int region = 0; region < REGIONS; region++) begin
         enabled[region] = 1'b0;
         lost[region]    = 1'b0;
+        loss_pending[region] = 1'b0;
         epoch[region]   = 0;
         for (int channel = 0; channel < CHANNELS; channel++)
           segment_held[region][channel] = 1'b0;
@@ -419,6 +422,7 @@ package sve_tb_pkg;
       entry.live_write_seen  = 1'b0;
       entry.live_write_cycle = 0;
       entry.responded        = 1'b0;
+      entry.error_allowed    = 1'b0;
 
       if (!request.alias_window && !request.write) begin
         entry.check_data  = 1'b1;
@@ -435,8 +439,9 @@ package sve_tb_pkg;
         write_order[line].push_back(int'(request.tag));
       end else if (request.alias_window && !request.write) begin
         if (enabled[region] && !lost[region]) begin
-          entry.check_data  = 1'b1;
-          entry.expect_data = snapshot_value(line);
+          entry.check_data    = 1'b1;
+          entry.expect_data   = snapshot_value(line);
+          entry.error_allowed = loss_pending[region];
         end else begin
           entry.expect_error = 1'b1;
         end
@@ -503,7 +508,9 @@ package sve_tb_pkg;
         fail($sformatf("second response with tag %0h", tag));
       if (write != entry.write)
         fail($sformatf("tag %0h line %0h: write flag %0b, expected %0b", tag, entry.line, write, entry.write));
-      if (error != entry.expect_error)
+      if (error && entry.error_allowed) begin
+        entry.check_data = 1'b0;
+      end else if (error != entry.expect_error)
         fail($sformatf("tag %0h line %0h kind %0b%0b: error flag %0b, expected %0b",
                        tag, entry.line, entry.alias_window, entry.write, error, entry.expect_error));
       if (entry.check_data && data !== entry.expect_data)
@@ -642,11 +649,14 @@ package sve_tb_pkg;
     // Slots of a segment are used in increasing order from 0, so once the
     // appends are done the slots in use are exactly 0 to count - 1
     function void check_slots();
-      for (int channel = 0; channel < CHANNELS; channel++)
-        foreach (slot_count[channel][segment])
-          if (slot_high[channel][segment] + 1 != slot_count[channel][segment])
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        int counts[int];
+        counts = slot_count[channel];
+        foreach (counts[segment])
+          if (slot_high[channel][segment] + 1 != counts[segment])
             fail($sformatf("channel %0d segment %0d: %0d log appends reach slot %0d", channel, segment,
-                           slot_count[channel][segment], slot_high[channel][segment]));
+                           counts[segment], slot_high[channel][segment]));
+      end
     endfunction
 
     // Log appends still owed by first writes of regions that are not lost
@@ -683,9 +693,11 @@ package sve_tb_pkg;
       end
       for (int channel = 0; channel < CHANNELS; channel++) begin
         int segments[$];
+        int owners[int];
         segment_held[region][channel] = 1'b0;
-        foreach (segment_owner[channel][segment])
-          if (segment_owner[channel][segment] == region)
+        owners = segment_owner[channel];
+        foreach (owners[segment])
+          if (owners[segment] == region)
             segments.push_back(segment);
         foreach (segments[index]) begin
           segment_owner[channel].delete(segments[index]);
@@ -747,6 +759,8 @@ package sve_tb_pkg;
     longint stall_end;
     int     burst_period;
     int     burst_length;
+    logic [31:0] hold_address;
+    longint hold_until;
   } dram_setting_t;
 
   dram_setting_t dram_setting[CHANNELS];
@@ -757,6 +771,7 @@ package sve_tb_pkg;
   longint dram_reads_waiting[CHANNELS];
   longint dram_last_request[CHANNELS];
   longint dram_refused_since[CHANNELS];
+  bit     dram_hold_seen[CHANNELS];
 
   function automatic string dram_state();
     string text;
@@ -777,6 +792,8 @@ package sve_tb_pkg;
       dram_setting[channel].stall_end     = 0;
       dram_setting[channel].burst_period  = 0;
       dram_setting[channel].burst_length  = 0;
+      dram_setting[channel].hold_address  = '1;
+      dram_setting[channel].hold_until    = 0;
     end
   endfunction
 

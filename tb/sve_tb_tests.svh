@@ -49,6 +49,39 @@
     end
   endfunction
 
+  // Fresh line of a set whose bucket is, or with 'same' low is not, 'bucket'
+  function automatic logic [31:0] line_by_bucket(input int region, input int slice, input int set,
+                                                 input int bucket, input bit same);
+    logic [31:0] line;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      line = make_line(region, slice, set, random.below(1 << 18));
+      if (!touched.exists(line) && ((line_bucket(line, table_size) == bucket) == same)) begin
+        touched[line] = 1'b1;
+        return line;
+      end
+    end
+    fail("no line found for the set and bucket");
+    return '0;
+  endfunction
+
+  // Hold the responses to reads of one address of a channel until released
+  task automatic hold_reads(input int channel, input logic [31:0] address);
+    dram_setting[channel].hold_address = address;
+    dram_setting[channel].hold_until   = NEVER;
+    dram_hold_seen[channel]            = 1'b0;
+  endtask
+
+  task automatic wait_held_read(input int channel);
+    for (int count = 0; count < 4000 && !dram_hold_seen[channel]; count++)
+      wait_cycles(4);
+    if (!dram_hold_seen[channel])
+      fail($sformatf("no read of %0h issued in channel %0d", dram_setting[channel].hold_address, channel));
+  endtask
+
+  task automatic release_reads(input int channel);
+    dram_setting[channel].hold_until = cycle;
+  endtask
+
   function automatic bit dram_quiet(input int cycles);
     for (int channel = 0; channel < CHANNELS; channel++)
       if (dram_reads_waiting[channel] > 0 || dram_last_request[channel] + cycles > cycle)
@@ -59,17 +92,18 @@
   // Pairs of requests to one line at spacings from 'first_spacing' to
   // 'last_spacing', for each kind of pair in 'kinds': 0 write then live read,
   // 1 write then snapshot read, 2 write then write, 3 snapshot read then
-  // write, 4 live read then write. With 'logged_first' every line is logged
+  // write, 4 live read then write, 5 snapshot read then live read. With
+  // 'logged_first' every line is logged
   // beforehand, so its entries are released at issue rather than after a
   // round trip.
   task automatic spacing_sweep(input int region, input int first_spacing, input int last_spacing,
-                               input int step, input logic [4:0] kinds, input bit logged_first);
+                               input int step, input logic [5:0] kinds, input bit logged_first);
     longint      base;
     longint      first_at;
     logic [31:0] lines[$];
     int          pair_kinds[$];
     int          pair_spacings[$];
-    for (int kind = 0; kind < 5; kind++)
+    for (int kind = 0; kind < 6; kind++)
       if (kinds[kind])
         for (int spacing = first_spacing; spacing <= last_spacing; spacing += step) begin
           lines.push_back(fresh_line(region, random.below(4)));
@@ -84,8 +118,9 @@
     base = cycle + 8;
     foreach (lines[index]) begin
       first_at = base + 3 * index;
-      push_at(pair_kinds[index] <= 2, pair_kinds[index] == 3, lines[index], first_at);
-      push_at(pair_kinds[index] >= 2, pair_kinds[index] == 1, lines[index], first_at + pair_spacings[index]);
+      push_at(pair_kinds[index] <= 2, pair_kinds[index] == 3 || pair_kinds[index] == 5, lines[index], first_at);
+      push_at(pair_kinds[index] >= 2 && pair_kinds[index] <= 4, pair_kinds[index] == 1, lines[index],
+              first_at + pair_spacings[index]);
     end
     wait_drained(60000);
     read_back(lines, 1'b0);
@@ -580,11 +615,28 @@
     checkpoint("reopened regions");
 
     // ---- Same-line order at many spacings, and requests meeting a release
-    spacing_sweep(2, 0, 16, 1, 5'b11111, 1'b0);
-    spacing_sweep(5, 0, 16, 1, 5'b11111, 1'b1);
-    spacing_sweep(2, 186, 246, 3, 5'b01110, 1'b0);
+    spacing_sweep(2, 0, 16, 1, 6'b111111, 1'b0);
+    spacing_sweep(5, 0, 16, 1, 6'b111111, 1'b1);
+
+    // Around the release of an entry held for a round trip: a first write
+    // released at its log append, a snapshot read that missed released when
+    // its data is passed on (model datasheet, cases 3.6 and 3.8)
+    spacing_sweep(2, 196, 228, 1, 6'b100011, 1'b0);
+    spacing_sweep(5, 180, 250, 5, 6'b011100, 1'b0);
     meeting_cases();
     checkpoint("same-line order");
+
+    // ---- A snapshot read and a write just before an open, in the APB
+    // transfer that follows (model datasheet, case 3.4)
+    for (int round = 0; round < 4; round++) begin
+      push(1'b0, 1'b1, second[round], 0);
+      push(1'b1, 1'b0, second[round + 4], 0);
+      push(1'b0, 1'b1, second[round + 4], 0);
+      snapshot_command(5, OP_OPEN, 1'b1);
+      push(1'b0, 1'b1, second[round], 0);
+      push(1'b0, 1'b1, second[round + 4], 0);
+    end
+    checkpoint("open behind a snapshot read");
   endtask
 
   // Cases of the specification's table of requests that meet on one line
@@ -637,7 +689,6 @@
 
   task automatic test_index();
     logic [31:0] lines[$];
-    logic [31:0] older[CHANNELS][$];
     logic [31:0] all_lines[$];
     longint      base;
     int          spacings[$];
@@ -648,18 +699,17 @@
     // ---- First writes into one set in consecutive cycles, entries from an
     // older epoch
     for (int slice = 0; slice < CHANNELS; slice++) begin
-      lines_in_set(3, slice, random.below(INDEX_SETS), 4, 1'b0, older[slice]);
-      foreach (older[slice][index])
-        push(1'b1, 1'b0, older[slice][index], 0);
+      lines_in_set(3, slice, random.below(INDEX_SETS), 4, 1'b0, lines);
+      foreach (lines[index]) begin
+        push(1'b1, 1'b0, lines[index], 0);
+        all_lines.push_back(lines[index]);
+      end
     end
     wait_quiet();
     open_region(3);
     base = cycle + 4;
-    for (int slice = 0; slice < CHANNELS; slice++)
-      foreach (older[slice][index]) begin
-        push_at(1'b1, 1'b0, older[slice][index], base + 4 * index + slice);
-        all_lines.push_back(older[slice][index]);
-      end
+    foreach (all_lines[index])
+      push_at(1'b1, 1'b0, all_lines[index], base + 4 * (index % 4) + index / 4);
     wait_drained(20000);
     read_back(all_lines, 1'b1);
     checkpoint("same-set first writes on older entries");
@@ -740,6 +790,83 @@
     read_back(all_lines, 1'b1);
     checkpoint("two evictions into one bucket");
 
+    // ---- An evicted line read and written while its write-back fetch is
+    // held: the victim buffer answers (model datasheet, case 3.2)
+    all_lines.delete();
+    for (int slice = 0; slice < CHANNELS; slice += 3) begin
+      int set;
+      int bucket;
+      set = random.below(INDEX_SETS);
+      lines.delete();
+      lines.push_back(line_by_bucket(4, slice, set, -1, 1'b0));
+      bucket = line_bucket(lines[0], table_size);
+      push(1'b1, 1'b0, lines[0], 0);
+      wait_quiet();
+
+      // First writes to the set until the line is evicted: ways that hold
+      // stale entries are taken before it
+      hold_reads(slice, BUCKET_BASE + 32'(bucket));
+      for (int count = 0; count < 8 && !dram_hold_seen[slice]; count++) begin
+        lines.push_back(line_by_bucket(4, slice, set, bucket, 1'b0));
+        push(1'b1, 1'b0, lines[count + 1], 0);
+        wait_drained(5000);
+        if (count >= 3)
+          wait_cycles(250);
+      end
+      wait_held_read(slice);
+      for (int round = 0; round < 3; round++) begin
+        wait_cycles(20 + 30 * round);
+        push(1'b0, 1'b1, lines[0], 0);
+        push(1'b1, 1'b0, lines[0], 0);
+        push(1'b0, 1'b1, lines[0], 0);
+      end
+      wait_cycles(100);
+      release_reads(slice);
+      wait_drained(20000);
+      foreach (lines[index])
+        all_lines.push_back(lines[index]);
+    end
+    read_back(all_lines, 1'b1);
+    checkpoint("victim buffer during a held write-back");
+
+    // ---- A write-back merges with the entries of its bucket (model
+    // datasheet, case 3.3)
+    all_lines.delete();
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      int set;
+      lines_in_set(4, slice, random.below(INDEX_SETS), 5, 1'b1, lines);
+      set = line_set(lines[0]);
+      foreach (lines[index])
+        push(1'b1, 1'b0, lines[index], 0);
+      wait_quiet();
+      push(1'b1, 1'b0, lines[0], 0);
+      wait_quiet();
+      for (int count = 0; count < 4; count++) begin
+        lines.push_back(line_by_bucket(4, slice, set, line_bucket(lines[0], table_size), 1'b0));
+        push(1'b1, 1'b0, lines[lines.size() - 1], 0);
+      end
+      foreach (lines[index])
+        all_lines.push_back(lines[index]);
+    end
+    wait_quiet();
+    read_back(all_lines, 1'b1);
+    checkpoint("write-back merge");
+
+    // ---- Two fills of one set at several spacings (model datasheet, case 3.9)
+    all_lines.delete();
+    base     = cycle + 4;
+    spacings = '{1, 2, 4, 6, 9, 13};
+    foreach (spacings[index]) begin
+      lines_in_set(4, index % 4, random.below(INDEX_SETS), 2, 1'b0, lines);
+      push_at(1'b1, 1'b0, lines[0], base + 20 * index);
+      push_at(1'b1, 1'b0, lines[1], base + 20 * index + spacings[index]);
+      all_lines.push_back(lines[0]);
+      all_lines.push_back(lines[1]);
+    end
+    wait_drained(20000);
+    read_back(all_lines, 1'b1);
+    checkpoint("two fills of one set");
+
     // ---- Entries found in their buckets after a new open
     open_region(3);
     read_back(all_lines, 1'b1);
@@ -781,6 +908,70 @@
       repeat (taken)
         board.command_done(region, OP_OPEN);
     end
+  endtask
+
+  // Eight logged lines of another set fill the bucket of X. X is evicted and
+  // the response to its write-back fetch is held, while a live read and a
+  // snapshot read of X wait behind a stalled DRAM port. When the fetch
+  // returns, the bucket is full and X is dropped. Snapshot reads of the
+  // region from then on, in the slice, get an error before LOST_REGIONS is
+  // set; one that looked X up in the victim buffer before may still return
+  // the logged copy, and none may return the line written after the open.
+  task automatic slice_lost_bit(input int region, input int slice);
+    logic [31:0] fillers[$];
+    logic [31:0] evictors[$];
+    logic [31:0] line;
+    logic [31:0] status;
+    int          bucket;
+    int          set;
+
+    open_region(region);
+    lines_in_set(region, slice, random.below(INDEX_SETS), 12, 1'b1, fillers);
+    bucket = line_bucket(fillers[0], table_size);
+    foreach (fillers[index])
+      push(1'b1, 1'b0, fillers[index], 0);
+    wait_quiet();
+    do
+      set = random.below(INDEX_SETS);
+    while (set == line_set(fillers[0]));
+    line = line_by_bucket(region, slice, set, bucket, 1'b1);
+    push(1'b1, 1'b0, line, 0);
+    wait_quiet();
+
+    hold_reads(slice, BUCKET_BASE + 32'(bucket));
+    for (int count = 0; count < 8 && !dram_hold_seen[slice]; count++) begin
+      evictors.push_back(line_by_bucket(region, slice, set, bucket, 1'b0));
+      push(1'b1, 1'b0, evictors[count], 0);
+      wait_drained(5000);
+      if (count >= 3)
+        wait_cycles(250);
+    end
+    wait_held_read(slice);
+
+    board.loss_pending[region]  = 1'b1;
+    dram_setting[slice].stall_start = cycle + 1;
+    dram_setting[slice].stall_end   = cycle + 200;
+    push(1'b0, 1'b0, line, 0);
+    push(1'b0, 1'b1, line, 0);
+    wait_cycles(60);
+    release_reads(slice);
+    for (int delay = 0; delay < 40; delay += 3) begin
+      push_at(1'b0, 1'b1, line, cycle + 2 + delay);
+      push_at(1'b0, 1'b1, fillers[delay % 12], cycle + 3 + delay);
+    end
+    wait_quiet();
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_BUCKET_FULL])
+      fail("STATUS.BUCKET_FULL not set after the held write-back met a full bucket");
+    board.loss_pending[region] = 1'b0;
+    board.lost[region]         = 1'b1;
+    board.sticky[STATUS_BUCKET_FULL] = 1'b1;
+    checkpoint("loss seen by the slice");
+    push(1'b0, 1'b1, line, 0);
+    push(1'b0, 1'b1, fillers[0], 0);
+    wait_drained(5000);
+    clear_sticky(32'(1) << STATUS_BUCKET_FULL);
+    close_region(region);
   endtask
 
   task automatic test_limits();
@@ -887,6 +1078,10 @@
     lines = lines[0:5];
     read_back(lines, 1'b1);
     checkpoint("region reopened after a full bucket");
+
+    // ---- A loss seen by the slice before LOST_REGIONS shows it (model
+    // datasheet, case 3.1)
+    slice_lost_bit(11, 2);
 
     // ---- Epoch wrap: 256 commands, the last scrubbing the index and buckets
     open_region(9);

@@ -35,8 +35,20 @@ TB_BINARY     := $(TB_BUILD)/obj_dir/V$(TB_TOP)
 
 $(TB_BINARY): $(TB_FILES) $(TB_INCLUDES) tb/tb.mk
 	@mkdir -p $(TB_BUILD)
-	$(TB_VERILATOR) $(TB_VFLAGS) -Mdir $(TB_BUILD)/obj_dir $(TB_FILES) > $(TB_BUILD)/verilate.log 2>&1 \
+	@echo "verilating $(TB_TOP) into $(TB_BUILD)/obj_dir"
+	@$(TB_VERILATOR) $(TB_VFLAGS) -Mdir $(TB_BUILD)/obj_dir $(TB_FILES) > $(TB_BUILD)/verilate.log 2>&1 \
 	  || { grep -A3 '%Error' $(TB_BUILD)/verilate.log | head -40; exit 1; }
+
+# Every register, memory and bench variable starts from a random value, as
+# in the gate-level runs of sign-off
+TB_RANDOM_BINARY := $(TB_BUILD)/obj_random/V$(TB_TOP)
+TB_RANDOM_STARTS := 1 2 3 ones
+
+$(TB_RANDOM_BINARY): $(TB_FILES) $(TB_INCLUDES) tb/tb.mk
+	@mkdir -p $(TB_BUILD)
+	@echo "verilating $(TB_TOP) with random starts into $(TB_BUILD)/obj_random"
+	@$(TB_VERILATOR) $(TB_VFLAGS) --x-initial unique --x-assign unique -Mdir $(TB_BUILD)/obj_random $(TB_FILES) \
+	  > $(TB_BUILD)/verilate_random.log 2>&1 || { grep -A3 '%Error' $(TB_BUILD)/verilate_random.log | head -40; exit 1; }
 
 $(TB_BUILD)/files.f: $(TB_FILES) tb/tb.mk
 	@mkdir -p $(TB_BUILD)
@@ -70,12 +82,23 @@ define tb_run_all
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: sim sim-verilator tb-build
+.PHONY: sim sim-verilator sim-verilator-random tb-build tb-run-random
 
 tb-build: $(TB_BINARY)
 
 sim-verilator: $(TB_BINARY)
 	$(call tb_run_all,$(TB_BINARY))
+
+sim-verilator-random: $(TB_RANDOM_BINARY)
+	@for start in $(TB_RANDOM_STARTS); do \
+	  case $$start in ones) reset=1; seed=1 ;; *) reset=2; seed=$$start ;; esac; \
+	  echo "start $$start"; \
+	  $(MAKE) --no-print-directory -f tb/tb.mk tb-run-random TB_RANDOM_ARGS="+verilator+rand+reset+$$reset +verilator+seed+$$seed" \
+	    TB_LOGS=$(TB_BUILD)/logs_random_$$start || exit 1; \
+	done
+
+tb-run-random:
+	$(call tb_run_all,$(TB_RANDOM_BINARY) $(TB_RANDOM_ARGS))
 
 sim: $(TB_BUILD)/files.f
 	$(call tb_run_all,$(call TB_SIM_RUN,$(TB_BUILD)/files.f,$(TB_TOP),$(TB_BUILD)/sim))
