@@ -63,6 +63,39 @@ module sve_tb;
   logic                  apb_pslverr;
   logic                  irq;
 
+  // Values for the next cycle, applied on the falling edge
+  logic                  host_req_valid_next = 1'b0;
+  logic                  host_req_write_next = 1'b0;
+  logic [15:0]           host_req_tag_next   = '0;
+  logic [32:0]           host_req_addr_next  = '0;
+  logic [511:0]          host_req_data_next  = '0;
+  logic                  host_rsp_ready_next = 1'b0;
+  logic                  apb_psel_next       = 1'b0;
+  logic                  apb_penable_next    = 1'b0;
+  logic                  apb_pwrite_next     = 1'b0;
+  logic [11:0]           apb_paddr_next      = '0;
+  logic [31:0]           apb_pwdata_next     = '0;
+
+  // Design inputs change on the falling edge, half a cycle away from the
+  // edge at which the design samples them, so that registers behind the
+  // clock cells of a netlist sample them as registers on the port clock do
+  always @(negedge core_clk) begin
+    host_req_valid <= host_req_valid_next;
+    host_req_write <= host_req_write_next;
+    host_req_tag   <= host_req_tag_next;
+    host_req_addr  <= host_req_addr_next;
+    host_req_data  <= host_req_data_next;
+    host_rsp_ready <= host_rsp_ready_next;
+  end
+
+  always @(negedge apb_clk) begin
+    apb_psel    <= apb_psel_next;
+    apb_penable <= apb_penable_next;
+    apb_pwrite  <= apb_pwrite_next;
+    apb_paddr   <= apb_paddr_next;
+    apb_pwdata  <= apb_pwdata_next;
+  end
+
   // ==========================================================================
   // Design and memory channels
   // ==========================================================================
@@ -339,12 +372,12 @@ module sve_tb;
         presenting    = 1'b1;
       end
     end
-    host_req_valid <= presenting;
+    host_req_valid_next = presenting;
     if (presenting) begin
-      host_req_write <= presented.write;
-      host_req_tag   <= presented.tag;
-      host_req_addr  <= {presented.alias_window, presented.line};
-      host_req_data  <= presented.data;
+      host_req_write_next = presented.write;
+      host_req_tag_next   = presented.tag;
+      host_req_addr_next  = {presented.alias_window, presented.line};
+      host_req_data_next  = presented.data;
     end
 
     // ---- Response ready --------------------------------------------------------
@@ -353,7 +386,7 @@ module sve_tb;
       ready_next = 1'b0;
     else if (rsp_ready_percent < 100)
       ready_next = random.chance(rsp_ready_percent);
-    host_rsp_ready <= ready_next;
+    host_rsp_ready_next = ready_next;
   end
 
   // ==========================================================================
@@ -405,11 +438,11 @@ module sve_tb;
     case (apb_state)
       0: begin
         if (apb_go && !apb_done) begin
-          apb_psel              <= 1'b1;
-          apb_penable           <= 1'b0;
-          apb_pwrite            <= apb_write_next;
-          apb_paddr             <= apb_address_next;
-          apb_pwdata            <= apb_wdata_next;
+          apb_psel_next               = 1'b1;
+          apb_penable_next            = 1'b0;
+          apb_pwrite_next             = apb_write_next;
+          apb_paddr_next              = apb_address_next;
+          apb_pwdata_next             = apb_wdata_next;
           apb_start_cycle        = cycle;
           apb_start_ready_edges  = ready_high_edges;
           apb_state              = 1;
@@ -419,7 +452,7 @@ module sve_tb;
         if (!apb_rst_n) begin
           apb_abandon();
         end else begin
-          apb_penable <= 1'b1;
+          apb_penable_next  = 1'b1;
           apb_wait     = 0;
           apb_state    = 2;
         end
@@ -434,8 +467,8 @@ module sve_tb;
           apb_rdata_last   = apb_prdata;
           apb_error_last   = apb_pslverr;
           apb_aborted_last = 1'b0;
-          apb_psel        <= 1'b0;
-          apb_penable     <= 1'b0;
+          apb_psel_next         = 1'b0;
+          apb_penable_next      = 1'b0;
           apb_state        = 0;
           apb_done         = 1'b1;
         end else begin
@@ -451,8 +484,8 @@ module sve_tb;
     apb_rdata_last   = '0;
     apb_error_last   = 1'b0;
     apb_aborted_last = 1'b1;
-    apb_psel        <= 1'b0;
-    apb_penable     <= 1'b0;
+    apb_psel_next         = 1'b0;
+    apb_penable_next      = 1'b0;
     apb_state        = 0;
     apb_done         = 1'b1;
   endfunction
@@ -548,7 +581,6 @@ module sve_tb;
     blocked_region    = -1;
     irq_enable        = '0;
     probe_waiting     = 1'b0;
-    core_in_reset     = 1'b1;
   endfunction
 
   // Asserted off the clock edge, held for 'edges' rising edges, released
@@ -560,17 +592,14 @@ module sve_tb;
     repeat (edges) @(posedge core_clk);
     #(offset);
     core_rst_n    = 1'b1;
-    core_in_reset = 1'b0;
   endtask
 
   task automatic apb_reset(input int edges, input real offset);
     #0.07;
     apb_rst_n    = 1'b0;
-    apb_in_reset = 1'b1;
     repeat (edges) @(posedge apb_clk);
     #(offset);
     apb_rst_n    = 1'b1;
-    apb_in_reset = 1'b0;
   endtask
 
   // Both resets asserted together, each released after its own minimum
@@ -659,19 +688,16 @@ module sve_tb;
     core_rst_n = 1'b0;
     apb_rst_n  = 1'b0;
     on_core_reset();
-    apb_in_reset = 1'b1;
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge core_clk);
         #0.2;
         core_rst_n    = 1'b1;
-        core_in_reset = 1'b0;
       end
       begin
         repeat (APB_RESET_CYCLES) @(posedge apb_clk);
         #1.0;
         apb_rst_n    = 1'b1;
-        apb_in_reset = 1'b0;
       end
     join
   endtask
@@ -977,8 +1003,6 @@ module sve_tb;
     cycle             = 0;
     generation        = 0;
     table_size        = TABLE_SIZE_RESET;
-    core_in_reset     = 1'b0;
-    apb_in_reset      = 1'b0;
     init_recording    = 1'b0;
     initializing      = 1'b0;
     operational       = 1'b0;
@@ -1017,7 +1041,6 @@ module sve_tb;
     checkpoints       = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       dram_requests[channel]      = 0;
-      dram_busy_cycles[channel]   = 0;
       dram_reads_waiting[channel] = 0;
       dram_last_request[channel]  = 0;
       dram_refused_since[channel] = -1;

@@ -43,7 +43,24 @@ module sve_tb_dram
   sve_random  random;
   bit         trace;
 
+  // Values for the next cycle, applied on the falling edge
+  logic       req_ready_next;
+  logic       rsp_valid_next;
+  logic [23:0] rsp_tag_next;
+  line_t      rsp_data_next;
+
+  always @(negedge clock) begin
+    req_ready <= req_ready_next;
+    rsp_valid <= rsp_valid_next;
+    rsp_tag   <= rsp_tag_next;
+    rsp_data  <= rsp_data_next;
+  end
+
   initial begin
+    req_ready_next  = 1'b0;
+    rsp_valid_next  = 1'b0;
+    rsp_tag_next    = '0;
+    rsp_data_next   = '0;
     presenting      = 1'b0;
     tags_generation = 0;
     reset_edges     = 0;
@@ -185,13 +202,13 @@ module sve_tb_dram
     end
     dram_reads_waiting[CHANNEL] = reads.size() + (presenting ? 1 : 0);
 
-    rsp_valid <= presenting;
+    rsp_valid_next = presenting;
     if (presenting) begin
-      rsp_tag  <= presented.tag;
-      rsp_data <= presented.data;
+      rsp_tag_next  = presented.tag;
+      rsp_data_next = presented.data;
     end else begin
-      rsp_tag  <= 24'(random.next());
-      rsp_data <= {8{random.next()}};
+      rsp_tag_next  = 24'(random.next());
+      rsp_data_next = {8{random.next()}};
     end
 
     // ---- Ready for the next edge ------------------------------------------------
@@ -201,9 +218,7 @@ module sve_tb_dram
       ready = 1'b0;
     else if (dram_setting[CHANNEL].ready_percent < 100)
       ready = random.chance(dram_setting[CHANNEL].ready_percent);
-    req_ready <= ready;
-    if (req_valid === 1'b1)
-      dram_busy_cycles[CHANNEL]++;
+    req_ready_next = ready;
   end
 
 endmodule

@@ -14,8 +14,6 @@ package sve_tb_pkg;
   localparam int REGIONS                = 16;
   localparam int SEGMENTS               = 256;
   localparam int INDEX_SETS             = 256;
-  localparam int INDEX_WAYS             = 4;
-  localparam int BUCKET_ENTRIES         = 8;
   localparam int STAGING_LINES          = 64;
 
   // ---- Timing -------------------------------------------------------------
@@ -91,8 +89,6 @@ package sve_tb_pkg;
   int              generation;
 
   // Phase flags that gate the port checks
-  bit              core_in_reset;
-  bit              apb_in_reset;
   bit              init_recording;
   bit              initializing;
   bit              operational;
@@ -101,10 +97,6 @@ package sve_tb_pkg;
   function automatic void fail(string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
     $finish;
-  endfunction
-
-  function automatic void note(string message);
-    $display("cycle %0d: %s", cycle, message);
   endfunction
 
   // ==========================================================================
@@ -767,7 +759,6 @@ package sve_tb_pkg;
 
   // Statistics kept by the channel models
   longint dram_requests[CHANNELS];
-  longint dram_busy_cycles[CHANNELS];
   longint dram_reads_waiting[CHANNELS];
   longint dram_last_request[CHANNELS];
   longint dram_refused_since[CHANNELS];

@@ -1396,14 +1396,12 @@
         1: begin
           // Core held past the APB reset: APB transfers end with an error
           apb_rst_n    = 1'b0;
-          apb_in_reset = 1'b1;
           fork
             core_reset(20 * CORE_RESET_CYCLES, 0.1);
             begin
               repeat (APB_RESET_CYCLES) @(posedge apb_clk);
               #0.3;
               apb_rst_n    = 1'b1;
-              apb_in_reset = 1'b0;
               apb_transfer(1'b0, REG_ID, '0, data, error, aborted);
               if (!error || data !== '0)
                 fail($sformatf("APB read in core reset: error %0b, data %08h", error, data));
