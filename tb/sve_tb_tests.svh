@@ -358,7 +358,8 @@
     wait_quiet();
     open_regions(0, 7);
 
-    // ---- Throughput phase, in the mix of the plan, section 6.6
+    // ---- Throughput phase: 40% live reads, 30% logged writes, 10% first
+    // writes on older entries, 10% first writes that miss, 10% snapshot reads
     for (int index = 0; index < 2800; index++) begin
       pick = random.below(100);
       if (pick < 40) begin
@@ -433,7 +434,7 @@
     open_regions(1, 2);
 
     // ---- Live reads and writes to logged lines, in equal numbers, into one
-    // slice of each pair (plan, section 6.2)
+    // slice of each pair
     slowest = 1.0;
     for (int pass = 0; pass < 2; pass++) begin
       slice = (pass == 0) ? 0 : 3;
@@ -485,7 +486,7 @@
 
   // One request into an idle engine: its first DRAM request must come within
   // the index-hit latency, and it must issue exactly the DRAM requests of
-  // the specification's table in its own channel only
+  // the DRAM requests of its kind and index state, in its own channel only
   task automatic latency_probe(input bit write, input bit alias_window, input logic [31:0] line,
                                input int requests, inout int worst);
     longint issued[CHANNELS];
@@ -620,14 +621,14 @@
 
     // Around the release of an entry held for a round trip: a first write
     // released at its log append, a snapshot read that missed released when
-    // its data is passed on (model datasheet, cases 3.6 and 3.8)
+    // its data is passed on
     spacing_sweep(2, 196, 228, 1, 6'b100011, 1'b0);
     spacing_sweep(5, 180, 250, 5, 6'b011100, 1'b0);
     meeting_cases();
     checkpoint("same-line order");
 
     // ---- A snapshot read and a write just before an open, in the APB
-    // transfer that follows (model datasheet, case 3.4)
+    // transfer that follows
     for (int round = 0; round < 4; round++) begin
       push(1'b0, 1'b1, second[round], 0);
       push(1'b1, 1'b0, second[round + 4], 0);
@@ -639,7 +640,7 @@
     checkpoint("open behind a snapshot read");
   endtask
 
-  // Cases of the specification's table of requests that meet on one line
+  // Requests that meet on one line
   task automatic meeting_cases();
     logic [31:0] lines[$];
     logic [31:0] line;
@@ -791,7 +792,7 @@
     checkpoint("two evictions into one bucket");
 
     // ---- An evicted line read and written while its write-back fetch is
-    // held: the victim buffer answers (model datasheet, case 3.2)
+    // held: the victim buffer answers
     all_lines.delete();
     for (int slice = 0; slice < CHANNELS; slice += 3) begin
       int set;
@@ -829,8 +830,7 @@
     read_back(all_lines, 1'b1);
     checkpoint("victim buffer during a held write-back");
 
-    // ---- A write-back merges with the entries of its bucket (model
-    // datasheet, case 3.3)
+    // ---- A write-back merges with the entries of its bucket
     all_lines.delete();
     for (int slice = 0; slice < CHANNELS; slice++) begin
       int set;
@@ -852,7 +852,7 @@
     read_back(all_lines, 1'b1);
     checkpoint("write-back merge");
 
-    // ---- Two fills of one set at several spacings (model datasheet, case 3.9)
+    // ---- Two fills of one set at several spacings
     all_lines.delete();
     base     = cycle + 4;
     spacings = '{1, 2, 4, 6, 9, 13};
@@ -1079,8 +1079,7 @@
     read_back(lines, 1'b1);
     checkpoint("region reopened after a full bucket");
 
-    // ---- A loss seen by the slice before LOST_REGIONS shows it (model
-    // datasheet, case 3.1)
+    // ---- A loss seen by the slice before LOST_REGIONS shows it
     slice_lost_bit(11, 2);
 
     // ---- Epoch wrap: 256 commands, the last scrubbing the index and buckets
