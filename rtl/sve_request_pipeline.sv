@@ -324,9 +324,9 @@ module sve_request_pipeline
     step.address       = address;
     step.tag           = tag;
     step.write_data    = dram && write;
-    step.write_line    = request.write_line;
+    step.write_line    = '0;
     step.release_entry = release_entry;
-    step.entry         = pass_seven.entry;
+    step.entry         = '0;
     step.complete      = complete;
     step.error         = error;
     return step;
@@ -345,7 +345,12 @@ module sve_request_pipeline
 
   assign live       = live_address(request.line);
   assign host       = host_tag(request.tag);
-  assign live_write = make_step(1'b1, 1'b1, live, host, 1'b1, 1'b0, 1'b0);
+
+  always_comb begin
+    live_write            = make_step(1'b1, 1'b1, live, host, 1'b1, 1'b0, 1'b0);
+    live_write.write_line = request.write_line;
+    live_write.entry      = pass_seven.entry;
+  end
 
   always_comb begin
     commit          = 1'b0;
@@ -454,6 +459,12 @@ module sve_request_pipeline
     // A linked arrival waits for its predecessor and does nothing now
     if (!pass_seven.valid || (pass_seven.arrival && linked))
       commit = 1'b0;
+
+    // Line and entry of the pass, on every step
+    for (int step = 0; step < 3; step++) begin
+      steps[step].write_line = request.write_line;
+      steps[step].entry      = pass_seven.entry;
+    end
 
     if (!commit) begin
       step_count     = '0;
