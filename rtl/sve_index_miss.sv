@@ -436,7 +436,8 @@ module sve_index_miss
       if (merge_scrub)
         merge_clear = entry_clear;
       else if (place_found)
-        merge_replace[place_index] = 1'b1;
+        for (int place = 0; place < BUCKET_ENTRIES; place++)
+          merge_replace[place] = (place_index == 3'(place));
     end
   end
 

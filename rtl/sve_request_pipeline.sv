@@ -514,13 +514,19 @@ module sve_request_pipeline
     end
   end
 
+  // The way is selected by comparison, not by a variable part-select, which
+  // one synthesis front end reads as a write to no way at all.
   always_comb begin
-    update_tag_row                      = tag_row;
-    update_offset_row                   = offset_row;
-    update_tag_row[32*update_way +: 32]    = tag_word(line_tag, request.epoch);
-    update_offset_row[32*update_way +: 32] = offset_word(insert ? insert_offset : log_offset);
-    update_dirty                        = dirty;
-    update_dirty[update_way]            = insert ? insert_dirty : (dirty[update_way] || needs_log);
+    update_tag_row    = tag_row;
+    update_offset_row = offset_row;
+    update_dirty      = dirty;
+    for (int way = 0; way < 4; way++) begin
+      if (update_way == 2'(way)) begin
+        update_tag_row[32*way +: 32]    = tag_word(line_tag, request.epoch);
+        update_offset_row[32*way +: 32] = offset_word(insert ? insert_offset : log_offset);
+        update_dirty[way]               = insert ? insert_dirty : (dirty[way] || needs_log);
+      end
+    end
   end
 
   assign update_valid   = insert || touch;
