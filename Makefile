@@ -10,6 +10,7 @@
 -include tb/tb.mk
 -include tools/sim.mk
 -include flow/flow.mk
+include signoff/checks.mk
 
 LEVELS    := sve_slice sve_top
 BUILD     := build

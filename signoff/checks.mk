@@ -1,0 +1,184 @@
+# ==============================================================================
+# checks.mk : the project's own sign-off checks
+# ==============================================================================
+
+# Included by the Makefile, this file leaves its default goal alone
+CHECKS_OUTER_GOAL := $(.DEFAULT_GOAL)
+
+include tools/tools.mk
+include tools/checks.mk
+
+FLOW_HOME     ?= /opt/orfs/flow
+CHECKS_DIR    := signoff/checks
+CHECKS_BUILD  := build/checks
+CHECK_PYTHON  ?= python3
+
+.PHONY: own-checks check-scan-shift check-reset-state check-flat-timing check-shift-phases \
+        check-cell-mix check-partitions check-shift-ir own-checks-cases
+
+# ==============================================================================
+# Databases
+# ==============================================================================
+
+# Each level is judged on its latest database. A netlist is written from it
+# unless the final stage has written its own.
+CHECK_STAGES        := 3_place 3_6_place_repair_timing 4_cts 5_route 6_final
+CHECK_SLICE_RESULTS ?= build/flow/slice/results/asap7/sve_slice/base
+CHECK_TOP_RESULTS   ?= build/flow/top/results/asap7/sve_top/base
+
+latest_database = $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(1)/$(stage).odb)))
+stage_netlist   = $(if $(wildcard $(1)/6_final.v),$(1)/6_final.v,$(if $(2),$(CHECKS_BUILD)/$(3)/$(basename $(notdir $(2))).v))
+stage_def       = $(if $(2),$(if $(wildcard $(basename $(2)).def),$(basename $(2)).def,$(CHECKS_BUILD)/$(3)/$(basename $(notdir $(2))).def))
+
+CHECK_SLICE_DB      ?= $(call latest_database,$(CHECK_SLICE_RESULTS))
+CHECK_TOP_DB        ?= $(call latest_database,$(CHECK_TOP_RESULTS))
+CHECK_SLICE_NETLIST ?= $(call stage_netlist,$(CHECK_SLICE_RESULTS),$(CHECK_SLICE_DB),slice)
+CHECK_TOP_NETLIST   ?= $(call stage_netlist,$(CHECK_TOP_RESULTS),$(CHECK_TOP_DB),top)
+CHECK_SLICE_DEF     ?= $(call stage_def,$(CHECK_SLICE_RESULTS),$(CHECK_SLICE_DB),slice)
+CHECK_TOP_DEF       ?= $(call stage_def,$(CHECK_TOP_RESULTS),$(CHECK_TOP_DB),top)
+
+# Parasitics from the flow's final report, else from the sign-off run
+CHECK_SLICE_SPEF    ?= $(firstword $(wildcard $(CHECK_SLICE_RESULTS)/6_final.spef build/signoff/sve_slice/parasitics/slow.spef))
+CHECK_TOP_SPEF      ?= $(firstword $(wildcard $(CHECK_TOP_RESULTS)/6_final.spef build/signoff/sve_top/parasitics/slow.spef))
+
+$(CHECKS_BUILD)/slice/%.v $(CHECKS_BUILD)/slice/%.def: $(CHECK_SLICE_RESULTS)/%.odb
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$(@D)/$*.v CHECK_DEF=$(@D)/$*.def \
+	  $(CHECK_LAYOUT) $(CHECKS_DIR)/write_netlist.tcl > $(@D)/$*.write.log 2>&1
+
+$(CHECKS_BUILD)/top/%.v $(CHECKS_BUILD)/top/%.def: $(CHECK_TOP_RESULTS)/%.odb
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$(@D)/$*.v CHECK_DEF=$(@D)/$*.def \
+	  $(CHECK_LAYOUT) $(CHECKS_DIR)/write_netlist.tcl > $(@D)/$*.write.log 2>&1
+
+# A level with no database fails the check that needs it
+need_database = @test -n "$(1)" || { echo "FAIL  no database of the $(2) in $(3)"; exit 1; }
+
+# ==============================================================================
+# Kit views
+# ==============================================================================
+
+CHECK_LEFS      := $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+CHECK_SLICE_LEF ?= build/flow/slice/abstract/sve_slice.lef
+KIT_RVT_MODELS  := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+CHECK_CELLS     := $(CHECKS_BUILD)/cells
+CHECK_MACROS    := $(sort $(wildcard rtl/models/*.sv))
+
+$(CHECK_CELLS)/flavors.v: $(CHECKS_DIR)/cell_models.py
+	$(CHECK_PYTHON) $< $(foreach model,$(KIT_RVT_MODELS),--rvt $(model)) --out $(CHECK_CELLS)
+
+CHECK_CELL_MODELS = $(addprefix $(CHECK_CELLS)/,$(notdir $(KIT_RVT_MODELS))) $(CHECK_CELLS)/flavors.v
+
+# ==============================================================================
+# 1  Scan shift through every chain
+# ==============================================================================
+
+# The slice shifts on its own clock. The top shifts on the test clock, whose
+# divider gives each slice its phase, from each of the divider's four states.
+SCAN_SHIFT = $(CHECK_PYTHON) $(CHECKS_DIR)/scan_shift.py $(foreach lef,$(CHECK_LEFS),--lef $(lef)) \
+  $(foreach model,$(CHECK_CELL_MODELS) $(CHECK_MACROS),--model $(model)) --simulate '$(CHECK_SIM_GATES)'
+
+check-scan-shift: $(CHECK_CELLS)/flavors.v $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call need_database,$(CHECK_SLICE_DB),slice,$(CHECK_SLICE_RESULTS))
+	$(call need_database,$(CHECK_TOP_DB),top,$(CHECK_TOP_RESULTS))
+	@status=0; \
+	$(SCAN_SHIFT) --netlist $(CHECK_SLICE_NETLIST) --top sve_slice --clock shift_clk --period 10 \
+	  --work $(CHECKS_BUILD)/slice/scan_shift || status=1; \
+	$(SCAN_SHIFT) --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) --top sve_top \
+	  --clock test_clk --period 2.5 --divider 4 --sessions 4 --work $(CHECKS_BUILD)/top/scan_shift || status=1; \
+	exit $$status
+
+# ==============================================================================
+# 2  Control outputs known after reset
+# ==============================================================================
+
+CHECK_RTL := rtl/sve_pkg.sv $(filter-out rtl/sve_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
+             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(CHECK_MACROS)
+
+RESET_STATE = $(CHECK_PYTHON) $(CHECKS_DIR)/reset_state.py \
+  $(foreach file,$(CHECK_RTL) $(CHECK_CELL_MODELS),--file $(file)) --simulate '$(CHECK_SIM_RTL)'
+
+check-reset-state: $(CHECK_CELLS)/flavors.v
+	@status=0; \
+	$(RESET_STATE) --module sve_slice --source rtl/sve_slice.sv \
+	  --clock core_clk=0.952 --clock shift_clk=10 --reset rst_n=core_clk:16 \
+	  --work $(CHECKS_BUILD)/slice/reset_state || status=1; \
+	$(RESET_STATE) --module sve_top --source rtl/sve_top.sv \
+	  --clock core_clk=0.952 --clock apb_clk=10 --clock test_clk=2.5 \
+	  --reset core_rst_n=core_clk:16 --reset apb_rst_n=apb_clk:4 \
+	  --work $(CHECKS_BUILD)/top/reset_state || status=1; \
+	exit $$status
+
+# ==============================================================================
+# 3  Flat timing, and 5  shift clock spacing at the slices
+# ==============================================================================
+
+FLAT_TIMING = $(CHECK_PYTHON) $(CHECKS_DIR)/flat_timing.py \
+  --slice-netlist $(CHECK_SLICE_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+  --slice-spef '$(CHECK_SLICE_SPEF)' --top-spef '$(CHECK_TOP_SPEF)' --sdc constraints/sve_top.sdc \
+  --slow-libs '$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)' --fast-libs '$(KIT_FF_LIBS) $(KIT_MACRO_LIBS)' \
+  --timer '$(CHECK_TIMER)'
+
+check-flat-timing: $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call need_database,$(CHECK_SLICE_DB),slice,$(CHECK_SLICE_RESULTS))
+	$(call need_database,$(CHECK_TOP_DB),top,$(CHECK_TOP_RESULTS))
+	$(FLAT_TIMING) --judge slack --work $(CHECKS_BUILD)/flat_timing
+
+check-shift-phases: $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call need_database,$(CHECK_SLICE_DB),slice,$(CHECK_SLICE_RESULTS))
+	$(call need_database,$(CHECK_TOP_DB),top,$(CHECK_TOP_RESULTS))
+	$(FLAT_TIMING) --judge spacing --modes shift --work $(CHECKS_BUILD)/shift_phases
+
+# ==============================================================================
+# 4  SLVT share and hold buffer area
+# ==============================================================================
+
+check-cell-mix: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
+	$(call need_database,$(CHECK_SLICE_DB),slice,$(CHECK_SLICE_RESULTS))
+	$(call need_database,$(CHECK_TOP_DB),top,$(CHECK_TOP_RESULTS))
+	$(CHECK_PYTHON) $(CHECKS_DIR)/cell_mix.py --level slice=$(CHECK_SLICE_DEF):4 --level top=$(CHECK_TOP_DEF) \
+	  $(foreach lef,$(CHECK_LEFS) $(CHECK_SLICE_LEF),--lef $(lef))
+
+# ==============================================================================
+# 6  Partition utilization and channels
+# ==============================================================================
+
+# The floorplan check judges the plan's utilization, the channels between the
+# slices and the rest of the floorplan on the latest layouts. The channels
+# between the slices and the top's own region are measured here.
+CHECK_FLOORPLAN = $(CHECK_PYTHON) flow/check_floorplan.py
+
+check-partitions: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
+	$(call need_database,$(CHECK_SLICE_DB),slice,$(CHECK_SLICE_RESULTS))
+	$(call need_database,$(CHECK_TOP_DB),top,$(CHECK_TOP_RESULTS))
+	@status=0; \
+	$(CHECK_FLOORPLAN) --level slice --def $(CHECK_SLICE_DEF) --plan build/flow/slice/floorplan.json \
+	  --config flow/slice/config.mk $(foreach lef,$(CHECK_LEFS),--lef $(lef)) || status=1; \
+	$(CHECK_FLOORPLAN) --level top --def $(CHECK_TOP_DEF) --plan build/flow/top/floorplan.json \
+	  --config flow/top/config.mk $(foreach lef,$(CHECK_LEFS) $(CHECK_SLICE_LEF),--lef $(lef)) || status=1; \
+	$(CHECK_PYTHON) $(CHECKS_DIR)/partitions.py --top-def $(CHECK_TOP_DEF) --slice-def $(CHECK_SLICE_DEF) \
+	  $(foreach lef,$(CHECK_LEFS) $(CHECK_SLICE_LEF),--lef $(lef)) || status=1; \
+	exit $$status
+
+# ==============================================================================
+# All checks
+# ==============================================================================
+
+# Every check runs, even after a failure, and the tally closes the run
+OWN_CHECKS := check-scan-shift check-reset-state check-flat-timing check-cell-mix check-shift-phases \
+              check-partitions
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "==== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); echo "==== $$check passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "==== $$check FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.DEFAULT_GOAL := $(CHECKS_OUTER_GOAL)
