@@ -161,12 +161,82 @@ check-partitions: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 	exit $$status
 
 # ==============================================================================
+# 7  IR drop in random-fill shift
+# ==============================================================================
+
+# The slice's own shift power, SRAMs at 0.2 mW each, stands for each slice in
+# the top's analysis, which takes its sources from the top's bumps.
+CHECK_SLICE_LIB ?= build/flow/slice/abstract/sve_slice_slow.lib
+
+check-shift-ir: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
+	$(call need_database,$(CHECK_SLICE_DB),slice,$(CHECK_SLICE_RESULTS))
+	$(call need_database,$(CHECK_TOP_DB),top,$(CHECK_TOP_RESULTS))
+	$(CHECK_PYTHON) $(CHECKS_DIR)/shift_ir.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
+	  --slice-spef '$(CHECK_SLICE_SPEF)' --top-spef '$(CHECK_TOP_SPEF)' \
+	  --lefs '$(KIT_TECH_LEF) $(CHECK_LEFS)' --slice-lef $(CHECK_SLICE_LEF) \
+	  --libs '$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)' --slice-lib $(CHECK_SLICE_LIB) \
+	  --bumps signoff/sve_top.bumps.toml --platform $(PLATFORM_DIR) --layout '$(CHECK_TIMER)' \
+	  --work $(CHECKS_BUILD)/shift_ir
+
+# ==============================================================================
+# Bad inputs
+# ==============================================================================
+
+# Each check must fail on its own bad input in tests/cases, with the line that
+# names the fault. The channel and IR cases also read the current layouts.
+CASES       := tests/cases
+CASES_BUILD := $(CHECKS_BUILD)/cases
+
+# $(call expect_failure,COMMAND,TEXT) passes only if COMMAND fails and prints TEXT
+define expect_failure
+	@mkdir -p $(CASES_BUILD)
+	@if $(1) > $(CASES_BUILD)/last.log 2>&1; then \
+	  echo "FAIL  the check passed its bad input"; exit 1; \
+	elif grep -q "^FAIL  .*$(2)" $(CASES_BUILD)/last.log; then \
+	  grep "^FAIL" $(CASES_BUILD)/last.log | sed 's/^/      /'; \
+	else \
+	  echo "FAIL  the check failed without '$(2)'"; tail -5 $(CASES_BUILD)/last.log; exit 1; \
+	fi
+endef
+
+own-checks-cases: $(CHECK_CELLS)/flavors.v $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
+	@echo "scan shift"
+	$(call expect_failure,$(SCAN_SHIFT) --netlist $(CASES)/scan_shift_bad/scan_shift_bad.v --top scan_shift_bad \
+	  --clock shift_clk --period 10 --work $(CASES_BUILD)/scan_shift,shifts its pattern)
+	@echo "reset state"
+	$(call expect_failure,$(RESET_STATE) --module reset_state_bad --source $(CASES)/reset_state_bad/reset_state_bad.sv \
+	  --file $(CASES)/reset_state_bad/reset_state_bad.sv --clock clk=1 --reset rst_n=clk:4 \
+	  --work $(CASES_BUILD)/reset_state,unknown in 200 cycles)
+	@echo "flat timing"
+	$(call expect_failure,$(FLAT_TIMING) --slice-netlist $(CASES)/flat_timing_bad/sve_slice.v \
+	  --top-netlist $(CASES)/flat_timing_bad/sve_top.v --sdc $(CASES)/flat_timing_bad/sve_top.sdc \
+	  --slice-spef '' --top-spef '' --judge slack --modes 'func shift' --work $(CASES_BUILD)/flat_timing,func slow: setup met flat)
+	@echo "cell mix"
+	$(call expect_failure,$(CHECK_PYTHON) $(CHECKS_DIR)/cell_mix.py --level bad=$(CASES)/cell_mix_bad/cell_mix_bad.def \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)),hold buffers)
+	@echo "shift phases"
+	$(call expect_failure,$(FLAT_TIMING) --slice-netlist $(CASES)/flat_timing_bad/sve_slice.v \
+	  --top-netlist $(CASES)/flat_timing_bad/sve_top.v --sdc $(CASES)/flat_timing_bad/sve_top.sdc \
+	  --slice-spef '' --top-spef '' --judge spacing --modes shift --work $(CASES_BUILD)/shift_phases,u_slice1 to u_slice2)
+	@echo "partition channels"
+	$(call expect_failure,$(CHECK_PYTHON) $(CHECKS_DIR)/partitions.py --top-def $(CASES)/partitions_bad/partitions_bad.def \
+	  --slice-def $(CHECK_SLICE_DEF) $(foreach lef,$(CHECK_LEFS) $(CASES)/partitions_bad/sve_slice.lef,--lef $(lef)),\
+	  channel to the top's region)
+	@echo "shift IR"
+	$(call expect_failure,$(CHECK_PYTHON) $(CHECKS_DIR)/shift_ir.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
+	  --lefs '$(KIT_TECH_LEF) $(CHECK_LEFS)' --slice-lef $(CHECK_SLICE_LEF) \
+	  --libs '$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)' --slice-lib $(CHECK_SLICE_LIB) \
+	  --bumps $(CASES)/shift_ir_bad/bumps.toml --platform $(PLATFORM_DIR) --layout '$(CHECK_TIMER)' \
+	  --work $(CASES_BUILD)/shift_ir,top VDD)
+	@echo "every check failed its bad input"
+
+# ==============================================================================
 # All checks
 # ==============================================================================
 
 # Every check runs, even after a failure, and the tally closes the run
 OWN_CHECKS := check-scan-shift check-reset-state check-flat-timing check-cell-mix check-shift-phases \
-              check-partitions
+              check-partitions check-shift-ir
 
 own-checks:
 	@passed=0; failed=0; \
