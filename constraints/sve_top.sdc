@@ -206,12 +206,19 @@ if {$functional} {
     set_output_delay {*}$apb -max 4000 $apb_outputs
     set_output_delay {*}$apb -min 0    $apb_outputs
 
-    # Scan pins carry nothing in func but stay timed at the core clock. The
-    # tester's share is small, so the route to a slice fits in the period.
+    # Scan pins keep the core clock's budget, so their hold stays checked
     set_input_delay  {*}$core -max 100 [get_ports scan_in*]
     set_input_delay  {*}$core -min 0   [get_ports scan_in*]
     set_output_delay {*}$core -max 100 [get_ports scan_out*]
     set_output_delay {*}$core -min 0   [get_ports scan_out*]
+
+    # Setup of the scan pins is false at the core clock. With scan_en held
+    # at 0 every scan flop loads its functional input, so scan_in reaches no
+    # register value, and scan_out is read only by the tester in shift. The
+    # hold check stays, because a scan_in edge still reaches the flops' scan
+    # inputs. Shift and capture time these pins on their shift clocks.
+    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
+    set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
 }
 
 # ==============================================================================

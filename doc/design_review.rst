@@ -73,11 +73,11 @@ so.
 |     | memory return after the reset and match reused |          | outlasts the 1,024-cycle response bound. |                            |
 |     | tags.                                          |          |                                          |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
-| R8  | MBIST started under traffic destroys buffered  | serious  | MBIST starts after a drain, keeps every  | test=mbist                 |
-|     | write data and old lines, and leaves the       |          | port closed and is followed by the whole |                            |
-|     | free-list links and index rows zeroed, so      |          | initialization. SNAPSHOTS_DISCARDED      |                            |
-|     | segment 0 is granted repeatedly and dirty ways |          | reports it.                              |                            |
-|     | point at offset 0.                             |          |                                          |                            |
+| R8  | MBIST started under traffic destroys buffered  | serious  | MBIST starts after a drain, keeps every  | test=stress (passes under  |
+|     | write data and old lines, and leaves the       |          | port closed and is followed by the whole | traffic), test=mbist       |
+|     | free-list links and index rows zeroed, so      |          | initialization. SNAPSHOTS_DISCARDED      | (injected fault, under     |
+|     | segment 0 is granted repeatedly and dirty ways |          | reports it.                              | traffic and before the     |
+|     | point at offset 0.                             |          |                                          | first initialization)      |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | R9  | The two index macros (16.72 x 84 um, pins on   | minor    | The macros stand apart, one mirrored,    | Floorplan rules check      |
 |     | an 84 um edge) cannot stack in a 151 um slice, |          | with their pin edges toward the index    | (macro orientation, pin    |
@@ -171,10 +171,12 @@ so.
 |     | and by up to 228 ps to the top's own flops.    |          | uses that path. Top placement 2 shows    |                            |
 |     |                                                |          | 262 ps of slack on it.                   |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
-| L5  | The scan pins' func budget (100 ps at the top, | minor    | None yet. The pins carry nothing in      | Top placement 1            |
-|     | 476 ps at the slice) leaves about 350 ps for   |          | func and are timed there only so that    |                            |
-|     | the top's route from the west edge to slice 3, |          | every port keeps a budget. The split     |                            |
-|     | 690 to 880 um. 85 ends miss, by up to 200 ps.  |          | between the levels must allow the route. |                            |
+| L5  | The scan pins' func budget (100 ps at the top, | minor    | The pins carry nothing in func, where    | Top placement 3 (core_clk  |
+|     | 476 ps at the slice) leaves about 350 ps for   |          | scan_en is held at 0, so their setup at  | WNS 0 ps), top route 1     |
+|     | the top's route from the west edge to slice 3, |          | the core clock is declared false, with   |                            |
+|     | 690 to 880 um. 85 ends miss, by up to 200 ps.  |          | the reason written above the exception.  |                            |
+|     |                                                |          | Their hold check stays. Shift and        |                            |
+|     |                                                |          | capture time them on the shift clocks.   |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | L6  | The single-port line buffer cannot also take   | serious  | The 12 write-data lines are held in      | test=stress (port stalled  |
 |     | host write data: old lines and bucket images   |          | flops (6,144 flops, about 10,000 cells). | under a write burst),      |

@@ -18,9 +18,11 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `top-place-1`_         placement    -2846      -25.6      n/a    n/a       n/a    180,860
 `slice-place-2`_       placement    0          0          n/a    n/a       n/a    25,680
 `top-place-2`_         placement    -99.3      -5.48      n/a    n/a       n/a    183,391
+`top-place-3`_         placement    0          0          n/a    n/a       n/a    181,575
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
 .. _top-place-1: top-place-1.rst
 .. _slice-place-2: slice-place-2.rst
 .. _top-place-2: top-place-2.rst
+.. _top-place-3: top-place-3.rst
