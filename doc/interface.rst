@@ -608,10 +608,10 @@ a reset (section 11.5).
 
 The top sends a request only while it holds a tracker credit for the slice
 and, for a request with ``req_write`` high, a write-data credit. After a core
-reset the top holds ``TRACKER_ENTRIES`` (112) tracker credits and 12
-write-data credits for each slice, and the slice sends no pulse for this
-first allotment. The top's credit parameter must equal the slice's
-``TRACKER_ENTRIES``.
+reset the top holds no credit. Once its reset ends, each slice hands out its
+whole allotment as pulses, ``TRACKER_ENTRIES`` (112) on ``req_credit`` and 12
+on ``req_wcredit``, at most one pulse of each kind per cycle, so the top never
+needs to know ``TRACKER_ENTRIES``. The top's credit counters hold up to 128.
 
 Every request takes a tracker entry. The slice sends one ``req_credit`` pulse
 for each request once its entry has been freed. An entry is freed at these
