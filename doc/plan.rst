@@ -532,14 +532,19 @@ buffer never lets happen.
 6.5  Response path
 ------------------
 
-Every slice returns its responses against credits from the egress FIFO of its
-pair bus. The credit loop (FIFO place freed, credit through the band stage to
-the slice, response back through the slice's register and the band stage into
-the FIFO) is 8 cycles, so each pair bus has 8 places, and one slice alone can
-return one response per cycle. The two pair buses merge round-robin into the
+Every slice returns its responses against credits from a queue of its own in
+the merge of its pair, 4 places deep, so both slices of a pair can send in
+the same cycle. The merge forwards one response per cycle onto the pair bus,
+round-robin between the two queues, against credits from the pair's queue at
+the host end, again 4 places deep. A slice alone returns one response per
+cycle only while its credit loop (place freed, credit back, response forward
+into the place) is no longer than 4 cycles. The two pair queues merge round-robin into the
 host response register. While ``host_rsp_ready`` is low, the merged responses
-go to the staging, 64 responses in 2 x 64x256, written at most once per cycle
-and read only while it drains.
+go to the staging, 64 responses in 2 x 64x256 with their tags and flags in
+flops. The staging is written at most once per cycle while ready is low, and
+read only in a cycle without a write. A macro holds its read data until its
+next read, so a staged response waits at the macro's output until the host
+register takes it. Staged responses leave ahead of the pair queues.
 
 6.6  Workload
 -------------
