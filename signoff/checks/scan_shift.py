@@ -51,6 +51,7 @@ class Tracer:
         start = net
         if start in self.roots:
             return self.roots[start]
+        inverted = 0
         for _ in range(200):
             if net not in self.connect.drivers:
                 root = "port " + net
@@ -58,6 +59,7 @@ class Tracer:
             owner, _pin = self.connect.drivers[net]
             cell = self.connect.cell(owner)
             if cell == "assign" or PASSING.match(cell):
+                inverted ^= 1 if INVERTING.match(cell) else 0
                 net = self.connect.pin_net.get((owner, "A"))
             elif cell.startswith("ICG"):
                 net = self.connect.pin_net.get((owner, "CLK"))
@@ -69,6 +71,8 @@ class Tracer:
                 break
         else:
             root = "loop"
+        if inverted:
+            root += " inverted"
         self.roots[start] = root
         return root
 
@@ -281,6 +285,7 @@ def main():
     parser.add_argument("--period", type=float, required=True, help="ns")
     parser.add_argument("--divider", type=int, default=1)
     parser.add_argument("--sessions", type=int, default=1)
+    parser.add_argument("--block-clock", default="shift_clk", help="shift clock pin of a hardened block")
     parser.add_argument("--limit", type=int, default=300)
     parser.add_argument("--simulate", required=True, help="command with {files}, {top} and {work}")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -317,6 +322,19 @@ def main():
     on_chains = sum(lengths)
     total = tracer.scan_flops()
     check(on_chains == total, f"every scan flop on a chain ({on_chains} of {total})")
+    # Each hardened block shifts on a clock of its own
+    block_roots = {}
+    for name, (cell, _pins) in sorted(modules[args.top].instances.items()):
+        net = tracer.connect.pin_net.get((name, args.block_clock))
+        if cell in modules and net is not None:
+            block_roots[name] = tracer.clock_root(net)
+    if block_roots:
+        for name, root in block_roots.items():
+            print(f"      {name} {args.block_clock} from {root}")
+        check(len(set(block_roots.values())) == len(block_roots),
+              f"each block's {args.block_clock} from its own clock root "
+              f"({len(set(block_roots.values()))} roots for {len(block_roots)} blocks)")
+
     clocks = sorted({clock for chain in chains for clock in chain["clocks"]})
     for clock in clocks:
         members = [chain for chain in chains if clock in chain["clocks"]]
