@@ -51,6 +51,10 @@ PNR_THREADS     := 4
 OPENROAD        := openroad
 STA             := sta
 
+# Skew bound of a clock tree in ps. Without it the tree builder spends skew on
+# timing, and the top's port registers leave their window around the mean.
+PNR_CTS_SKEW    := -max_skew 40
+
 # ------------------------------------------------------------------------------
 # Simulation (Poppy)
 # ------------------------------------------------------------------------------
