@@ -144,17 +144,21 @@ check-cell-mix: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 # ==============================================================================
 
 # The floorplan check judges the plan's utilization, the channels between the
-# slices and the rest of the floorplan on the latest layouts. The channels
-# between the slices and the top's own region are measured here.
-CHECK_FLOORPLAN = $(CHECK_PYTHON) flow/check_floorplan.py
+# slices and the rest of the floorplan on the placed layouts, where its
+# utilization ceiling applies: after fill, filler cells count into it. The
+# channels between the slices and the top's own region are measured on the
+# latest layouts.
+CHECK_FLOORPLAN        = $(CHECK_PYTHON) flow/check_floorplan.py
+CHECK_SLICE_PLACED_DEF ?= $(CHECK_SLICE_RESULTS)/3_6_place_repair_timing.def
+CHECK_TOP_PLACED_DEF   ?= $(CHECK_TOP_RESULTS)/3_6_place_repair_timing.def
 
 check-partitions: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 	$(call need_database,$(CHECK_SLICE_DB),slice,$(CHECK_SLICE_RESULTS))
 	$(call need_database,$(CHECK_TOP_DB),top,$(CHECK_TOP_RESULTS))
 	@status=0; \
-	$(CHECK_FLOORPLAN) --level slice --def $(CHECK_SLICE_DEF) --plan build/flow/slice/floorplan.json \
+	$(CHECK_FLOORPLAN) --level slice --def $(CHECK_SLICE_PLACED_DEF) --plan build/flow/slice/floorplan.json \
 	  --config flow/slice/config.mk $(foreach lef,$(CHECK_LEFS),--lef $(lef)) || status=1; \
-	$(CHECK_FLOORPLAN) --level top --def $(CHECK_TOP_DEF) --plan build/flow/top/floorplan.json \
+	$(CHECK_FLOORPLAN) --level top --def $(CHECK_TOP_PLACED_DEF) --plan build/flow/top/floorplan.json \
 	  --config flow/top/config.mk $(foreach lef,$(CHECK_LEFS) $(CHECK_SLICE_LEF),--lef $(lef)) || status=1; \
 	$(CHECK_PYTHON) $(CHECKS_DIR)/partitions.py --top-def $(CHECK_TOP_DEF) --slice-def $(CHECK_SLICE_DEF) \
 	  $(foreach lef,$(CHECK_LEFS) $(CHECK_SLICE_LEF),--lef $(lef)) || status=1; \
