@@ -33,6 +33,8 @@ if {[file exists $::env(CHECK_SLICE_SPEF)]} {
   lappend parasitics slice
 }
 
+# Port budgets count from the mean clock arrival once the trees exist
+set ::clock_tree_built 1
 read_sdc $::env(CHECK_TOP_SDC)
 set_propagated_clock [all_clocks]
 
