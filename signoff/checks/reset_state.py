@@ -86,6 +86,9 @@ def write_testbench(path, module, imports, ports, clocks, resets, holds):
     lines.append("    end")
     for name in controls:
         lines.append(f'    $display("VALUE {name} %b", {name});')
+    for direction, _w, name in ports:
+        if direction == "output" and name not in controls:
+            lines.append(f'    if ($isunknown({name})) $display("OTHER {name}");')
     lines.append('    $display("RESET STATE DONE");')
     lines.append("    $finish;")
     lines.append("  end")
@@ -152,6 +155,8 @@ def main():
 
     values = re.findall(r"^VALUE (\S+) (\S+)$", result.stdout, re.M)
     print("values at the end: " + ", ".join(f"{name}={value}" for name, value in values))
+    others = re.findall(r"^OTHER (\S+)$", result.stdout, re.M)
+    print(f"other outputs with unknown bits at the end, not judged: {', '.join(others) or 'none'}")
     for phase in ("in reset", "after reset"):
         unknown = {}
         for line in result.stdout.splitlines():
