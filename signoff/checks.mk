@@ -172,12 +172,11 @@ check-partitions: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 # the top's analysis, which takes its sources from the top's bumps.
 CHECK_SLICE_LIB ?= build/flow/slice/abstract/sve_slice_slow.lib
 
-check-shift-ir: $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
+check-shift-ir:
 	$(call need_database,$(CHECK_SLICE_DB),slice,$(CHECK_SLICE_RESULTS))
 	$(call need_database,$(CHECK_TOP_DB),top,$(CHECK_TOP_RESULTS))
-	$(CHECK_PYTHON) $(CHECKS_DIR)/shift_ir.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
+	$(CHECK_PYTHON) $(CHECKS_DIR)/shift_ir.py --slice-db $(CHECK_SLICE_DB) --top-db $(CHECK_TOP_DB) \
 	  --slice-spef '$(CHECK_SLICE_SPEF)' --top-spef '$(CHECK_TOP_SPEF)' \
-	  --lefs '$(KIT_TECH_LEF) $(CHECK_LEFS)' --slice-lef $(CHECK_SLICE_LEF) \
 	  --libs '$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)' --slice-lib $(CHECK_SLICE_LIB) \
 	  --bumps signoff/sve_top.bumps.toml --platform $(PLATFORM_DIR) --layout '$(CHECK_TIMER)' \
 	  --work $(CHECKS_BUILD)/shift_ir
@@ -227,8 +226,7 @@ own-checks-cases: $(CHECK_CELLS)/flavors.v $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 	  --slice-def $(CHECK_SLICE_DEF) $(foreach lef,$(CHECK_LEFS) $(CASES)/partitions_bad/sve_slice.lef,--lef $(lef)),\
 	  channel to the top's region)
 	@echo "shift IR"
-	$(call expect_failure,$(CHECK_PYTHON) $(CHECKS_DIR)/shift_ir.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
-	  --lefs '$(KIT_TECH_LEF) $(CHECK_LEFS)' --slice-lef $(CHECK_SLICE_LEF) \
+	$(call expect_failure,$(CHECK_PYTHON) $(CHECKS_DIR)/shift_ir.py --slice-db $(CHECK_SLICE_DB) --top-db $(CHECK_TOP_DB) \
 	  --libs '$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)' --slice-lib $(CHECK_SLICE_LIB) \
 	  --bumps $(CASES)/shift_ir_bad/bumps.toml --platform $(PLATFORM_DIR) --layout '$(CHECK_TIMER)' \
 	  --work $(CASES_BUILD)/shift_ir,top VDD)

@@ -101,12 +101,10 @@ def run_level(args, level, environment, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--slice-def", required=True)
-    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--slice-db", required=True)
+    parser.add_argument("--top-db", required=True)
     parser.add_argument("--slice-spef", default="")
     parser.add_argument("--top-spef", default="")
-    parser.add_argument("--lefs", required=True, help="technology, cell and SRAM LEFs")
-    parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--libs", required=True, help="slow corner cells and SRAMs")
     parser.add_argument("--slice-lib", required=True)
     parser.add_argument("--bumps", required=True, help="the top's power sources")
@@ -116,7 +114,7 @@ def main():
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
-    inputs = [args.slice_def, args.top_def, args.slice_lef, args.slice_lib, args.bumps]
+    inputs = [args.slice_db, args.top_db, args.slice_lib, args.bumps]
     for path in inputs:
         check(Path(path).is_file(), f"input {path} exists")
     if failures:
@@ -126,7 +124,7 @@ def main():
 
     common = {"PLATFORM_DIR": args.platform, "CHECK_MACRO_W": f"{MACRO_W:g}", "CHECK_VOLTS": f"{SUPPLY_V:g}"}
     slice_figures = run_level(args, "slice", dict(
-        common, CHECK_LEFS=args.lefs, CHECK_DEF=args.slice_def, CHECK_LIBS=args.libs,
+        common, CHECK_DB=args.slice_db, CHECK_LIBS=args.libs,
         CHECK_SDC="constraints/sve_slice.sdc", CHECK_SHIFT_CLOCK="shift_clk", CHECK_SPEF=args.slice_spef), work)
     if not slice_figures:
         return finish()
@@ -137,7 +135,7 @@ def main():
         check(False, f"top: power sources read ({error})")
         return finish()
     top_figures = run_level(args, "top", dict(
-        common, CHECK_LEFS=f"{args.lefs} {args.slice_lef}", CHECK_DEF=args.top_def,
+        common, CHECK_DB=args.top_db,
         CHECK_LIBS=f"{args.libs} {args.slice_lib}", CHECK_SDC="constraints/sve_top.sdc",
         CHECK_SHIFT_CLOCK="shift_clk0", CHECK_SPEF=args.top_spef, CHECK_BLOCK_W=f"{slice_figures['power_w']:.6g}",
         CHECK_VSRC_VDD=str(sources["VDD"]), CHECK_VSRC_VSS=str(sources["VSS"])), work)

@@ -10,10 +10,7 @@ file mkdir $out
 # Layout and views
 # ------------------------------------------------------------------------------
 
-foreach lef $::env(CHECK_LEFS) {
-  read_lef $lef
-}
-read_def $::env(CHECK_DEF)
+read_db $::env(CHECK_DB)
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
