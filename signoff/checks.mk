@@ -13,21 +13,24 @@ CHECKS_DIR    := signoff/checks
 CHECKS_BUILD  := build/checks
 CHECK_PYTHON  ?= python3
 
-.PHONY: own-checks check-scan-shift check-reset-state check-flat-timing check-shift-phases \
+.PHONY: own-checks check-databases check-scan-shift check-reset-state check-flat-timing check-shift-phases \
         check-cell-mix check-partitions check-shift-ir own-checks-cases
 
 # ==============================================================================
 # Databases
 # ==============================================================================
 
-# Each level is judged on its latest database. A netlist is written from it
-# unless the final stage has written its own.
+# Each level is judged on its latest database, the stage written last, since
+# a rerun from an earlier stage leaves the later files behind. A netlist is
+# written from it unless it is the final stage, which writes its own.
 CHECK_STAGES        := 3_place 3_6_place_repair_timing 4_cts 5_route 6_final
 CHECK_SLICE_RESULTS ?= build/flow/slice/results/asap7/sve_slice/base
 CHECK_TOP_RESULTS   ?= build/flow/top/results/asap7/sve_top/base
 
-latest_database = $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(1)/$(stage).odb)))
-stage_netlist   = $(if $(wildcard $(1)/6_final.v),$(1)/6_final.v,$(if $(2),$(CHECKS_BUILD)/$(3)/$(basename $(notdir $(2))).v))
+stage_files     = $(wildcard $(foreach stage,$(CHECK_STAGES),$(1)/$(stage).odb))
+latest_database = $(if $(call stage_files,$(1)),$(firstword $(shell ls -t $(call stage_files,$(1)))))
+final_file      = $(if $(filter %/6_final.odb,$(2)),$(wildcard $(1)/6_final.$(3)))
+stage_netlist   = $(if $(2),$(or $(call final_file,$(1),$(2),v),$(CHECKS_BUILD)/$(3)/$(basename $(notdir $(2))).v))
 stage_def       = $(if $(2),$(if $(wildcard $(basename $(2)).def),$(basename $(2)).def,$(CHECKS_BUILD)/$(3)/$(basename $(notdir $(2))).def))
 
 CHECK_SLICE_DB      ?= $(call latest_database,$(CHECK_SLICE_RESULTS))
@@ -38,8 +41,10 @@ CHECK_SLICE_DEF     ?= $(call stage_def,$(CHECK_SLICE_RESULTS),$(CHECK_SLICE_DB)
 CHECK_TOP_DEF       ?= $(call stage_def,$(CHECK_TOP_RESULTS),$(CHECK_TOP_DB),top)
 
 # Parasitics from the flow's final report, else from the sign-off run
-CHECK_SLICE_SPEF    ?= $(firstword $(wildcard $(CHECK_SLICE_RESULTS)/6_final.spef build/signoff/sve_slice/parasitics/slow.spef))
-CHECK_TOP_SPEF      ?= $(firstword $(wildcard $(CHECK_TOP_RESULTS)/6_final.spef build/signoff/sve_top/parasitics/slow.spef))
+CHECK_SLICE_SPEF    ?= $(firstword $(call final_file,$(CHECK_SLICE_RESULTS),$(CHECK_SLICE_DB),spef) \
+                         $(wildcard build/signoff/sve_slice/parasitics/slow.spef))
+CHECK_TOP_SPEF      ?= $(firstword $(call final_file,$(CHECK_TOP_RESULTS),$(CHECK_TOP_DB),spef) \
+                         $(wildcard build/signoff/sve_top/parasitics/slow.spef))
 
 $(CHECKS_BUILD)/slice/%.v $(CHECKS_BUILD)/slice/%.def: $(CHECK_SLICE_RESULTS)/%.odb
 	@mkdir -p $(@D)
@@ -50,6 +55,10 @@ $(CHECKS_BUILD)/top/%.v $(CHECKS_BUILD)/top/%.def: $(CHECK_TOP_RESULTS)/%.odb
 	@mkdir -p $(@D)
 	CHECK_DB=$< CHECK_NETLIST=$(@D)/$*.v CHECK_DEF=$(@D)/$*.def \
 	  $(CHECK_LAYOUT) $(CHECKS_DIR)/write_netlist.tcl > $(@D)/$*.write.log 2>&1
+
+check-databases:
+	@echo "slice: $(or $(CHECK_SLICE_DB),none), $(or $(CHECK_SLICE_NETLIST),none), $(or $(CHECK_SLICE_SPEF),no parasitics)"
+	@echo "top:   $(or $(CHECK_TOP_DB),none), $(or $(CHECK_TOP_NETLIST),none), $(or $(CHECK_TOP_SPEF),no parasitics)"
 
 # A level with no database fails the check that needs it
 need_database = @test -n "$(1)" || { echo "FAIL  no database of the $(2) in $(3)"; exit 1; }
@@ -241,6 +250,7 @@ OWN_CHECKS := check-scan-shift check-reset-state check-flat-timing check-cell-mi
               check-partitions check-shift-ir
 
 own-checks:
+	@$(MAKE) --no-print-directory check-databases
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "==== $$check"; \
