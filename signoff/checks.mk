@@ -40,10 +40,11 @@ CHECK_TOP_NETLIST   ?= $(call stage_netlist,$(CHECK_TOP_RESULTS),$(CHECK_TOP_DB)
 CHECK_SLICE_DEF     ?= $(call stage_def,$(CHECK_SLICE_RESULTS),$(CHECK_SLICE_DB),slice)
 CHECK_TOP_DEF       ?= $(call stage_def,$(CHECK_TOP_RESULTS),$(CHECK_TOP_DB),top)
 
-# Parasitics from the flow's final report, else from the sign-off run
-CHECK_SLICE_SPEF    ?= $(firstword $(call final_file,$(CHECK_SLICE_RESULTS),$(CHECK_SLICE_DB),spef) \
+# Parasitics written beside the database, as the flow's final report does,
+# else those of the sign-off run
+CHECK_SLICE_SPEF    ?= $(firstword $(wildcard $(basename $(CHECK_SLICE_DB)).spef) \
                          $(wildcard build/signoff/sve_slice/parasitics/slow.spef))
-CHECK_TOP_SPEF      ?= $(firstword $(call final_file,$(CHECK_TOP_RESULTS),$(CHECK_TOP_DB),spef) \
+CHECK_TOP_SPEF      ?= $(firstword $(wildcard $(basename $(CHECK_TOP_DB)).spef) \
                          $(wildcard build/signoff/sve_top/parasitics/slow.spef))
 
 $(CHECKS_BUILD)/slice/%.v $(CHECKS_BUILD)/slice/%.def: $(CHECK_SLICE_RESULTS)/%.odb
