@@ -308,6 +308,10 @@ Other              210      Request pipeline, reset synchronizer, slice body
 Total              29,378
 =================  =======  ===============================================================
 
+The completion queue of ``sve_slice_egress`` has since grown from 8 to 32
+places (section 6.5), which adds 438 flops. The slice now synthesizes to
+107,425 cells and 30,053 flops.
+
 The estimate missed mainly 512-bit data registers. The 12 write-data lines
 are held in flops beside the line-buffer macros, not in them, and the line
 buffer, the arbiter and the egress hold further 512-bit stages (about 5,200
@@ -545,6 +549,19 @@ flops. The staging is written at most once per cycle while ready is low, and
 read only in a cycle without a write. A macro holds its read data until its
 next read, so a staged response waits at the macro's output until the host
 register takes it. Staged responses leave ahead of the pair queues.
+
+Every request gets one response, so at one request per cycle the host
+response register is busy in nearly every cycle, and a cycle in which it
+sends nothing is not made up later. Responses that arrive faster than the
+port drains them wait along the path. Read data that a slice cannot pass on
+waits in the memory while ``dram_rsp_ready`` is low. Write completions wait
+in the slice's completion queue, behind the read data, which takes the
+response credits first. When that queue is full the arbiter holds the live
+write that would complete next, the request pipeline stops behind it and
+keeps its write-data lines, and ``host_req_ready`` falls for want of
+write-data credits. The completion queue therefore holds 32 completions. In
+the throughput phase of the workload run one slice holds up to 23 of them.
+With 8 places the host port took 0.981 requests per cycle.
 
 6.6  Workload
 -------------

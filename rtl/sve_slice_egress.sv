@@ -48,8 +48,14 @@ module sve_slice_egress
 );
 
   localparam int DATA_PLACES     = 3;
-  localparam int COMPLETE_PLACES = 8;
   localparam int CREDIT_BITS     = 4;
+
+  // Write completions wait here while read data takes the credits first. At
+  // the full host rate one slice builds up 23 of them, and a full queue
+  // stops the request pipeline, which then runs out of write-data lines.
+  localparam int COMPLETE_PLACES = 32;
+  localparam int PLACE_BITS      = $clog2(COMPLETE_PLACES);
+  localparam int COUNT_BITS      = PLACE_BITS + 1;
 
   // ==========================================================================
   // Response credits
@@ -149,10 +155,10 @@ module sve_slice_egress
   // Completion queue
   // ==========================================================================
 
-  logic [3:0]               complete_count;
-  logic [2:0]               complete_head;
-  logic [2:0]               complete_tail;
-  logic [2:0]               issued_place;
+  logic [COUNT_BITS-1:0]    complete_count;
+  logic [PLACE_BITS-1:0]    complete_head;
+  logic [PLACE_BITS-1:0]    complete_tail;
+  logic [PLACE_BITS-1:0]    issued_place;
   logic                     complete_pop;
   logic [HOST_TAG_BITS-1:0] complete_tags   [COMPLETE_PLACES];
   logic [COMPLETE_PLACES-1:0] complete_errors;
@@ -160,7 +166,7 @@ module sve_slice_egress
 
   // Two pushes per cycle: a completion at its grant, then one of a live
   // write whose DRAM handshake is done
-  assign issued_place = complete_tail + 3'(complete_valid);
+  assign issued_place = complete_tail + PLACE_BITS'(complete_valid);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -168,10 +174,11 @@ module sve_slice_egress
       complete_head  <= '0;
       complete_tail  <= '0;
     end else begin
-      complete_tail <= issued_place + 3'(issued_valid);
+      complete_tail <= issued_place + PLACE_BITS'(issued_valid);
       if (complete_pop)
         complete_head <= complete_head + 1'b1;
-      complete_count <= complete_count + 4'(complete_valid) + 4'(issued_valid) - 4'(complete_pop);
+      complete_count <= complete_count + COUNT_BITS'(complete_valid) + COUNT_BITS'(issued_valid)
+                        - COUNT_BITS'(complete_pop);
     end
   end
 
@@ -189,7 +196,7 @@ module sve_slice_egress
   end
 
   // Places are kept for the completions still on their way
-  assign complete_ready = ((complete_count + 4'(complete_held)) < 4'(COMPLETE_PLACES));
+  assign complete_ready = ((complete_count + COUNT_BITS'(complete_held)) < COUNT_BITS'(COMPLETE_PLACES));
 
   // ==========================================================================
   // Response register
