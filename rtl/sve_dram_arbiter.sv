@@ -111,10 +111,17 @@ module sve_dram_arbiter
     end
   end
 
+  // Steps left after the bypass, in order. A bypass leaves at most two.
+  issue_t pushed [3];
+
+  assign pushed[0] = pipeline_bypass ? steps[1] : steps[0];
+  assign pushed[1] = pipeline_bypass ? steps[2] : steps[1];
+  assign pushed[2] = steps[2];
+
   always_ff @(posedge clock) begin
     for (int step = 0; step < 3; step++) begin
       if (2'(step) < push_count)
-        queue[queue_tail + 2'(step)] <= steps[step + int'(pipeline_bypass)];
+        queue[queue_tail + 2'(step)] <= pushed[step];
     end
   end
 

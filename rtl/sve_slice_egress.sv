@@ -134,8 +134,17 @@ module sve_slice_egress
     assign place_tag[place]  = tag;
   end
 
-  assign head_line = place_line[data_head];
-  assign head_tag  = place_tag[data_head];
+  // Selected by comparison, so that the unused head value 3 reads nothing
+  always_comb begin
+    head_line = '0;
+    head_tag  = '0;
+    for (int place = 0; place < DATA_PLACES; place++) begin
+      if (data_head == 2'(place)) begin
+        head_line = place_line[place];
+        head_tag  = place_tag[place];
+      end
+    end
+  end
 
   // The ready output is a register, so a response taken in this cycle
   // lands one cycle after the next; a place is kept for it.

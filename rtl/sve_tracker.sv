@@ -184,8 +184,18 @@ module sve_tracker
   logic                  wake_valid;
   logic [ENTRY_BITS-1:0] wake_entry;
 
-  assign wake_valid = release_valid && entry_next_valid[release_entry];
-  assign wake_entry = entry_next[release_entry];
+  // Selected by comparison, so that entry numbers past the last entry read
+  // nothing
+  always_comb begin
+    wake_valid = 1'b0;
+    wake_entry = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (release_entry == ENTRY_BITS'(entry)) begin
+        wake_valid = release_valid && entry_next_valid[entry];
+        wake_entry = entry_next[entry];
+      end
+    end
+  end
 
   // ==========================================================================
   // Replay pick, payload read, replay register
