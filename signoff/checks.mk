@@ -33,8 +33,12 @@ final_file      = $(if $(filter %/6_final.odb,$(2)),$(wildcard $(1)/6_final.$(3)
 stage_netlist   = $(if $(2),$(or $(call final_file,$(1),$(2),v),$(CHECKS_BUILD)/$(3)/$(basename $(notdir $(2))).v))
 stage_def       = $(if $(2),$(if $(wildcard $(basename $(2)).def),$(basename $(2)).def,$(CHECKS_BUILD)/$(3)/$(basename $(notdir $(2))).def))
 
-CHECK_SLICE_DB      ?= $(call latest_database,$(CHECK_SLICE_RESULTS))
-CHECK_TOP_DB        ?= $(call latest_database,$(CHECK_TOP_RESULTS))
+ifndef CHECK_SLICE_DB
+CHECK_SLICE_DB      := $(call latest_database,$(CHECK_SLICE_RESULTS))
+endif
+ifndef CHECK_TOP_DB
+CHECK_TOP_DB        := $(call latest_database,$(CHECK_TOP_RESULTS))
+endif
 CHECK_SLICE_NETLIST ?= $(call stage_netlist,$(CHECK_SLICE_RESULTS),$(CHECK_SLICE_DB),slice)
 CHECK_TOP_NETLIST   ?= $(call stage_netlist,$(CHECK_TOP_RESULTS),$(CHECK_TOP_DB),top)
 CHECK_SLICE_DEF     ?= $(call stage_def,$(CHECK_SLICE_RESULTS),$(CHECK_SLICE_DB),slice)
@@ -246,7 +250,8 @@ own-checks-cases: $(CHECK_CELLS)/flavors.v $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 # All checks
 # ==============================================================================
 
-# Every check runs, even after a failure, and the tally closes the run
+# Every check runs, even after a failure, on the databases found at the
+# start, and the tally closes the run
 OWN_CHECKS := check-scan-shift check-reset-state check-flat-timing check-cell-mix check-shift-phases \
               check-partitions check-shift-ir
 
@@ -255,7 +260,7 @@ own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "==== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then \
+	  if $(MAKE) --no-print-directory $$check CHECK_SLICE_DB=$(CHECK_SLICE_DB) CHECK_TOP_DB=$(CHECK_TOP_DB); then \
 	    passed=$$((passed + 1)); echo "==== $$check passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "==== $$check FAILED"; \
