@@ -41,23 +41,32 @@ if {$functional} {
 create_clock -name test_clk -period 2500 [get_ports test_clk]
 
 # Divider outputs, found where each phase enters its slice, so that the
-# names of synthesis do not matter
+# names of synthesis do not matter. After the clock tree this is the last
+# cell of the phase's trunk.
 for {set phase 0} {$phase < 4} {incr phase} {
     set phase_root($phase) [get_pins -of_objects [get_nets -of_objects [get_pins u_slice$phase/shift_clk]] \
                                 -filter {direction == output}]
 }
 
+# The top's own registers take shift_clk0 at the second input of each clock
+# mux, which the tree feeds on a branch apart from slice 0's trunk
+set mux_shift_pins [get_pins -of_objects [get_cells -hierarchical *clock_mux.u_select_gate] \
+                        -filter {lib_pin_name == B1}]
+
 # The four shift phases rise at k x 2.5 ns, k test_clk periods apart
 if {$test} {
     for {set phase 0} {$phase < 4} {incr phase} {
         set edges [list [expr {2 * $phase + 1}] [expr {2 * $phase + 5}] [expr {2 * $phase + 9}]]
-        create_generated_clock -name shift_clk$phase -source [get_ports test_clk] -edges $edges \
-            $phase_root($phase)
+        set roots $phase_root($phase)
+        if {$phase == 0} {
+            set roots [concat $roots $mux_shift_pins]
+        }
+        create_generated_clock -name shift_clk$phase -source [get_ports test_clk] -edges $edges $roots
     }
 
-    # shift_clk0 forwarded to the tester
-    create_generated_clock -name shift_clk_out -source $phase_root(0) -master_clock shift_clk0 \
-        -divide_by 1 [get_ports shift_clk_out]
+    # shift_clk0 forwarded to the tester, on its own branch of the tree
+    create_generated_clock -name shift_clk_out -source [get_ports test_clk] -edges {1 5 9} \
+        [get_ports shift_clk_out]
 }
 
 # Uncertainty: setup 3% of the period, hold 10 ps
@@ -212,13 +221,15 @@ if {$functional} {
     set_output_delay {*}$core -max 100 [get_ports scan_out*]
     set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
-    # Setup of the scan pins is false at the core clock. With scan_en held
-    # at 0 every scan flop loads its functional input, so scan_in reaches no
-    # register value, and scan_out is read only by the tester in shift. The
-    # hold check stays, because a scan_in edge still reaches the flops' scan
-    # inputs. Shift and capture time these pins on their shift clocks.
-    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
-    set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
+    # Setup of the scan pins is false at the core and APB clocks. With
+    # scan_en held at 0 every scan flop loads its functional input, so
+    # scan_in reaches no register value, and scan_out is read only by the
+    # tester in shift. The APB domain's chain is named too, because its ends
+    # would otherwise count as crossings to the core clock. The hold check
+    # stays, because a scan_in edge still reaches the flops' scan inputs.
+    # Shift and capture time these pins on their shift clocks.
+    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks {core_clk apb_clk}]
+    set_false_path -setup -from [get_clocks {core_clk apb_clk}] -to [get_ports scan_out*]
 }
 
 # ==============================================================================
