@@ -31,6 +31,7 @@ export ADDITIONAL_FAST_LIBS     = $(ABSTRACT_DIR)/sve_slice_fast.lib
 -include $(WORK_HOME)/floorplan.mk
 
 export MAX_ROUTING_LAYER    = M7
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/top/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/top/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/top/edge_pins.tcl
@@ -47,3 +48,44 @@ export SCAN_EXCLUDE         = *u_shift_clock_divider*
 
 export PLACE_DENSITY        = 0.60
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top/pins.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The flow forgets SDC_FILE before the tree's hooks, which read the
+# constraints again once port budgets can follow the tree
+export TOP_CONSTRAINTS       := $(SDC_FILE)
+export PRE_CTS_TCL            = $(FLOW_DIR)/top/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/top/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Registers on port paths must lie within 5% of the period of their clock's
+# mean arrival, so the tree's skew is bounded by the router's own option,
+# which the clock tree target passes in
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_SKEW)
+
+# Delay cells that match the four shift phases at the slice pins
+export SHIFT_PHASE_CELL       = BUFx4_ASAP7_75t_R
+export SHIFT_PHASE_TOLERANCE  = 20
+
+# ------------------------------------------------------------------------------
+# Repair and routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/top/pre_global_route.tcl
+
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 0
+export SKIP_REPORT_METRICS    = 1
+
+# ------------------------------------------------------------------------------
+# Final report and GDS
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/top/final.tcl
+
+# The slices' GDS is merged in. The SRAMs have no GDS in the kit.
+SLICE_GDS                    ?= $(ABSTRACT_DIR)/../results/asap7/sve_slice/base/6_final.gds
+export ADDITIONAL_GDS         = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY        = fakeram.*

@@ -47,7 +47,9 @@ foreach bterm [$block getBTerms] {
 # The controller in the notch drives the host interface and its clock. The
 # clock takes the edge's south end, nearest the die's centre; the response
 # and request buses follow northward in bit order, alternately on M4 and M6,
-# each 0.1 um short of the controller's obstruction.
+# each 0.1 um short of the controller's obstruction. Every pin lies on a track
+# of its layer at the layer's own width, as the router's rules require, and
+# each layer's pins are spread evenly over its tracks along the edge.
 set host [list core_clk]
 foreach pattern {host_rsp_* host_req_*} {
   set names {}
@@ -59,13 +61,28 @@ foreach pattern {host_rsp_* host_req_*} {
   lappend host {*}[lsort -dictionary $names]
 }
 
-set step [expr {($notch_top - $notch_bottom) / [llength $host]}]
+set tech [[ord::get_db] getTech]
+set layers {M4 M6}
+foreach layer $layers {
+  set tech_layer [$tech findLayer $layer]
+  set pin_width($layer) [expr {[$tech_layer getWidth] / double($unit)}]
+  set layer_tracks($layer) {}
+  foreach y [[$block findTrackGrid $tech_layer] getGridY] {
+    set y [expr {$y / double($unit)}]
+    if {$y > $notch_bottom + 0.1 && $y < $notch_top - 0.1} {
+      lappend layer_tracks($layer) $y
+    }
+  }
+  set pin_count($layer) [expr {([llength $host] + 1 - [lsearch $layers $layer]) / 2}]
+}
+
 set index 0
 foreach name $host {
-  set layer [lindex {M4 M6} [expr {$index % 2}]]
-  set y [expr {$notch_bottom + ($index + 0.5) * $step}]
-  place_pin -pin_name $name -layer $layer -location [list [expr {$notch_left - 0.6}] $y] \
-    -pin_size {1.0 0.032}
+  set layer [lindex $layers [expr {$index % 2}]]
+  set slot [expr {$index / 2}]
+  set track [expr {int(($slot + 0.5) * [llength $layer_tracks($layer)] / $pin_count($layer))}]
+  place_pin -pin_name $name -layer $layer -location [list [expr {$notch_left - 0.6}] [lindex $layer_tracks($layer) $track]] \
+    -pin_size [list 1.0 $pin_width($layer)]
   incr index
 }
 

@@ -22,8 +22,9 @@ set channel $::env(FLOORPLAN_CHANNEL)
 set feed [expr {$::env(FLOORPLAN_SOUTH_FEED) + $slice_height + $channel}]
 set margin 0.54
 set cuts [list [list [expr {$notch_left - $margin}] [expr {$notch_bottom - $margin}] $notch_right $notch_top]]
+set pitch [expr {floor(($slice_width + $channel) / 0.432 + 1e-6) * 0.432}]
 for {set index 0} {$index < 4} {incr index} {
-  set left [expr {$index * ($slice_width + $channel)}]
+  set left [expr {$index * $pitch}]
   lappend cuts [list [expr {$left - $channel}] 0 [expr {$left + $slice_width + $channel}] $feed]
 }
 

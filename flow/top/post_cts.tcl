@@ -1,0 +1,94 @@
+# ==============================================================================
+# post_cts.tcl : SRAM clocks, shift phases and repair after the tree
+# ==============================================================================
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ------------------------------------------------------------------------------
+
+# The tree is new, so roots are traced again
+array unset ::tree_root_of
+
+# Leaf nets of the tree: driven by a buffer or inverter, and clocking registers
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq {} || ![is_tree_cell $driver]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(SDF|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend leaves [list $net $driver]
+      break
+    }
+  }
+}
+
+foreach entry $::sram_clocks {
+  lassign $entry name root
+  set iterm [[$block findInst $name] findITerm clk]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best {}
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    if {[tree_root $net] ne $root} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "$name/clk: no register leaf behind $root"
+  }
+  $iterm connect $best
+  puts [format "Clock tree: %s/clk on %s, %.1f um from its driver" $name [$best getName] \
+          [expr {$best_distance / double($unit)}]]
+}
+
+# ------------------------------------------------------------------------------
+# Constraints after the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+source $::env(TOP_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Shift clock phases
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top/shift_phases.tcl
+match_shift_phases $::env(SHIFT_PHASE_CELL) $::env(SHIFT_PHASE_TOLERANCE)
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# The tree before repair is kept, so that its paths can be read again
+estimate_parasitics -placement
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_unrepaired.sdc
+
+# Most hold repairs are scan hops between gated branches of the tree. The
+# kit's delay cells (HB*xp67), which the platform bars with every other
+# fractional drive, give several times a buffer's delay for its area, so the
+# RVT ones are freed for this repair, and the share of buffers is raised.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
