@@ -759,9 +759,14 @@ sve_top    20,048      20,040      75           80           251
 
 The RTL sets 110 and 80 chains, one and five above the rule. Before the
 first synthesis the counts were estimated at 54 and 61 chains from 14,400
-and 16,400 flops, and the first RTL had 56 and 32. The chains have not been
-stitched at the new counts yet. Slice placement 1 and top placement 1 ran
-with 56 and 32 chains, whose longest chains held 523 and 645 flops.
+and 16,400 flops, and the first RTL had 56 and 32. Slice placement 1 and top
+placement 1 ran with 56 and 32 chains, whose longest chains held 523 and 645
+flops.
+
+The completion queue of section 6.5 later added 438 flops to the slice
+(30,053), for which the rule would ask 112 chains. The slice keeps 110, so
+that the ports of both levels stay as they are. Its chains then hold about
+273 flops, still under the limit of 300, with less room for later changes.
 
 The scan ports are declared in the RTL with these counts, tied low and
 stitched by location after global placement. The top's scan vector carries
