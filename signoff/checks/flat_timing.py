@@ -48,10 +48,12 @@ def run_session(args, mode, corner, libs, work):
         check(False, f"{mode} {corner}: timing ran (exit {process.returncode}, log {out / 'timing.log'})")
         print("\n".join((process.stdout + process.stderr).splitlines()[-8:]))
         return None
-    figures = {"arrival": {}}
+    figures = {"arrival": {}, "clocks": {}}
     for line in result.read_text().splitlines():
         key, *values = line.split()
-        if key == "arrival":
+        if key == "clocks":
+            figures["clocks"][values[0]] = values[1].split(",") if len(values) > 1 else []
+        elif key == "arrival":
             figures["arrival"][values[0]] = (None if values[1] == "none" else float(values[1]),
                                              int(values[2]) if len(values) > 2 else 0)
         else:
@@ -81,6 +83,10 @@ def judge_spacing(results):
               f"{corner}: clock arrival at the flops of {PHASES} slices ({len(slices) - len(missing)} found)")
         if missing or len(slices) != PHASES:
             continue
+        for index, name in enumerate(slices):
+            clocks = figures["clocks"].get(name, [])
+            check(clocks == [f"shift_clk{index}"],
+                  f"{corner}: {name} registers clocked by shift_clk{index} alone ({', '.join(clocks) or 'none'})")
         means = [arrivals[name][0] for name in slices]
         print(f"{corner}: mean arrival " + ", ".join(f"{name} {mean:.3f} ns ({arrivals[name][1]} flops)"
                                                      for name, mean in zip(slices, means)))

@@ -68,9 +68,13 @@ if {$mode eq "shift"} {
   foreach slice $slices {
     set sum 0.0
     set count 0
+    set names {}
     foreach pin [get_pins $slice/*/CLK] {
       if {![get_property $pin is_register_clock]} {
         continue
+      }
+      foreach clock [get_property $pin clocks] {
+        dict set names [get_name $clock] 1
       }
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || $arrival eq "INF"} {
@@ -84,6 +88,7 @@ if {$mode eq "shift"} {
     } else {
       puts $result [format "arrival     %s %.4f %d" $slice [expr {$sum / $count}] $count]
     }
+    puts $result [format "clocks      %s %s" $slice [join [lsort [dict keys $names]] ,]]
   }
 }
 close $result
