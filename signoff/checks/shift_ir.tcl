@@ -17,10 +17,10 @@ foreach lib $::env(CHECK_LIBS) {
 read_sdc $::env(CHECK_SDC)
 
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
-# They take the extraction rules' values.
+# They take M7's 0.4 ohm a square at their 40 nm width, as sign-off does.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
 
 if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
