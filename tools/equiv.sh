@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# equiv.sh : eqcheck of one synthesized level against its RTL
+# equiv.sh : eqcheck of one level's netlist against its RTL
 # ==============================================================================
 #
-# tools/equiv.sh LEVEL SYNTH_DIR OUT_DIR, from the repository root, with the
-# commands and libraries in the environment (tools/tools.mk).
+# tools/equiv.sh LEVEL SYNTH_DIR OUT_DIR [NETLIST], from the repository root,
+# with the commands and libraries in the environment (tools/tools.mk). A
+# NETLIST from layout replaces the synthesized one.
 
 set -euo pipefail
 
 level=$1
 synth_dir=$2
 out_dir=$3
+netlist=${4:-$synth_dir/$level.v}
 
 # eqcheck refuses paths through symbolic links and inputs in its own folder
 mkdir -p "$out_dir"
@@ -19,8 +21,24 @@ rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 
 # Netlist and synthesis stages
-cp "$synth_dir/$level.v" "$work/in/netlist.v"
 cp -r "$synth_dir/stages" "$work/in/stages"
+
+# After layout the stitched chains drive scan_out, which the RTL ties low, so
+# the port leaves both sides and stays a wire in the netlist
+removed=()
+if [ "$netlist" != "$synth_dir/$level.v" ]; then
+    removed=(--remove-port scan_out)
+    python3 - "$netlist" "$work/in/netlist.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");")
+header = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", text[:header_end])
+body = re.sub(r"\boutput(\s*\[[^]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", text[header_end:], count=1)
+open(sys.argv[2], "w").write(header + body)
+PYTHON
+else
+    cp "$netlist" "$work/in/netlist.v"
+fi
 
 # Reference from the RTL, packages first
 packages=$(ls rtl/*_pkg.sv)
@@ -35,7 +53,7 @@ lib_args=()
 for lib in $EQUIV_LIBS; do
     lib_args+=(--lib "$lib")
 done
-$SYNTH_REF --top "$level" "${lib_args[@]}" "${boxes[@]}" \
+$SYNTH_REF --top "$level" "${lib_args[@]}" "${boxes[@]}" "${removed[@]}" \
     -o "$work/in/reference.v" --findings "$work/in/reference.findings" \
     $packages $modules > "$work/reference.log" 2>&1
 
