@@ -43,6 +43,9 @@ def run_session(args, mode, corner, libs, work):
     except subprocess.TimeoutExpired:
         check(False, f"{mode} {corner}: timing ended within {args.timeout} s")
         return None
+    except OSError as error:
+        check(False, f"{mode} {corner}: timer started ({error})")
+        return None
     (out / "timing.log").write_text(process.stdout + process.stderr)
     if process.returncode != 0 or not result.exists():
         check(False, f"{mode} {corner}: timing ran (exit {process.returncode}, log {out / 'timing.log'})")

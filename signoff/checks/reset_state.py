@@ -144,6 +144,9 @@ def main():
     except subprocess.TimeoutExpired:
         check(False, f"simulation ended within {args.timeout} s")
         return finish()
+    except OSError as error:
+        check(False, f"simulator started ({error})")
+        return finish()
     log = result.stdout + result.stderr
     (work / "simulation.log").write_text(log)
     print(f"simulation took {time.time() - start:.0f} s, log {work / 'simulation.log'}")

@@ -355,6 +355,9 @@ def main():
     except subprocess.TimeoutExpired:
         check(False, f"simulation ended within {args.timeout} s")
         return finish()
+    except OSError as error:
+        check(False, f"simulator started ({error})")
+        return finish()
     (work / "simulation.log").write_text(result.stdout + result.stderr)
     print(f"simulation took {time.time() - start:.0f} s, log {work / 'simulation.log'}")
     ran = result.returncode == 0 and "SHIFT DONE" in result.stdout

@@ -77,6 +77,9 @@ def run_level(args, level, environment, work):
     except subprocess.TimeoutExpired:
         check(False, f"{level}: grid analysis ended within {args.timeout} s")
         return None
+    except OSError as error:
+        check(False, f"{level}: grid analysis started ({error})")
+        return None
     (out / "ir.log").write_text(process.stdout + process.stderr)
     analyzed = result.exists() and result.read_text().count("analyzed") == 2
     check(process.returncode == 0 and analyzed,
