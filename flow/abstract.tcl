@@ -4,7 +4,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ABSTRACT_SOURCE).odb $::env(ABSTRACT_SOURCE)_abstract.sdc
-estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+set_propagated_clock [all_clocks]
 
 # The view counts from the clock pins, so source latency stays out of it
 set_clock_latency -source 0 [all_clocks]

@@ -15,6 +15,9 @@ include $(PROJECT_DIR)/flow/common.mk
 
 export SDC_FILE       ?= $(PROJECT_DIR)/constraints/sve_slice.sdc
 
+# The flow unsets SDC_FILE before the tree's hook, which sources it again
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
@@ -35,7 +38,44 @@ export PLACE_DENSITY        = 0.70
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/slice/pins.tcl
 
 # ------------------------------------------------------------------------------
-# Abstract
+# Clock tree
 # ------------------------------------------------------------------------------
 
-export ABSTRACT_SOURCE      = 3_6_place_repair_timing
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_WIRE_LAYER       = M5
+export CLOCK_HELD_MACROS      = fakeram*
+# LVT buffers and a looser leaf slew keep the tree shallow: every ps of
+# insertion costs 10% of itself in on-chip variation between branches, on
+# setup and on the scan chains' hold alike. 55 ps at SS stays under the
+# 60 ps clock slew limit at the typical corner.
+export CTS_ARGS               = -repair_clock_nets -max_skew 30 -max_slew 55 \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# ------------------------------------------------------------------------------
+# Timing repair, every stage from the tree on
+# ------------------------------------------------------------------------------
+
+# Hold is repaired 5 ps past zero, because the slice's registers meet the
+# top's tree a few ps worse in flat timing than in the block alone.
+export HOLD_SLACK_MARGIN      = 5
+
+# ------------------------------------------------------------------------------
+# Reports and GDS
+# ------------------------------------------------------------------------------
+
+# The stock stage reports time every input and stall where test_mode selects
+# the clock ahead of the port budgets' reference pin. The flow's own stage
+# reports (report_route.tcl, final_report.tcl) stand in.
+export SKIP_REPORT_METRICS    = 1
+
+# The SRAM views have no layout, so the GDS keeps them as empty cells
+export GDS_ALLOW_EMPTY        = fakeram.*
+
+# ------------------------------------------------------------------------------
+# Final report and views
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl
+export ABSTRACT_SOURCE        = 6_final
