@@ -803,6 +803,12 @@ module sve_tb;
     end
   endtask
 
+  // Every queued request presented and taken
+  task automatic wait_drained_queue();
+    while (request_queue.size() > 0 || presenting)
+      @(posedge core_clk);
+  endtask
+
   task automatic wait_drained(input longint limit);
     longint start;
     start = cycle;

@@ -415,6 +415,16 @@
     // ---- Logged copies of the worst load read back
     read_back(cold, 1'b1);
     checkpoint("workload end");
+
+    // ---- Every region's segments returned twice, with first writes in
+    // every slice between, so that each chain is emptied and filled again
+    open_regions(0, 15);
+    for (int region = 8; region < REGIONS; region++)
+      for (int slice = 0; slice < CHANNELS; slice++)
+        push(1'b1, 1'b0, fresh_line(region, slice), 0);
+    wait_quiet();
+    open_regions(8, 15);
+    checkpoint("segments returned twice");
   endtask
 
   // ==========================================================================
@@ -694,7 +704,9 @@
     longint      base;
     int          spacings[$];
 
-    power_up(8, 1'b1);
+    // A table of 512 buckets takes in bit 8 of the hash, and still leaves
+    // eight lines of one set in each bucket
+    power_up(9, 1'b1);
     open_regions(3, 4);
 
     // ---- First writes into one set in consecutive cycles, entries from an
@@ -871,6 +883,33 @@
     open_region(3);
     read_back(all_lines, 1'b1);
     checkpoint("bucket entries from an older epoch");
+
+    // ---- A line found logged in its bucket while the read issued beside
+    // the bucket fetch is held: the line returns after the resolution and
+    // is dropped. Eight first writes into the set evict the first of them.
+    all_lines.delete();
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines_in_set(4, slice, random.below(INDEX_SETS), 8, 1'b0, lines);
+      foreach (lines[index]) begin
+        push(1'b1, 1'b0, lines[index], 0);
+        all_lines.push_back(lines[index]);
+      end
+    end
+    wait_quiet();
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      hold_reads(slice, live_address(all_lines[8 * slice]));
+      push(1'b0, 1'b1, all_lines[8 * slice], 0);
+      push(1'b1, 1'b0, all_lines[8 * slice], 0);
+      push(1'b0, 1'b1, all_lines[8 * slice], 0);
+    end
+    for (int slice = 0; slice < CHANNELS; slice++)
+      wait_held_read(slice);
+    wait_drained(5000);
+    wait_cycles(50);
+    for (int slice = 0; slice < CHANNELS; slice++)
+      release_reads(slice);
+    read_back(all_lines, 1'b1);
+    checkpoint("parallel reads dropped after the bucket");
   endtask
 
   // ==========================================================================
@@ -953,6 +992,9 @@
     dram_setting[slice].stall_end   = cycle + 200;
     push(1'b0, 1'b0, line, 0);
     push(1'b0, 1'b1, line, 0);
+    // A miss whose bucket fetch waits behind the stalled port, so that its
+    // bucket returns after the loss
+    push(1'b0, 1'b1, line_by_bucket(region, slice, random.below(INDEX_SETS), bucket, 1'b0), 0);
     wait_cycles(60);
     release_reads(slice);
     for (int delay = 0; delay < 40; delay += 3) begin
@@ -976,9 +1018,14 @@
 
   task automatic test_limits();
     logic [31:0] lines[$];
+    logic [31:0] set_lines[$];
+    logic [31:0] full_lines[$];
     logic [31:0] wrap_lines[$];
+    logic [31:0] neighbours[$];
     logic [31:0] status;
     longint      issued;
+    longint      base;
+    int          lost_neighbours[$];
 
     // ---- Register rules before initialization
     power_up_resets();
@@ -1055,11 +1102,24 @@
     clear_sticky(32'(1) << STATUS_CMD_DONE);
     checkpoint("command during a drain");
 
-    // ---- Full bucket: nine dirty entries evicted into one bucket of eight
+    // ---- Full bucket: nine dirty entries evicted into one bucket of eight,
+    // in every slice. Regions whose number differs from it in one bit stay
+    // open beside the lost one.
+    open_region(2);
+    open_region(4);
+    open_region(14);
     open_region(6);
-    lines_in_set(6, 1, random.below(INDEX_SETS), 13, 1'b1, lines);
-    foreach (lines[index])
-      push_at(1'b1, 1'b0, lines[index], cycle + 4 + 24 * index);
+    lost_neighbours = '{7, 4, 2, 14};
+    base = cycle + 4;
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines_in_set(6, slice, random.below(INDEX_SETS), 13, 1'b1, set_lines);
+      foreach (set_lines[index])
+        push_at(1'b1, 1'b0, set_lines[index], base + 24 * index + 6 * slice);
+      if (slice == 1)
+        lines = set_lines;
+      else
+        full_lines = {full_lines, set_lines};
+    end
     wait_quiet();
     reg_read(REG_STATUS, status);
     if (!status[STATUS_BUCKET_FULL])
@@ -1068,6 +1128,10 @@
     board.sticky[STATUS_BUCKET_FULL] = 1'b1;
     checkpoint("full bucket");
     read_back(lines, 1'b1);
+    for (int slice = 0; slice < CHANNELS; slice++)
+      foreach (lost_neighbours[index])
+        push(1'b0, 1'b1, fresh_line(lost_neighbours[index], slice), 0);
+    read_back(full_lines, 1'b0);
     checkpoint("writes to a lost region");
     clear_sticky(32'(1) << STATUS_BUCKET_FULL);
     check_irq("after clearing BUCKET_FULL");
@@ -1091,6 +1155,17 @@
     end
     foreach (wrap_lines[index])
       push(1'b1, 1'b0, wrap_lines[index], 0);
+
+    // Dirty entries of another region in the next set of each, which the
+    // scrub passes over
+    open_region(12);
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines_in_set(12, slice, (line_set(wrap_lines[6 * slice]) + 1) % INDEX_SETS, 4, 1'b0, set_lines);
+      foreach (set_lines[index]) begin
+        push(1'b1, 1'b0, set_lines[index], 0);
+        neighbours.push_back(set_lines[index]);
+      end
+    end
     wait_quiet();
     snapshot_command(9, OP_CLOSE, 1'b0);
     snapshot_command(9, OP_OPEN, 1'b0);
@@ -1103,6 +1178,16 @@
     open_region(9);
     read_back(wrap_lines, 1'b1);
     checkpoint("epoch reused after the scrub");
+
+    // Those entries evicted after the scrub are written back
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      lines_in_set(12, slice, line_set(neighbours[4 * slice]), 5, 1'b0, set_lines);
+      foreach (set_lines[index])
+        push(1'b1, 1'b0, set_lines[index], 0);
+    end
+    wait_quiet();
+    read_back(neighbours, 1'b0);
+    checkpoint("other regions kept by the scrub");
 
     // ---- Segments return to the free list on close
     close_region(9);
@@ -1462,7 +1547,8 @@
   endtask
 
   // ==========================================================================
-  // mbist: MBIST under traffic, with the fault named by +sve_sram_fault
+  // mbist: MBIST before initialization and under traffic, with the fault
+  // named by +sve_sram_fault
   // ==========================================================================
 
   task automatic test_mbist();
@@ -1476,7 +1562,15 @@
     core_rst_n = 1'b0;
     apb_rst_n  = 1'b0;
     check_shift_clock();
-    power_up(8, 1'b1);
+
+    // ---- Before the first initialization
+    power_up_resets();
+    check_reset_registers();
+    push_early_requests();
+    table_size = 8;
+    run_mbist(fault_mask);
+
+    // ---- Under traffic
     set_irq_enable(32'(1) << STATUS_SNAPSHOTS_DISCARDED);
     open_regions(0, 3);
     push_mix(600, 30, 40, 25, 50, 0, 5, 4'hF, 200);
@@ -1494,6 +1588,8 @@
   task automatic test_stress();
     logic [31:0] lines[$];
     logic [31:0] line;
+    longint      start;
+    int          waiting;
 
     power_up(8, 1'b1);
     open_regions(0, 7);
@@ -1529,6 +1625,37 @@
     reset_host_settings();
     checkpoint("response path full");
 
+    // ---- A backlog of responses in one slice of each pair under a slow
+    // host: live reads of the other slice still pass it at the pair merge
+    for (int side = 0; side < 2; side++) begin
+      rsp_ready_percent = 25;
+      for (int count = 0; count < 600; count++)
+        push(1'b0, 1'b0, fresh_line(random.below(16), 2 * (count % 2) + side), 0);
+      wait_drained_queue();
+      wait_cycles(250);
+      lines.delete();
+      for (int count = 0; count < 4; count++) begin
+        lines.push_back(fresh_line(random.below(16), 2 * (count % 2) + 1 - side));
+        push(1'b0, 1'b0, lines[count], 0);
+      end
+      wait_drained_queue();
+      start = cycle;
+      do begin
+        wait_cycles(8);
+        waiting = 0;
+        foreach (board.pending[tag])
+          foreach (lines[index])
+            if (board.pending[tag].line == lines[index])
+              waiting++;
+        if (waiting > 0 && cycle - start > 800)
+          fail($sformatf("%0d live reads held behind the other slice of their pair for %0d cycles",
+                         waiting, cycle - start));
+      end while (waiting > 0);
+      wait_drained(60000);
+      reset_host_settings();
+    end
+    checkpoint("pair merge under a slow host");
+
     // ---- One DRAM port stalled for 400 cycles under a write burst
     for (int count = 0; count < 180; count++) begin
       line = fresh_line(random.below(8), 2);
@@ -1556,10 +1683,14 @@
     dram_defaults();
     checkpoint("commands under reordering");
 
-    // ---- MBIST started under traffic passes, and needs initialization
+    // ---- MBIST started under traffic passes, and needs initialization. The
+    // memory refuses requests at random, so the bucket clears queue up.
+    for (int channel = 0; channel < CHANNELS; channel++)
+      dram_setting[channel].ready_percent = 60;
     push_mix(500, 30, 40, 25, 60, 0, 9, 4'hF, 400);
     wait_cycles(150);
     run_mbist('0);
+    dram_defaults();
     open_regions(0, 1);
     push_mix(300, 30, 40, 25, 60, 0, 5, 4'hF, 400);
     checkpoint("traffic after MBIST");
