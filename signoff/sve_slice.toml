@@ -104,3 +104,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "sve_log_writer"
+text   = ["(slot[region] == '1)"]
+reason = "a slot wrap needs 65,536 first writes to one region in one slice, about 530,000 cycles at the slice's bound of 0.124 first writes per cycle, ten times the longest run of the bench"

@@ -95,3 +95,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Memory-test fault in each other macro kind
+# ------------------------------------------------------------------------------
+
+# The macro models take one fault kind per run. The main bench puts its fault
+# in the index macros, whose stuck bit is a spare one, so that traffic still
+# runs. The other kinds corrupt traffic, so they are tested without it here.
+[[extra_bench]]
+top      = "sve_mbist_tb"
+files    = ["tb/sve_tb_pkg.sv", "tb/sve_mbist_tb.sv"]
+plusargs = ["+sve_sram_fault=fakeram7_128x64", "+sve_sram_fault=fakeram7_64x256", "+sve_sram_fault=fakeram_256x64"]
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "sve_context"
+text   = ["if (free_list_empty_event)", "if (free_count == '0)", "if (chain_count[grant_chain] == '0)",
+          "chain_count[grant_chain] != '0) begin"]
+reason = "a second segment for one region and slice needs 65,536 first writes there, and the free list empties only when all 256 segments are held, which the 64 region and slice chains reach through about 12.6 million first writes; no run of the bench comes near either"
+
+[[coverage.exclude]]
+module = "sve_log_writer"
+text   = ["(slot[region] == '1)"]
+reason = "a slot wrap needs 65,536 first writes to one region in one slice, about 530,000 cycles at the slice's bound of 0.124 first writes per cycle, ten times the longest run of the bench"
