@@ -5,11 +5,13 @@
 Runs
 ====
 
-Each layout run that decided something is listed below, with its record. The
-slack is the setup slack over every path group at SS after the timing repair
-that ends placement, with SLVT barred and ideal clocks. Hold is not judged
-before the clock tree, and overflow and DRC count only after routing. Area is
-the design area of the level, the top's with its four slices counted.
+Each layout run that decided something is listed below, with its record. At
+placement the slack is the setup slack over every path group at SS after the
+timing repair that ends placement, with SLVT barred and ideal clocks. From the
+clock tree on, setup is taken at SS and hold at FF with the built tree, and a
+routed run gives both from its extracted parasitics. Overflow and DRC count
+only after routing. Area is the design area of the level, the top's with its
+four slices counted.
 
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC    Area (um2)
@@ -19,6 +21,9 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-place-2`_       placement    0          0          n/a    n/a       n/a    25,680
 `top-place-2`_         placement    -99.3      -5.48      n/a    n/a       n/a    183,391
 `top-place-3`_         placement    0          0          n/a    n/a       n/a    181,575
+`slice-route-1`_       clock tree   -113.5     -49.3      -4.6   n/a       n/a    28,177
+`slice-route-2`_       GDS          23.0       0          5.1    0         0      27,306
+`slice-route-3`_       GDS          13.5       0          4.5    0         0      27,851
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -26,3 +31,6 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-place-2: slice-place-2.rst
 .. _top-place-2: top-place-2.rst
 .. _top-place-3: top-place-3.rst
+.. _slice-route-1: slice-route-1.rst
+.. _slice-route-2: slice-route-2.rst
+.. _slice-route-3: slice-route-3.rst
