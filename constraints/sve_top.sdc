@@ -48,9 +48,10 @@ for {set phase 0} {$phase < 4} {incr phase} {
                                 -filter {direction == output}]
 }
 
-# The top's own registers take shift_clk0 at the second input of each clock
-# mux, which the tree feeds on a branch apart from slice 0's trunk
-set mux_shift_pins [get_pins -of_objects [get_cells -hierarchical *clock_mux.u_select_gate] \
+# The top's own registers take shift_clk0 at the second input of each of its
+# clock muxes, which the tree feeds on a branch apart from slice 0's trunk.
+# The search stays at the top, because the slices hold muxes of their own.
+set mux_shift_pins [get_pins -of_objects [get_cells *clock_mux.u_select_gate] \
                         -filter {lib_pin_name == B1}]
 
 # The four shift phases rise at k x 2.5 ns, k test_clk periods apart
