@@ -1,12 +1,19 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_route.py : routed level against slack and router rules
+# check_route.py : routed level against slack, cell and router limits
 # ==============================================================================
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+# ------------------------------------------------------------------------------
+# Limits of the specification
+# ------------------------------------------------------------------------------
+
+SLVT_LIMIT_PCT        = 25.0    # share of cells
+HOLD_BUFFER_LIMIT_PCT = 7.0     # share of cell area, under the limit
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -64,6 +71,17 @@ if set(slack) != {"slow", "fast"}:
 for corner, (setup_wns, setup_tns, hold_wns, hold_tns) in sorted(slack.items()):
     judge(f"setup-{corner}", f"{setup_wns:.1f} (tns {setup_tns:.1f})", setup_wns >= 0, " ps")
     judge(f"hold-{corner}", f"{hold_wns:.1f} (tns {hold_tns:.1f})", hold_wns >= 0, " ps")
+
+# ------------------------------------------------------------------------------
+# Threshold share and hold buffers
+# ------------------------------------------------------------------------------
+
+cells = re.search(r"slvt \d+ \(([\d.]+)%\)\s+hold buffers \d+ \(([\d.]+)% of area\)", timing.read_text())
+if not cells:
+    sys.exit(f"check_route: {timing} gives no SLVT share or hold buffer area")
+slvt_pct, hold_pct = (float(value) for value in cells.groups())
+judge("slvt", f"{slvt_pct:.2f}", slvt_pct <= SLVT_LIMIT_PCT, "% of cells")
+judge("hold-buffers", f"{hold_pct:.2f}", hold_pct < HOLD_BUFFER_LIMIT_PCT, "% of cell area")
 
 # ------------------------------------------------------------------------------
 # Router violations

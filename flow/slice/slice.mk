@@ -72,7 +72,7 @@ picture-route-slice:
 	  PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_PNG=$(BUILD_DIR)/slice/slice-route.png PICTURE_RESOLUTION=0.5 \
 	  $(PICTURE_EXE) -exit -no_splash $(FLOW_DIR)/picture.tcl
 
-# Slack at both corners and the router's violations, against signoff/pending
+# Slack, SLVT share, hold buffers and router violations, against signoff/pending
 check-route-slice:
 	$(PYTHON) $(FLOW_DIR)/check_route.py --level sve_slice --timing $(SLICE_REPORTS)/6_final_timing.rpt \
 	  --drc $(SLICE_REPORTS)/5_route_drc.rpt --pending $(PROJECT_DIR)/signoff/pending
