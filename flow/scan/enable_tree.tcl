@@ -75,7 +75,7 @@ while {[llength $loads] > $fanout} {
   foreach cluster [bisect $loads $fanout] {
     set name scan_enable_tree_${level}_$index
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $net
     set x 0
