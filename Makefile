@@ -117,7 +117,7 @@ CI_OUT   := $(BUILD)/signoff_ci
 CI_STEPS := test synth-slice synth-top \
             ci-function-sve_slice ci-function-sve_top \
             floorplan-slice place-slice ci-route-sve_slice abstract-slice floorplan-top place-top \
-            ci-early-sve_slice ci-early-sve_top
+            ci-early-sve_slice ci-early-sve_top ci-route-sve_top
 
 # Function checks of each level's RTL and bench, the lock included
 ci-function-%:

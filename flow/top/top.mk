@@ -48,6 +48,7 @@ TOP_ROUTE_REPORT = $(call orfs,top,TOP) ABSTRACT_DIR=$(ABSTRACT_DIR) run REPORT_
   RUN_SCRIPT=$(FLOW_DIR)/top/report_route.tcl RUN_LOG_NAME_STEM=report_$(1)
 
 .PHONY: cts-top groute-top droute-top final-top gds-top route-top check-route-top picture-top-route
+.PHONY: equiv-route-top ci-route-sve_top
 
 cts-top:
 	$(call orfs,top,TOP) ABSTRACT_DIR=$(ABSTRACT_DIR) PNR_CTS_SKEW='$(PNR_CTS_SKEW)' do-cts
@@ -77,6 +78,21 @@ picture-top-route:
 check-route-top:
 	$(PYTHON) $(FLOW_DIR)/top/check_route.py --level sve_top --drc $(call reports,top)/5_route_drc.rpt \
 	  --timing $(call reports,top)/5_route_summary.txt --pending $(PROJECT_DIR)/signoff/pending
+
+# The routed netlist against the RTL, scan held off
+equiv-route-top:
+	$(EQUIV_RUN) sve_top $(PROJECT_DIR)/build/synth/sve_top $(PROJECT_DIR)/build/equiv/sve_top-route \
+	  $(TOP_RESULTS)/6_final.v
+
+# The placed top through routing and its final report, then the check and the
+# proof, each of which runs even after the other fails
+ci-route-sve_top:
+	status=0; \
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk cts-top groute-top droute-top final-top || status=1; \
+	for step in check-route-top equiv-route-top; do \
+	  $(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk $$step || status=1; \
+	done; \
+	exit $$status
 
 # From the RTL to the GDS in one call: synthesis again, then every stage
 route-top:
