@@ -24,6 +24,8 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-route-1`_       clock tree   -113.5     -49.3      -4.6   n/a       n/a    28,177
 `slice-route-2`_       GDS          23.0       0          5.1    0         0      27,306
 `slice-route-3`_       GDS          13.5       0          4.5    0         0      27,851
+`slice-route-4`_       GDS          21.4       0          2.2    0         0      27,977
+`top-route-1`_         GDS          7.9        0          -29.0  0         0      184,282
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -34,3 +36,5 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-route-1: slice-route-1.rst
 .. _slice-route-2: slice-route-2.rst
 .. _slice-route-3: slice-route-3.rst
+.. _slice-route-4: slice-route-4.rst
+.. _top-route-1: top-route-1.rst
