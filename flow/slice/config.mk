@@ -62,6 +62,13 @@ export CTS_ARGS               = -repair_clock_nets -max_skew 30 -max_slew 55 \
 export HOLD_SLACK_MARGIN      = 5
 
 # ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Hold and setup are repaired once more on the extracted wires
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/tools/routed_repair.tcl
+
+# ------------------------------------------------------------------------------
 # Reports and GDS
 # ------------------------------------------------------------------------------
 
