@@ -581,6 +581,13 @@ package sve_tb_pkg;
                          address - BUCKET_BASE, table_size));
         if (write && init_recording)
           bucket_cleared[channel][int'(address - BUCKET_BASE)] = 1'b1;
+        if (write)
+          for (int entry = 0; entry < 8; entry++)
+            if (data[64*entry+63] && line_bucket({data[64*entry+33 +: 30], 2'(channel)}, table_size)
+                                     != int'(address - BUCKET_BASE))
+              fail($sformatf("channel %0d: bucket %0h written with entry %0d of line %0h, whose bucket is %0h",
+                             channel, address - BUCKET_BASE, entry, data[64*entry+33 +: 30],
+                             line_bucket({data[64*entry+33 +: 30], 2'(channel)}, table_size)));
       end
     endfunction
 

@@ -64,6 +64,17 @@
     return '0;
   endfunction
 
+  // The line with slice address bits [15:0] inverted, which keeps its index
+  // set, and bit 16 inverted as well, so that it is a fresh line
+  function automatic logic [31:0] inverted_line(input logic [31:0] line);
+    logic [31:0] inverted;
+    inverted = line ^ 32'h0007_FFFC;
+    if (touched.exists(inverted))
+      fail($sformatf("inverted line %0h already used", inverted));
+    touched[inverted] = 1'b1;
+    return inverted;
+  endfunction
+
   // Hold the responses to reads of one address of a channel until released
   task automatic hold_reads(input int channel, input logic [31:0] address);
     dram_setting[channel].hold_address = address;
@@ -910,6 +921,74 @@
       release_reads(slice);
     read_back(all_lines, 1'b1);
     checkpoint("parallel reads dropped after the bucket");
+
+    // ---- The victim buffer filled behind a write-back whose bucket is
+    // locked by a held fetch. Write-backs go in order, so 32 evictions in
+    // eight full sets queue behind it, and the last fill waits. The second
+    // pass repeats the first with line bits [15:0] inverted, so that each
+    // victim slot sees both values of every bit that the bucket hash reads.
+    begin
+      logic [31:0] heads[CHANNELS][$];
+      logic [31:0] fillers[CHANNELS][$];
+      logic [31:0] evictors[CHANNELS][$];
+      logic [31:0] lasts[CHANNELS];
+      logic [31:0] locks[CHANNELS];
+      int          buckets[CHANNELS];
+      for (int slice = 0; slice < CHANNELS; slice++) begin
+        lines_in_set(4, slice, random.below(INDEX_SETS), 4, 1'b1, heads[slice]);
+        lines_in_set(4, slice, line_set(heads[slice][0]), 1, 1'b0, lines);
+        lasts[slice] = lines[0];
+        for (int count = 0; count < 8; count++) begin
+          lines_in_set(4, slice, random.below(INDEX_SETS), 8, 1'b0, lines);
+          fillers[slice]  = {fillers[slice], lines[0:3]};
+          evictors[slice] = {evictors[slice], lines[4:7]};
+        end
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1)
+          for (int slice = 0; slice < CHANNELS; slice++) begin
+            foreach (heads[slice][index])
+              heads[slice][index] = inverted_line(heads[slice][index]);
+            foreach (fillers[slice][index])
+              fillers[slice][index] = inverted_line(fillers[slice][index]);
+            foreach (evictors[slice][index])
+              evictors[slice][index] = inverted_line(evictors[slice][index]);
+            lasts[slice] = inverted_line(lasts[slice]);
+          end
+        all_lines.delete();
+        for (int slice = 0; slice < CHANNELS; slice++) begin
+          buckets[slice] = line_bucket(heads[slice][0], table_size);
+          locks[slice]   = line_by_bucket(4, slice, (line_set(heads[slice][0]) + 128) % INDEX_SETS,
+                                          buckets[slice], 1'b1);
+          all_lines = {all_lines, heads[slice], fillers[slice]};
+        end
+        foreach (all_lines[index])
+          push(1'b1, 1'b0, all_lines[index], 0);
+        wait_quiet();
+        for (int slice = 0; slice < CHANNELS; slice++) begin
+          hold_reads(slice, BUCKET_BASE + 32'(buckets[slice]));
+          push(1'b0, 1'b1, locks[slice], 0);
+        end
+        for (int slice = 0; slice < CHANNELS; slice++)
+          wait_held_read(slice);
+        for (int slice = 0; slice < CHANNELS; slice++)
+          push(1'b1, 1'b0, lasts[slice], 0);
+        wait_drained_queue();
+        wait_cycles(300);
+        for (int slice = 0; slice < CHANNELS; slice++)
+          foreach (evictors[slice][index])
+            push(1'b1, 1'b0, evictors[slice][index], 0);
+        wait_drained_queue();
+        wait_cycles(600);
+        for (int slice = 0; slice < CHANNELS; slice++) begin
+          release_reads(slice);
+          all_lines = {all_lines, evictors[slice], lasts[slice], locks[slice]};
+        end
+        wait_quiet();
+        read_back(all_lines, 1'b0);
+        checkpoint("victim buffer full");
+      end
+    end
   endtask
 
   // ==========================================================================
