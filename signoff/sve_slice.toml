@@ -106,6 +106,19 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# Every DRAM tag that the slice issues has bits 21 to 16 at zero, and the
+# memory returns each tag unchanged, so the slice decodes only the kind in
+# bits 23 and 22 and the low 16 bits.
+[[allow]]
+what   = "unread_input"
+names  = ["dram_rsp_tag[16]", "dram_rsp_tag[17]", "dram_rsp_tag[18]",
+          "dram_rsp_tag[19]", "dram_rsp_tag[20]", "dram_rsp_tag[21]"]
+reason = "bits 21 to 16 of the slice's own DRAM tags are always zero and come back unchanged"
+
+# ------------------------------------------------------------------------------
 # Coverage
 # ------------------------------------------------------------------------------
 
