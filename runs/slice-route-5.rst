@@ -54,8 +54,27 @@ Design area                  27,851 um2          27,824 um2
 Equivalence with the RTL     proved              proved
 ===========================  ==================  ==================
 
+Sign-off
+--------
+
+``signoff run signoff/sve_slice.toml --only slack,electrical`` passed slack
+(57 items), with setup slack of +46.5 ps in func at SS and hold slack of
++2.1 ps at FF, and failed one electrical item:
+
+::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: mbist_en
+
+The timing repair that ends placement rebuilt the cone behind that input's
+buffer into ``remap16164``, an AND2 that the port now drives directly. Run 3,
+on the same RTL with the earlier DRAM budget, kept the buffer. The miss stands
+in ``signoff/pending``.
+
 Open
 ----
+
+Port buffers are not held through the repairs, so any of them can rebuild a
+port's buffer into logic, as here.
 
 The hold buffers stand at 6.76% of the cell area, under the 7% limit with
 little room, and the hold slack inside the slice is below the 4 to 6 ps that
