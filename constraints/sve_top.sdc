@@ -49,10 +49,12 @@ for {set phase 0} {$phase < 4} {incr phase} {
 }
 
 # The top's own registers take shift_clk0 at the second input of each of its
-# clock muxes, which the tree feeds on a branch apart from slice 0's trunk.
-# The search stays at the top, because the slices hold muxes of their own.
+# clock muxes, and the tester at shift_clk_out, each of which the tree feeds
+# on a branch apart from slice 0's trunk. The search stays at the top,
+# because the slices hold muxes of their own.
 set mux_shift_pins [get_pins -of_objects [get_cells *clock_mux.u_select_gate] \
                         -filter {lib_pin_name == B1}]
+set out_root [get_pins -of_objects [get_nets -of_objects [get_ports shift_clk_out]] -filter {direction == output}]
 
 # The four shift phases rise at k x 2.5 ns, k test_clk periods apart
 if {$test} {
@@ -61,13 +63,16 @@ if {$test} {
         set roots $phase_root($phase)
         if {$phase == 0} {
             set roots [concat $roots $mux_shift_pins]
+            if {[get_full_name $out_root] ne [get_full_name $phase_root(0)]} {
+                lappend roots $out_root
+            }
         }
         create_generated_clock -name shift_clk$phase -source [get_ports test_clk] -edges $edges $roots
     }
 
-    # shift_clk0 forwarded to the tester, on its own branch of the tree
-    create_generated_clock -name shift_clk_out -source [get_ports test_clk] -edges {1 5 9} \
-        [get_ports shift_clk_out]
+    # shift_clk0 forwarded to the tester
+    create_generated_clock -name shift_clk_out -source $out_root -master_clock shift_clk0 \
+        -divide_by 1 [get_ports shift_clk_out]
 }
 
 # Uncertainty: setup 3% of the period, hold 10 ps
@@ -222,15 +227,19 @@ if {$functional} {
     set_output_delay {*}$core -max 100 [get_ports scan_out*]
     set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
-    # Setup of the scan pins is false at the core and APB clocks. With
-    # scan_en held at 0 every scan flop loads its functional input, so
-    # scan_in reaches no register value, and scan_out is read only by the
-    # tester in shift. The APB domain's chain is named too, because its ends
-    # would otherwise count as crossings to the core clock. The hold check
-    # stays, because a scan_in edge still reaches the flops' scan inputs.
-    # Shift and capture time these pins on their shift clocks.
-    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks {core_clk apb_clk}]
-    set_false_path -setup -from [get_clocks {core_clk apb_clk}] -to [get_ports scan_out*]
+    # Setup of the scan pins is false at the core clock. With scan_en held at
+    # 0 every scan flop loads its functional input, so scan_in reaches no
+    # register value, and scan_out is read only by the tester in shift. The
+    # hold check stays, because a scan_in edge still reaches the flops' scan
+    # inputs. Shift and capture time these pins on their shift clocks.
+    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
+    set_false_path -setup -from [get_clocks core_clk] -to [get_ports scan_out*]
+
+    # The APB domain's chain starts at a scan_in pin budgeted at the core
+    # clock, so that path is a crossing. It keeps a bound of one APB period,
+    # as the crossing's value is as idle there as on any other chain, and its
+    # hold check goes with the crossing's below.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks apb_clk]
 }
 
 # ==============================================================================
