@@ -77,6 +77,12 @@ loads from x = 294 to 622 um), which no repair may touch. The reset input
 ``core_rst_n`` lost its port buffer in the repair after the tree. The clocks
 group had not finished when this record was written.
 
+A trial from this tree freed the scan enable tree's nets for repair at global
+route and put a buffer back at ``core_rst_n``. Hold at FF then ended at
+-21.2 ps with -1.0 ns in all (from -30.9 ns), but setup at SS fell to
+-17.7 ps at ``u_host_egress.g_pair[1].u_queue.read_slot[2]``, so the trial
+was not kept. It is the next step, with that setup path mended.
+
 3  Not checked
 --------------
 
