@@ -117,11 +117,20 @@ CI_OUT   := $(BUILD)/signoff_ci
 CI_STEPS := test synth-slice synth-top \
             ci-function-sve_slice ci-function-sve_top \
             floorplan-slice place-slice ci-route-sve_slice abstract-slice floorplan-top place-top \
-            ci-early-sve_slice ci-early-sve_top ci-route-sve_top
+            ci-early-sve_slice ci-early-sve_top ci-route-sve_top \
+            ci-coverage-sve_slice ci-coverage-sve_top ci-mutants-sve_top
 
 # Function checks of each level's RTL and bench, the lock included
 ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/$*
+
+# Coverage of each level's RTL by the bench, and the top's mutants, whose
+# draw takes in the slice's modules too
+ci-coverage-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only coverage --out $(CI_OUT)/$*.coverage
+
+ci-mutants-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only mutants --out $(CI_OUT)/$*.mutants
 
 # Constraints and taps of each placed level
 ci-early-sve_slice:
