@@ -119,6 +119,19 @@ names  = ["dram_rsp_tag[16]", "dram_rsp_tag[17]", "dram_rsp_tag[18]",
 reason = "bits 21 to 16 of the slice's own DRAM tags are always zero and come back unchanged"
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# The top's synchronized reset is asserted asynchronously and released
+# through the slice's own two-stage synchronizer. Test modes bypass it.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "reset asserted asynchronously, released through the slice's reset synchronizer"
+
+# ------------------------------------------------------------------------------
 # Coverage
 # ------------------------------------------------------------------------------
 
