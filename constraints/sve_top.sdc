@@ -54,7 +54,7 @@ for {set phase 0} {$phase < 4} {incr phase} {
 # because the slices hold muxes of their own.
 set mux_shift_pins [get_pins -of_objects [get_cells *clock_mux.u_select_gate] \
                         -filter {lib_pin_name == B1}]
-set out_root [get_pins -of_objects [get_nets -of_objects [get_ports shift_clk_out]] -filter {direction == output}]
+set out_root [get_pins -of_objects [get_nets shift_clk_out] -filter {direction == output}]
 
 # The four shift phases rise at k x 2.5 ns, k test_clk periods apart
 if {$test} {
