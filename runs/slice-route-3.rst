@@ -63,7 +63,10 @@ wire outside the die, and every tap, macro and supply pin is in order.
 Not checked
 -----------
 
-Hold at FF stands 0.5 ps under the 5 ps that the repair aims for in the flow,
+The clock group of the same sign-off run had not ended after 100 minutes,
+because it times each of the 2,484 ports twice, at about two ports a second,
+and was stopped. Clock slew and the spread of the port registers around the
+mean arrival are therefore not yet judged. Hold at FF stands 0.5 ps under the 5 ps that the repair aims for in the flow,
 and 1.9 ps under it in sign-off, which leaves that much less for flat timing
 at the top. The 1,056 nets of the scan enable tree carry no parasitics in
 sign-off, because each net has the name of the buffer that drives it and the
