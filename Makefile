@@ -17,6 +17,7 @@ BUILD     := build
 RTL_FILES := $(wildcard rtl/*.sv)
 
 .PHONY: all model sim synth synth-slice synth-top floorplan place equiv early signoff test clean-synth \
+        layout-sve_slice layout-sve_top judge-sve_slice judge-sve_top \
         $(foreach level,$(LEVELS),equiv-$(level) early-$(level) signoff-$(level))
 .DELETE_ON_ERROR:
 
@@ -94,13 +95,36 @@ $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
-# One level at a time, the slice before the top
-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+# Each level from synthesis to GDS, the slice and its views before the top
+layout-sve_slice: synth-slice
+	$(MAKE) --no-print-directory -f flow/flow.mk floorplan-slice place-slice route-slice abstract-slice
 
-signoff-sve_top: signoff-sve_slice
+layout-sve_top: layout-sve_slice
+	$(MAKE) --no-print-directory -f flow/flow.mk route-top
 
-signoff: $(foreach level,$(LEVELS),signoff-$(level))
+# One whole sign-off run at a time, on the level as it stands
+define judge_level
+judge-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES)
+endef
+$(foreach level,$(LEVELS),$(eval $(call judge_level,$(level))))
+
+# The same after a rebuild, the slice before the top
+signoff-sve_slice: layout-sve_slice
+	$(MAKE) --no-print-directory judge-sve_slice
+
+signoff-sve_top: layout-sve_top
+	$(MAKE) --no-print-directory judge-sve_slice judge-sve_top
+
+# Every level rebuilt and judged, then the project's own checks. Every part
+# runs, so one call shows each verdict.
+signoff:
+	@status=0; \
+	for step in layout-sve_top judge-sve_slice judge-sve_top own-checks; do \
+	  echo "==== signoff step $$step"; \
+	  $(MAKE) --no-print-directory $$step || { status=1; echo "==== signoff step $$step FAILED"; }; \
+	done; \
+	exit $$status
 
 # ==============================================================================
 # Continuous integration
