@@ -43,4 +43,3 @@ heading $report "Worst ends of core_clk"
 report_checks -path_delay max -path_group core_clk -group_path_count 40 -format end >> $report
 heading $report "Worst paths"
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance} -digits 1 >> $report
-report_failing_paths -format tsv -bits -file $::env(REPORTS_DIR)/${stage}_failing.tsv
