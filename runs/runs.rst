@@ -26,6 +26,7 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-route-3`_       GDS          13.5       0          4.5    0         0      27,851
 `slice-route-4`_       GDS          21.4       0          2.2    0         0      27,977
 `slice-route-5`_       GDS          17.0       0          1.9    0         0      27,824
+`slice-signoff-1`_     sign-off     stopped    n/a        n/a    n/a       n/a    27,824
 `top-route-1`_         GDS          7.9        0          -29.0  0         0      184,282
 `top-route-2`_         GDS          8.3        0          -38.3  0         0      186,843
 =====================  ===========  =========  =========  =====  ========  =====  ===========
@@ -40,5 +41,6 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-route-3: slice-route-3.rst
 .. _slice-route-4: slice-route-4.rst
 .. _slice-route-5: slice-route-5.rst
+.. _slice-signoff-1: slice-signoff-1.rst
 .. _top-route-1: top-route-1.rst
 .. _top-route-2: top-route-2.rst
