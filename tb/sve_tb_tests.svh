@@ -926,22 +926,32 @@
     // locked by a held fetch. Write-backs go in order, so 32 evictions in
     // eight full sets queue behind it, and the last fill waits. The second
     // pass repeats the first with line bits [15:0] inverted, so that each
-    // victim slot sees both values of every bit that the bucket hash reads.
+    // victim slot sees both values of the bits that the bucket hash reads.
     begin
       logic [31:0] heads[CHANNELS][$];
       logic [31:0] fillers[CHANNELS][$];
       logic [31:0] evictors[CHANNELS][$];
       logic [31:0] lasts[CHANNELS];
       logic [31:0] locks[CHANNELS];
+      logic [31:0] line;
       int          buckets[CHANNELS];
+      int          set;
       for (int slice = 0; slice < CHANNELS; slice++) begin
         lines_in_set(4, slice, random.below(INDEX_SETS), 4, 1'b1, heads[slice]);
         lines_in_set(4, slice, line_set(heads[slice][0]), 1, 1'b0, lines);
         lasts[slice] = lines[0];
+        // Victims with line bits [15:8] at 0, and at 1 in the second pass
         for (int count = 0; count < 8; count++) begin
-          lines_in_set(4, slice, random.below(INDEX_SETS), 8, 1'b0, lines);
-          fillers[slice]  = {fillers[slice], lines[0:3]};
-          evictors[slice] = {evictors[slice], lines[4:7]};
+          set = random.below(INDEX_SETS);
+          while (fillers[slice].size() < 4 * (count + 1)) begin
+            line = make_line(4, slice, set, (1 + random.below(1000)) << 8);
+            if (!touched.exists(line)) begin
+              touched[line] = 1'b1;
+              fillers[slice].push_back(line);
+            end
+          end
+          lines_in_set(4, slice, set, 4, 1'b0, lines);
+          evictors[slice] = {evictors[slice], lines};
         end
       end
       for (int pass = 0; pass < 2; pass++) begin
