@@ -29,6 +29,7 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-signoff-1`_     sign-off     stopped    n/a        n/a    n/a       n/a    27,824
 `top-route-1`_         GDS          7.9        0          -29.0  0         0      184,282
 `top-route-2`_         GDS          8.3        0          -38.3  0         0      186,843
+`top-route-3`_         GDS          -9.0       -0.02      -36.3  0         0      186,713
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -44,3 +45,4 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-signoff-1: slice-signoff-1.rst
 .. _top-route-1: top-route-1.rst
 .. _top-route-2: top-route-2.rst
+.. _top-route-3: top-route-3.rst
