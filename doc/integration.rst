@@ -13,9 +13,9 @@ copies of the hardened partition ``sve_slice`` (``u_slice0`` to
 interface specification, and its floorplan, clocking and budgets in the
 plan.
 
-The design has not passed sign-off. The views that exist come from the
-first synthesis and placement, and several hand-off views are not built
-yet (section 9).
+The design has not passed sign-off. Both levels are routed to GDS, and the
+top is built on the views of the routed slice. Open items are listed in
+section 9.
 
 
 1  Block summary
@@ -30,8 +30,8 @@ Top module                      ``sve_top``, with four ``sve_slice`` blocks insi
 Technology                      ASAP7, one supply domain (VDD, VSS)
 Target corner                   SS, 0.63 V, 100 C, 5% OCV, with hold also at FF
 Core clock                      1.05 GHz (952 ps)
-Bounding box                    860.22 x 434.16 um, less the controller's notch (section 8)
-Synthesized cells               44,014 in the top, 105,546 in each slice, 466,198 in all
+Bounding box                    867.132 x 438.48 um, less the controller's notch (section 8)
+Synthesized cells               45,453 in the top, 107,425 in each slice, 475,153 in all
 SRAM macros                     23 (3 in the top, 5 in each slice)
 Routing layers                  Signals on M1 to M7, power on M8 and M9
 Bumps                           VDD and VSS on a 50 um grid over the block, 117 in all
@@ -54,27 +54,28 @@ RTL                      both          none (``rtl/*.sv``)             Complete.
 Synthesized netlist      slice, top    ``make synth-slice``,           Built, in ``build/synth/LEVEL/LEVEL.v``. Before
                                        ``make synth-top``              scan insertion and timing repair, so it is not
                                                                        the netlist to integrate
-Placed layout            slice, top    ``make floorplan place``        Built through placement (DEF and database under
-                                                                       ``build/flow/LEVEL``)
-LEF                      slice         ``abstract-slice`` (run by      Built from the slice's repaired placement,
-                                       ``make place``)                 ``build/flow/slice/abstract/sve_slice.lef``
-LEF                      top           none                            Not built
-Liberty, slow and fast   slice         ``abstract-slice`` (run by      Built from the placement, with parasitics
-                                       ``make place``)                 estimated from it, one file per corner
-Liberty                  top           none                            Not built
-Final netlist            slice, top    none                            Not built. Scan is stitched and the netlist
-                                                                       repaired only inside the placed database
-SPEF                     slice, top    none                            Not built. Neither level has been routed
-GDS                      slice, top    none                            Not built. Neither level has been routed
+Final netlist            slice, top    ``route-slice``, ``route-top``  Built, ``6_final.v`` under
+                         (layout)      (``flow/flow.mk``)              ``build/flow/LEVEL/results``, scan stitched,
+                                                                       proved equal to the RTL with scan held off
+SPEF                     slice, top    ``route-slice``, ``route-top``  Built from the routed layout, ``6_final.spef``
+GDS                      slice, top    ``route-slice``, ``route-top``  Built, ``6_final.gds``; the top's holds the
+                                                                       four slices merged
+LEF                      slice         ``abstract-slice``              Built from the routed slice,
+                                                                       ``build/flow/slice/abstract/sve_slice.lef``
+Liberty, slow, typical   slice         ``abstract-slice``              Built from the routed slice, one file per corner,
+and fast                                                               each written in a session of its own
+LEF, Liberty             top           none                            Not built
 SDC, by mode             slice, top    none (``constraints/*.sdc``)    Complete, one file per level for every mode
-Sign-off configuration   slice, top    ``make signoff``,               Written. ``make signoff`` needs the final DEF and
-                                       ``make early``                  GDS, which do not exist yet
+Sign-off configuration   slice, top    ``make signoff``                Written. No whole sign-off run has reached its
+                                                                       verdict yet
 =======================  ============  ==============================  ===================================================
 
-``make place`` builds the slice's layout, writes its LEF and Liberty views,
-and then floorplans and places the top with the four slices read from those
-views. The views are placement-based, so every timing figure taken from
-them is an estimate until the slice has been routed and extracted.
+``make route-top`` synthesizes the top and takes it from the floorplan to
+GDS with the four slices read from the slice's views. The slice's own flow,
+``make -f flow/flow.mk floorplan-slice place-slice route-slice
+abstract-slice``, must have run first. ``make signoff`` rebuilds both levels
+in that order and then runs the sign-off command on each level and the
+project's own checks.
 
 Each SDC file holds every mode of its level. The mode is chosen by the Tcl
 variable ``sdc_mode`` (or ``SIGNOFF_MODE``) before the file is read, as
@@ -324,30 +325,28 @@ it outside the notch.
 9  Status
 =========
 
-The design has not passed sign-off. No level has been routed, so no GDS,
-SPEF or final netlist exists, and ``make signoff`` has not been run. The
+The design has not passed sign-off. Both levels are routed to GDS with no
+router violation and with setup met at SS, and their final netlists are
+proved equal to the RTL. No whole sign-off run has reached its verdict. The
 state of each stage is listed below.
 
 ==============================  ===========================================================================
 Stage                           State
 ==============================  ===========================================================================
 Protocol models                 Both run with no error (the models' datasheet, section 1.2)
-Testbench                       Twelve runs defined. No run record yet
-Synthesis                       Both levels, no SLVT cells. The last slice RTL change is not synthesized
-Placement                       Both levels. The slice misses the core clock by 65.6 ps with SLVT barred
-                                (slice placement 1) and the top by 448.0 ps (top placement 1)
-Clock tree, routing, GDS        Not run
-Early sign-off check            Run on the placed slice. The configuration items it found missing have
-                                been added since (slice placement 1)
-Static IR drop                  Not run. The platform gives M8 and M9 no resistance, so the top's grid
-                                cannot be judged on those layers as it stands
-Scan shift simulation           Not written
+Testbench                       Twelve runs, all passing on the RTL and on the design as synthesis reads it
+Synthesis                       Both levels, no SLVT cells
+Layout                          Slice routed (slice route 5), top routed on its views (top route runs)
+Sign-off, slice                 Two whole runs ended by the machine's memory before their verdict
+                                (slice sign-off 1); slack passes when run alone
+Sign-off, top                   Slack and electrical groups run alone; DRAM input hold, slew and port
+                                buffers fail (top route records)
+Own checks                      Scan shift, reset state, shift clock spacing and shift IR pass; flat
+                                timing, hold buffer area and the channel to the top's region fail
 ==============================  ===========================================================================
 
-The open faults are kept in the design review, findings L1 to L5. Those
-that bear on integration are the reset paths from the top's synchronizer,
-which miss the core clock through each slice's DRAM port gates (L4), the
-scan pins' functional budget across the die (L5), and the scan chains,
-which must be stitched again at their new counts (L2). The shift clock
-offset of section 6.3 and the hand-off views of section 2 are also still
-to come.
+The open items are listed in ``signoff/pending``. Those that bear on
+integration are the DRAM ports, which run from the top's pins straight into
+the slices with no buffer of the top's own, the hold buffer area of the top,
+and the flat setup across the slice boundary, which follows the difference
+between the slice's clock tree and the views the top was balanced on.

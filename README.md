@@ -8,44 +8,51 @@ is built in ASAP7 for a 952 ps core clock as one top level (`sve_top`) and one
 slice partition (`sve_slice`) placed four times, with 23 SRAM macros and scan
 on four staggered shift clocks.
 
-![Top level after placement](runs/top-place-2.png)
+![Top level after routing, with the four slices](runs/top-route-3.png)
 
-The design has not passed sign-off. Both levels are synthesized at full size
-and placed on their designed floorplans; clock trees, routing and the whole
-sign-off run are still to come. The testbench passes all 12 runs on the RTL;
-mutants and coverage are not yet run. What is open is listed under Status and in `signoff/pending`.
+The design has not passed sign-off. Both levels are routed to GDS with no
+router violation, and their final netlists are proved equal to the RTL with
+scan held off. The slice meets the core clock and hold. The top misses setup
+by 9.0 ps and hold at its DRAM ports, and its hold buffers exceed their
+limit. No whole sign-off run has reached its verdict yet. What is open is
+listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest measured
-figure and the run that measured it. Figures at placement are estimates of the
-routed result.
+figure and the run that measured it. Runs are recorded in `runs/`; the own
+checks are the project's scripts in `signoff/checks/`, run by `make
+own-checks`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice 0 ps; top -99.3 ps, all on scan pins timed in func (placed, repaired, ideal clocks) | slice-place-2, top-place-2 |
-| Instances | about 300,000 | 4 x 117,775 + 69,454 = 540,554 placed cells with taps; 4 x 106,424 + 44,865 synthesized | slice-place-2, top-place-2 |
-| SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-place-2, top-place-2 |
-| SLVT share | at most 25% of cells | 0% | slice-place-2, top-place-2 |
-| Hold buffers | under 7% of cell area | not measured (no clock tree yet) | |
-| Partition utilization | 63% | slice 62.3% at synthesis, 64.8% placed | slice-place-2 |
-| Channels between partitions | at most 12 um | 11.988 um | top-place-2 |
-| Outline | L, about 2:1 | 861.948 x 438.48 um box, notch in the north-east | top-place-2 |
-| Chains | at most 300 flops, one shift clock each | slice 110 chains of 267 to 268; top 80 chains of 252 to 253 | slice-place-2, top-place-2 |
-| Shift-clock phase spacing at slice flops | quarter period within 150 ps | not measured (no clock tree yet) | |
-| Static IR drop, 1.25 x load | under 3% per rail (slice 0.6%, top 1.8%) | not measured | |
-| Throughput | one 64-byte request per cycle | 0.981 requests per cycle (missed) | bench test=workload at bc39937 (11 of 12 runs passed then) |
-| Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.674 | bench test=slice_rate at bc39937 (11 of 12 runs passed then) |
-| Index-hit latency | at most 8 cycles | 7 | bench test=latency at bc39937 (11 of 12 runs passed then) |
+| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +17.0 ps (sign-off slack group +46.5 ps); top -9.0 ps; flat across the hierarchy -130 ps | slice-route-5, top-route-3; own check flat timing on slice-route-5 and top-route-2 |
+| Hold at FF (and SS) | slack >= 0 | slice +1.9 ps; top -36.3 ps at FF and -53.4 ps at SS, at the DRAM ports | slice-route-5, top-route-3 |
+| Instances | about 300,000 | 4 x 107,425 + 45,453 = 475,153 synthesized; 137,580 cells in each routed slice | synthesis at 905dcc0, slice-route-5 |
+| SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-5, top-route-3 |
+| SLVT share | at most 25% of cells | 0% at every level | own check cell mix on slice-route-5 and top-route-3 |
+| Hold buffers | under 7% of cell area | slice 6.76%, top 13.84%, all levels 7.76% (missed) | own check cell mix on slice-route-5 and top-route-3 |
+| Channels between partitions | at most 12 um | 11.664 um between slices; the top's region starts 12.15 um above them (missed) | top-route-2, own check partitions |
+| Outline | L, about 2:1 | 867.132 x 438.48 um box, notch in the north-east | top-route-3 |
+| Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top 520 chains, longest 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-5 and top-route-2 |
+| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.458 to 2.532 ns apart at SS | own check shift phases on slice-route-5 and top-route-2 |
+| Static IR drop, 1.25 x worst functional load | under 3% per rail (slice 0.6%, top 1.8%) | not measured (the sign-off IR check has not completed) | |
+| Static IR drop, 1.25 x random-fill shift | under 3% per rail | 1.299% (VDD) and 1.534% (VSS), slice 0.140% and top 1.090% at most; estimate from a set activity | own check shift IR on slice-route-5 and top-route-2 |
+| Throughput | one 64-byte request per cycle | 1.000 requests per cycle | bench test=workload at 930001a |
+| Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.697 | bench test=slice_rate at 930001a |
+| Index-hit latency | at most 8 cycles | 7 | bench test=latency at 930001a |
+| Coverage | 90% of lines and branches | top 100% / 100%, slice 99.6% / 99.6% | sign-off coverage run on the testbench of b926f99 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off mutants run on the testbench of 130a3a2 |
 
 ## Status
 
 - Specification, interface, design review, protocol models and reference model are written (`doc/`, `model/`).
-- The RTL of both levels and the self-checking testbench are written. The testbench passes all 12 runs at ef25a34; mutants and coverage are not yet run.
-- The workload run measures 0.981 host requests per cycle against the goal of 1.0.
-- Both levels synthesize and prove equal to their RTL. Both are placed: the slice meets the core clock at placement, and the top misses by 99.3 ps only on its scan pins timed in func, whose budget does not yet allow for the route to slice 3 (design review finding L5).
-- Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). The slice is near the size at which the whole sign-off run fits this machine.
-- Not run yet: clock trees, routing, GDS, the whole sign-off run, the project's own scan, four-state, flat-timing, phase-spacing and shift-IR scripts.
+- The testbench passes all 12 runs on the RTL and on the design as synthesis reads it, and its memory-test bench adds faults in the other macro kinds. Coverage and mutants pass and run in CI.
+- Both levels are routed to GDS with no router violation. The slice meets setup and hold (slice-route-5). The top misses setup by 9.0 ps into the east response merge and hold at the DRAM ports, which run from the top's pins straight into the slices (top-route-3).
+- Two whole sign-off runs of the slice were ended by the machine's memory before their verdict (slice-signoff-1); the slice has 137,580 cells after routing, beyond the size at which a whole run is known to fit this machine. The top's whole run has not been run. `make signoff` is written but has not been run.
+- The own checks pass for scan shift, reset state, shift clock spacing and shift IR, and fail for flat timing, hold buffer area and the channel to the top's region.
+- Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
+- The RTL is not frozen.
 
 ## Use
 
@@ -53,7 +60,7 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-It runs the reference model's self-test, synthesis of both levels, the sign-off command's lock, design and bench checks at each level, floorplan and placement of the slice and the top with their floorplan and scan check, and the sign-off command's early check on each placed layout. Other targets: `make model` (protocol models, outside CI, needs the `rumur` package), `make sim` (testbench runs), `make synth`, `make equiv`, `make floorplan`, `make place`, `make signoff`.
+It runs the reference model's self-test, synthesis of both levels, the sign-off command's lock, design and bench checks at each level, the layout of the slice from floorplan to GDS with its views and of the top likewise, each checked against the floorplan, scan, router-violation and slack targets and `signoff/pending`, equivalence of each routed netlist with the RTL, the sign-off command's early check on each placed layout, coverage of both levels and the top's mutants. It takes well over the 30 minutes aimed at, mostly in layout and the mutants. Other targets: `make model` (protocol models, outside CI, needs the `rumur` package), `make sim` (testbench runs), `make synth`, `make equiv`, `make own-checks` (the project's own sign-off scripts), `make signoff` (every level rebuilt to GDS, then the whole sign-off run of each level and the own checks).
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Verilator, Yosys, OpenROAD and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. Only SIGNOFF PASS at every level signs the design off.
 
