@@ -11,8 +11,9 @@ gives the reason for none.
 
 The findings are listed below. R1 to R9 come from the first review, S1 to S6
 from the second, F1 to F4 were found while the interface specification and
-the protocol models were written, and L1 to L5 come from the first synthesis
-and placement. Each names the testbench run, model or check that covers it.
+the protocol models were written, L1 to L6 come from the first synthesis
+and placement, and L7 to L9 from the first routing and sign-off runs. Each
+names the testbench run, model or check that covers it.
 Where a check is not yet written or a fix is not yet placed, the table says
 so.
 
@@ -184,6 +185,24 @@ so.
 |     | and are never refused, so with 12 write        |          | snapshot-read live copies and bucket     |                            |
 |     | credits out about 12 more lines of storage are |          | images. The plan's buffer split stays,   |                            |
 |     | needed whichever port is favoured.             |          | with write data outside the macros.      |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L7  | The DRAM ports run from the top's pins         | serious  | The slice's DRAM inputs may change 50 ps | Slice route 5, top route   |
+|     | straight into the slices, with no cell of the  |          | before the mean clock arrival, so the    | 3, signoff/pending         |
+|     | top's own between. The top cannot add hold     |          | slice's own repair adds the hold delay.  |                            |
+|     | delay there, so routed hold misses by 38 to 63 |          | The port buffers are still open.         |                            |
+|     | ps at the DRAM inputs, and every DRAM port     |          |                                          |                            |
+|     | fails the sign-off rule of a buffer at each    |          |                                          |                            |
+|     | port.                                          |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L8  | Scan hops between branches behind different    | serious  | None yet. Stitching the chains by clock  | Own check cell mix, top    |
+|     | clock gates see the tree's spread as hold, so  |          | leaf after the tree should remove most   | route 3                    |
+|     | the top's hold repair adds buffers at 13.8% of |          | of them.                                 |                            |
+|     | its cell area, against the limit of 7%.        |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L9  | The slice has 137,580 cells after routing,     | serious  | None yet. Fewer hold buffers (L8) and a  | Slice sign-off 1           |
+|     | past the size at which a whole sign-off run is |          | run with the machine to itself come      |                            |
+|     | known to fit the machine, and two whole runs   |          | first.                                   |                            |
+|     | were ended by its memory.                      |          |                                          |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 
 The budgets were also recomputed without a fault in the outline and L shape,
