@@ -357,6 +357,10 @@ North-west block of the top            311 x 183 um            387.504 x 219.132
 Top's own region                       74,058 um2              106,816 um2
 =====================================  ======================  ==========================
 
+The routed top (top route 3) is 867.132 x 438.48 um. Its slices are
+207.792 x 203.04 um, and the SRAMs, slices and host pins were moved onto the
+routing tracks, which left 11.664 um channels between the slices.
+
 The slices are larger than estimated, so the die is too. The notch stays at
 0.55 W x 0.4 H of the larger box, so the area left to the controller grows
 with it. The top's region holds the top's 9,800 um2 of cells (flops at their
@@ -614,7 +618,13 @@ the slice's north ports get half the period each way. The scan pins carry
 nothing in func but keep a budget at the core clock, so that every port is
 constrained in every mode. The top's share is 100 ps, and the slice's
 476 ps covers the top's 100 ps and its route from the west edge, half the
-period in all.
+period in all. With ``scan_en`` held at 0 no scan flop loads its scan
+input, so the top declares the scan pins' setup false at the core clock in
+func and keeps their hold check (design review, finding L5). The slice's
+DRAM inputs may change 50 ps before the mean clock arrival (a minimum input
+delay of -50 ps), because the top passes them from its pins with no cell of
+its own between, so the slice carries the hold margin of that path
+(finding L7).
 
 =======  ==================================  ====================  ====================
 Level    Ports                               Input delay           Output delay
