@@ -26,7 +26,7 @@ own-checks`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +17.0 ps (sign-off slack group +46.5 ps); top -9.0 ps; flat across the hierarchy -130 ps | slice-route-5, top-route-3; own check flat timing on slice-route-5 and top-route-2 |
+| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +17.0 ps (sign-off slack group +46.5 ps); top -9.0 ps; flat across the hierarchy -9 ps setup, -3 ps hold at FF | slice-route-5, top-route-3; own check flat timing on both |
 | Hold at FF (and SS) | slack >= 0 | slice +1.9 ps; top -36.3 ps at FF and -53.4 ps at SS, at the DRAM ports | slice-route-5, top-route-3 |
 | Instances | about 300,000 | 4 x 107,425 + 45,453 = 475,153 synthesized; 137,580 cells in each routed slice | synthesis at 905dcc0, slice-route-5 |
 | SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-5, top-route-3 |
@@ -35,9 +35,9 @@ own-checks`.
 | Channels between partitions | at most 12 um | 11.664 um between slices; the top's region starts 12.15 um above them (missed) | top-route-2, own check partitions |
 | Outline | L, about 2:1 | 867.132 x 438.48 um box, notch in the north-east | top-route-3 |
 | Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top 520 chains, longest 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-5 and top-route-2 |
-| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.458 to 2.532 ns apart at SS | own check shift phases on slice-route-5 and top-route-2 |
+| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.461 to 2.553 ns apart at SS, 2.490 to 2.509 at FF | own check shift phases on slice-route-5 and top-route-3 |
 | Static IR drop, 1.25 x worst functional load | under 3% per rail (slice 0.6%, top 1.8%) | not measured (the sign-off IR check has not completed) | |
-| Static IR drop, 1.25 x random-fill shift | under 3% per rail | 1.299% (VDD) and 1.534% (VSS), slice 0.140% and top 1.090% at most; estimate from a set activity | own check shift IR on slice-route-5 and top-route-2 |
+| Static IR drop, 1.25 x random-fill shift | under 3% per rail | 1.319% (VDD) and 1.534% (VSS), slice 0.140% and top 1.090% at most; estimate from a set activity | own check shift IR on slice-route-5 and top-route-3 |
 | Throughput | one 64-byte request per cycle | 1.000 requests per cycle | bench test=workload at 930001a |
 | Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.697 | bench test=slice_rate at 930001a |
 | Index-hit latency | at most 8 cycles | 7 | bench test=latency at 930001a |
@@ -50,7 +50,7 @@ own-checks`.
 - The testbench passes all 12 runs on the RTL and on the design as synthesis reads it, and its memory-test bench adds faults in the other macro kinds. Coverage and mutants pass and run in CI.
 - Both levels are routed to GDS with no router violation. The slice meets setup and hold (slice-route-5). The top misses setup by 9.0 ps into the east response merge and hold at the DRAM ports, which run from the top's pins straight into the slices (top-route-3).
 - Two whole sign-off runs of the slice were ended by the machine's memory before their verdict (slice-signoff-1); the slice has 137,580 cells after routing, beyond the size at which a whole run is known to fit this machine. The top's whole run has not been run. `make signoff` is written but has not been run.
-- The own checks pass for scan shift, reset state, shift clock spacing and shift IR, and fail for flat timing, hold buffer area and the channel to the top's region.
+- The own checks pass for scan shift, reset state, shift clock spacing and shift IR, and fail for flat timing (-9 ps setup, -3 ps hold), hold buffer area and the channel to the top's region.
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
 - The RTL is not frozen.
 
