@@ -32,7 +32,7 @@ own-checks`.
 | SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-5, top-route-3 |
 | SLVT share | at most 25% of cells | 0% at every level | own check cell mix on slice-route-5 and top-route-3 |
 | Hold buffers | under 7% of cell area | slice 6.76%, top 13.84%, all levels 7.76% (missed) | own check cell mix on slice-route-5 and top-route-3 |
-| Channels between partitions | at most 12 um | 11.664 um between slices; the top's region starts 12.15 um above them (missed) | top-route-2, own check partitions |
+| Channels between partitions | at most 12 um | 11.66 um between slices; the top's region starts 12.15 um above them (missed) | own check partitions on slice-route-5 and top-route-3 |
 | Outline | L, about 2:1 | 867.132 x 438.48 um box, notch in the north-east | top-route-3 |
 | Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top 520 chains, longest 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-5 and top-route-2 |
 | Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.461 to 2.553 ns apart at SS, 2.490 to 2.509 at FF | own check shift phases on slice-route-5 and top-route-3 |
