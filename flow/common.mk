@@ -46,6 +46,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAIN_LIMIT       = 300
 export SCAN_ENABLE_FANOUT     = 32
+export SCAN_ENABLE_SPAN       = 20
 
 export POST_FLOORPLAN_TCL               ?= $(FLOW_DIR)/scan/swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(FLOW_DIR)/scan/stitch.tcl

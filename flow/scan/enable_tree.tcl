@@ -5,13 +5,12 @@
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set fanout $::env(SCAN_ENABLE_FANOUT)
+set leaf_span [expr {round($::env(SCAN_ENABLE_SPAN) * [$block getDbUnitsPerMicron])}]
 
 # ------------------------------------------------------------------------------
 # Scan enable pins
 # ------------------------------------------------------------------------------
 
-# The port may already have an input buffer, so the net that reaches the most
-# SE pins, one buffer behind the port at most, is the root.
 proc se_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -22,6 +21,55 @@ proc se_pins {net} {
   return $pins
 }
 
+# ------------------------------------------------------------------------------
+# Earlier tree
+# ------------------------------------------------------------------------------
+
+# Built again after the last global placement, whose moves stretch the leaf
+# clusters of the first one: every SE pin returns to the net that feeds the
+# old tree, and the old buffers and nets go.
+set old_buffers {}
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_tree_* [$inst getName]]} {
+    lappend old_buffers $inst
+    lappend old_nets [[$inst findITerm Y] getNet]
+  }
+}
+if {[llength $old_buffers] > 0} {
+  set old_names [lmap net $old_nets {$net getName}]
+  set feed {}
+  foreach inst $old_buffers {
+    set input [[$inst findITerm A] getNet]
+    if {[$input getName] ni $old_names} {
+      set feed $input
+    }
+  }
+  foreach object [concat $old_buffers $old_nets] {
+    $object setDoNotTouch 0
+  }
+  foreach net $old_nets {
+    foreach pin [se_pins $net] {
+      $pin disconnect
+      $pin connect $feed
+    }
+  }
+  foreach inst $old_buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+  puts "Scan: earlier scan enable tree of [llength $old_buffers] buffers removed"
+}
+
+# ------------------------------------------------------------------------------
+# Root
+# ------------------------------------------------------------------------------
+
+# The port may already have an input buffer, so the net that reaches the most
+# SE pins, one buffer behind the port at most, is the root. A tree built again
+# hangs where the earlier one did.
 set root [[$block findBTerm scan_en] getNet]
 foreach iterm [$root getITerms] {
   if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -30,6 +78,9 @@ foreach iterm [$root getITerms] {
       set root $output
     }
   }
+}
+if {[llength $old_buffers] > 0} {
+  set root $feed
 }
 
 # ------------------------------------------------------------------------------
@@ -41,19 +92,23 @@ proc pin_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc bisect {pins fanout} {
-  if {[llength $pins] <= $fanout} {
-    return [list $pins]
-  }
+# A cluster is split while it has more pins than the fanout, or spans more
+# than the given distance in either direction. Pins gathered at two edges
+# would otherwise share a leaf net that crosses the level.
+proc bisect {pins fanout span} {
   set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
   set ys [lmap pin $pins {lindex [pin_xy $pin] 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= 1 || ([llength $pins] <= $fanout && max($width, $height) <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set keyed [lmap pin $pins {list [lindex [pin_xy $pin] $axis] $pin}]
   set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
-                 [bisect [lrange $sorted $half end] $fanout]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
+                 [bisect [lrange $sorted $half end] $fanout $span]]
 }
 
 # ------------------------------------------------------------------------------
@@ -62,8 +117,8 @@ proc bisect {pins fanout} {
 
 # Leaves drive the SE pins of one cluster each; each level above drives the
 # buffers below it, until the root net has no more than one fanout's loads.
-# The tree is built from the first placement and kept out of the later buffer
-# removal and repair steps, which would otherwise rebuild it from the port.
+# The tree is kept out of the later buffer removal and repair steps, which
+# would otherwise rebuild it from the port.
 set loads [se_pins $root]
 set tree {}
 set level 0
@@ -72,7 +127,8 @@ while {[llength $loads] > $fanout} {
   set master [$db findMaster [expr {$level == 0 ? "BUFx4f_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]]
   set inputs {}
   set index 0
-  foreach cluster [bisect $loads $fanout] {
+  set span [expr {$level == 0 ? $leaf_span : 1e15}]
+  foreach cluster [bisect $loads $fanout $span] {
     set name scan_enable_tree_${level}_$index
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block ${name}_net]

@@ -113,32 +113,97 @@ if {$given > [llength $chains]} {
 # ------------------------------------------------------------------------------
 
 # A serpentine over horizontal stripes, cut into equal runs, keeps each chain
-# within one patch of the level.
-proc serpentine {flops chain_count} {
-  set xs {}
-  set ys {}
-  foreach inst $flops {
-    set box [$inst getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
-  }
+# within one patch of the level. Points are {x y item}.
+proc serpentine_points {points chain_count} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
   set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
   set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   set stripes [expr {max(1, round(sqrt($chain_count * $height / double($width))))}]
   set bottom [tcl::mathfunc::min {*}$ys]
   set keyed {}
-  foreach inst $flops x $xs y $ys {
+  foreach point $points {
+    lassign $point x y item
     set stripe [expr {min($stripes - 1, int(($y - $bottom) * $stripes / double($height)))}]
     set along [expr {$stripe % 2 ? -$x : $x}]
-    lappend keyed [list $stripe $along $inst]
+    lappend keyed [list $stripe $along $item]
   }
   set ordered {}
-  foreach item [lsort -integer -index 1 $keyed] {
+  foreach item [lsort -real -index 1 $keyed] {
     lappend ordered $item
   }
   # lsort is a merge sort, so the order along each stripe holds
   set ordered [lsort -integer -index 0 $ordered]
   return [lmap item $ordered {lindex $item 2}]
+}
+
+proc flop_points {flops} {
+  set points {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    lappend points [list [$box xMin] [$box yMin] $inst]
+  }
+  return $points
+}
+
+proc serpentine {flops chain_count} {
+  return [serpentine_points [flop_points $flops] $chain_count]
+}
+
+# The clock gate or mux that drives a flop's clock pin, through buffers
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# Every flop behind one clock gate stays together, and the gates follow a
+# serpentine over their centres. A hop between two gated branches sees the
+# skew of the tree's coarse balance between them, which in shift mode costs
+# several hold buffers, while a hop inside one branch costs none.
+proc by_clock_branch {flops chain_count} {
+  set branches [dict create]
+  foreach inst $flops {
+    dict lappend branches [clock_branch $inst] $inst
+  }
+  set centres {}
+  dict for {branch members} $branches {
+    set x 0.0
+    set y 0.0
+    foreach point [flop_points $members] {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $branch]
+  }
+  # Inside a branch, stripes of about three flops' height each way keep the
+  # hops short, however far the branch spreads
+  set ordered {}
+  foreach branch [serpentine_points $centres $chain_count] {
+    set members [dict get $branches $branch]
+    lappend ordered {*}[serpentine $members [expr {max(1, [llength $members] / 3)}]]
+  }
+  return $ordered
+}
+
+set scan_order location
+if {[info exists ::env(SCAN_ORDER)]} {
+  set scan_order $::env(SCAN_ORDER)
+}
+if {$scan_order ni {location clock_branch}} {
+  error "Scan: unknown SCAN_ORDER '$scan_order'"
 }
 
 # ------------------------------------------------------------------------------
@@ -185,7 +250,11 @@ puts $report [format "%-6s %-6s %-40s %s" chain flops "clock root" "first flop"]
 set next 0
 dict for {root flops} $groups {
   set count [dict get $shares $root]
-  set ordered [serpentine $flops $count]
+  if {$scan_order eq "clock_branch"} {
+    set ordered [by_clock_branch $flops $count]
+  } else {
+    set ordered [serpentine $flops $count]
+  }
   for {set run 0} {$run < $count} {incr run} {
     set first [expr {$run * [llength $ordered] / $count}]
     set last  [expr {($run + 1) * [llength $ordered] / $count - 1}]
