@@ -130,14 +130,13 @@ if {$functional} {
     set_output_delay {*}$core -max 476 $north_outputs
     set_output_delay {*}$core -min 0   $north_outputs
 
-    # DRAM port: the top's budget plus 20 ps for its feed to the pins. The
-    # top passes the inputs straight from its pins, and the slice's input
-    # registers are clocked up to 60 ps after the mean arrival that the
-    # budget counts from. The inputs may change 50 ps ahead of it, so that
-    # the slice keeps hold margin of its own.
-    set_input_delay  {*}$core -max 400 $dram_inputs
+    # DRAM port: the top's budget plus 50 ps for the top's port buffer and
+    # its feed through the strip under the slice. The inputs may change 50 ps
+    # ahead of the mean arrival that the budget counts from, so that the
+    # slice keeps hold margin of its own.
+    set_input_delay  {*}$core -max 430 $dram_inputs
     set_input_delay  {*}$core -min -50 $dram_inputs
-    set_output_delay {*}$core -max 420 $dram_outputs
+    set_output_delay {*}$core -max 450 $dram_outputs
     set_output_delay {*}$core -min 0   $dram_outputs
 
     # Scan pins carry nothing in func but stay timed at the core clock: the

@@ -37,6 +37,18 @@ export IO_PLACER_V         = M3 M5
 export PLACE_DENSITY        = 0.70
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/slice/pins.tcl
 
+# Each scan chain runs through one clock gate's registers before the next
+export SCAN_ORDER           = clock_branch
+
+# Each port's register is fixed next to its pin before the last global
+# placement. After it the scan enable tree is built again, and every port
+# buffer goes in front of its pin, so the top sees a buffer's own drive at
+# each output and one buffer's load at each input.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export PORT_BUFFER_PORTS     = *
+export PORT_BUFFER_DEPTH     = 1.0
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -12,11 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # M6 straps run to the slice edge and become its supply pins, where the top's
-# M7 straps drop onto them.
+# M7 straps drop onto them. The M5 straps stand twice as dense as the M6
+# ones, because most of the slice's drop is along the cell rails between them
+# (0.78% at 5.4 um in slice sign-off 2, against a share of 0.6%).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
