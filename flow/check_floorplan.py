@@ -200,7 +200,9 @@ def check_keepouts(plan, layout, masters, macros, cells):
         master = masters[component["master"]]
         box = placed_box(component, master)
         if component["master"] == "sve_slice":
-            zones.append((name, "channel", (box[0] - CHANNEL, box[1], box[2] + CHANNEL, box[3] + CHANNEL)))
+            # The top's region starts on the last row boundary inside the channel
+            ceiling = min(box[3] + CHANNEL, plan["band"][0])
+            zones.append((name, "channel", (box[0] - CHANNEL, box[1], box[2] + CHANNEL, ceiling)))
         else:
             zones.append((name, "keep-out", keepout_box(box, pin_edge(component, master), halo, keepout)))
     if "notch" in plan:
@@ -234,7 +236,7 @@ def check_top_macros(plan, masters, macros):
     for left, right in zip(boxes, boxes[1:]):
         gap = right[0] - left[2]
         check(0 < gap <= CHANNEL + TOLERANCE, f"channel between slices {gap:.2f} um, at most {CHANNEL:g}")
-    check(all(box[1] <= plan["die"][1] + plan["south_feed"] + TOLERANCE for box in boxes),
+    check(all(box[1] <= plan["die"][1] + plan["south_strip"] + TOLERANCE for box in boxes),
           "slices on the south edge")
 
 

@@ -27,7 +27,7 @@ CORE_MARGIN    = 1.08     # die edge to rows, 20 sites and 4 rows
 PIN_KEEPOUT    = 5.0      # in front of a macro's pin edge
 MACRO_HALO     = 2.0      # around the other macro edges
 EDGE_STRIP     = 10.0     # port registers between the pins and the macros
-SOUTH_FEED     = 2.16     # top's DRAM pins to the slices' south pins
+SOUTH_STRIP    = 4.32     # 16 rows under the slices for the DRAM port buffers
 
 SITE_WIDTH     = 0.054
 ROW_HEIGHT     = 0.27
@@ -45,6 +45,10 @@ SCAN_TWIN = {
 
 def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
+
+
+def snap_down(value, step):
+    return math.floor(value / step + 1e-9) * step
 
 
 def round_grid(value):
@@ -163,7 +167,8 @@ def top_outline(area, macros, slice_plan):
     slice_height = slice_plan["die"][3]
 
     width = SLICES * slice_width + (SLICES - 1) * CHANNEL
-    band_bottom = SOUTH_FEED + slice_height + CHANNEL
+    # The top's region starts on the last row boundary inside the channel
+    band_bottom = snap_down(SOUTH_STRIP + slice_height + CHANNEL, ROW_HEIGHT)
     height = snap_up((band_bottom + BAND_HEIGHT) / (1.0 - NOTCH_HEIGHT), HEIGHT_STEP)
     notch_bottom = snap_up(height * (1.0 - NOTCH_HEIGHT), HEIGHT_STEP)
     notch_left = snap_up(width * (1.0 - NOTCH_WIDTH), WIDTH_STEP)
@@ -171,7 +176,7 @@ def top_outline(area, macros, slice_plan):
     slices = []
     for index in range(SLICES):
         slices.append({"name": f"u_slice{index}",
-                       "origin": [round_grid(index * (slice_width + CHANNEL)), SOUTH_FEED],
+                       "origin": [round_grid(index * (slice_width + CHANNEL)), SOUTH_STRIP],
                        "orientation": "R0"})
 
     macro_area = sum(w * h for m, _, w, h in macros if m != "sve_slice")
@@ -201,7 +206,7 @@ def top_outline(area, macros, slice_plan):
                   round_grid(width), round_grid(height)],
         "band": [round_grid(band_bottom), round_grid(notch_bottom)],
         "channel": CHANNEL,
-        "south_feed": SOUTH_FEED,
+        "south_strip": SOUTH_STRIP,
         "slice_size": [slice_width, slice_height],
         "slices": slices,
         "divider": [round_grid(width / 2), round_grid((band_bottom + notch_bottom) / 2)],
@@ -243,7 +248,7 @@ def write_make(plan, path):
             "export FLOORPLAN_NOTCH     = " + " ".join(f"{v:g}" for v in plan["notch"]),
             "export FLOORPLAN_BAND      = " + " ".join(f"{v:g}" for v in plan["band"]),
             f"export FLOORPLAN_CHANNEL   = {plan['channel']:g}",
-            f"export FLOORPLAN_SOUTH_FEED = {plan['south_feed']:g}",
+            f"export FLOORPLAN_SOUTH_STRIP = {plan['south_strip']:g}",
             "export FLOORPLAN_SLICE     = " + " ".join(f"{v:g}" for v in plan["slice_size"]),
             "export FLOORPLAN_DIVIDER   = " + " ".join(f"{v:g}" for v in plan["divider"]),
             f"export FLOORPLAN_BUMP_PITCH = {plan['bump_pitch']:g}",

@@ -49,6 +49,17 @@ export SCAN_EXCLUDE         = *u_shift_clock_divider*
 export PLACE_DENSITY        = 0.60
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top/pins.tcl
 
+# Each scan chain runs through one clock gate's registers before the next
+export SCAN_ORDER           = clock_branch
+
+# After the last global placement the scan enable tree is built again, and
+# the DRAM port buffers go to the middle of the strip under the slices. The
+# top has no register at a DRAM port.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export PORT_BUFFER_PORTS     = dram*
+export PORT_BUFFER_DEPTH     = 2.16
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -65,7 +76,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # which the clock tree target passes in
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_SKEW)
 
-# Delay cells that match the four shift phases at the slice pins
+# Delay cells that bring the slices' registers to the top's mean core_clk
+# arrival, and that match the four shift phases at the slice pins
+export SLICE_CLOCK_CELL       = BUFx4_ASAP7_75t_R
+export SLICE_CLOCK_TOLERANCE  = 15
+export SLICE_CLOCK_LEAD       = 40
 export SHIFT_PHASE_CELL       = BUFx4_ASAP7_75t_R
 export SHIFT_PHASE_TOLERANCE  = 20
 
@@ -74,6 +89,9 @@ export SHIFT_PHASE_TOLERANCE  = 20
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/top/pre_global_route.tcl
+
+# Setup and hold are repaired once more on the extracted wires
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/tools/routed_repair.tcl
 
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 0

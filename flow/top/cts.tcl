@@ -20,16 +20,11 @@ set_wire_rc -clock -layer M5
 # The tree builder takes each slice clock pin's insertion delay from the
 # max_clock_tree_path arc of the slice view, and 0 where a view has none. It
 # is logged for the run record. A view without the core clock's is refused.
+source $::env(FLOW_DIR)/top/slice_clock.tcl
 foreach view [concat $::env(ADDITIONAL_SLOW_LIBS) $::env(ADDITIONAL_FAST_LIBS)] {
-  set file [open $view]
-  set text [read $file]
-  close $file
   foreach pin {core_clk shift_clk} {
-    set start [string first "pin(\"$pin\")" $text]
-    set end [string first "\n    pin(" $text [expr {$start + 1}]]
-    set arc [string first "max_clock_tree_path" $text $start]
-    if {$start >= 0 && $arc >= 0 && ($end < 0 || $arc < $end)
-        && [regexp -start $arc {values\("([-0-9.]+)} $text -> delay]} {
+    set delay [view_insertion $view $pin]
+    if {$delay ne {}} {
       puts [format "Slice insertion delay: %-10s %8.1f ps  %s" $pin $delay [file tail $view]]
     } elseif {$pin eq "core_clk"} {
       error "[file tail $view] gives no insertion delay for $pin"

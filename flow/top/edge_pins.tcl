@@ -10,9 +10,9 @@ lassign $::env(FLOORPLAN_NOTCH) notch_left notch_bottom notch_right notch_top
 # DRAM ports: straight onto the slice pin of the same net
 # ------------------------------------------------------------------------------
 
-# Each top pin takes the slice pin's place, layer and width at the south edge,
-# so the port reaches the slice with no wire of the top's own. Buffering the
-# port would put a cell between them, so the nets are left untouched.
+# Each top pin lies on the die edge straight below the slice pin of its net,
+# on the same layer and at the same width, so the port buffer in the strip
+# between them needs no wire along the edge.
 set dram 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^dram\d_} [$bterm getName]]} {
@@ -36,7 +36,7 @@ foreach bterm [$block getBTerms] {
   place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {$height / 2}]] \
     -pin_size [list $width $height]
-  $net setDoNotTouch 1
+  $net setDoNotTouch 0
   incr dram
 }
 

@@ -17,15 +17,17 @@ set channel $::env(FLOORPLAN_CHANNEL)
 
 # The slices are placed later, so their outlines are taken from the floorplan.
 # A channel under 14 um wide would hold rows without taps, so it is kept plain.
-# The notch takes two rows more on its open sides, whose rails its
+# The strip under the slices keeps its rows across the die for the DRAM port
+# buffers. The notch takes two rows more on its open sides, whose rails its
 # obstructions would cut off from the grid.
-set feed [expr {$::env(FLOORPLAN_SOUTH_FEED) + $slice_height + $channel}]
+set strip $::env(FLOORPLAN_SOUTH_STRIP)
+set feed  [lindex $::env(FLOORPLAN_BAND) 0]
 set margin 0.54
 set cuts [list [list [expr {$notch_left - $margin}] [expr {$notch_bottom - $margin}] $notch_right $notch_top]]
 set pitch [expr {floor(($slice_width + $channel) / 0.432 + 1e-6) * 0.432}]
 for {set index 0} {$index < 4} {incr index} {
   set left [expr {$index * $pitch}]
-  lappend cuts [list [expr {$left - $channel}] 0 [expr {$left + $slice_width + $channel}] $feed]
+  lappend cuts [list [expr {$left - $channel}] $strip [expr {$left + $slice_width + $channel}] $feed]
 }
 
 clip_rows $cuts

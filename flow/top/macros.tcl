@@ -22,15 +22,14 @@ proc place_on_tracks {inst x y orientation} {
 # Slices: south edge, west to east, one orientation
 # ------------------------------------------------------------------------------
 
-# A short feed below each slice joins the top's DRAM pins on the die edge to
-# the slice's own, which the slice's obstructions would otherwise cover. The
-# slice pitch is a multiple of 0.432 um (8 sites, 12 M3 and 9 M5 tracks), so
+# The strip of rows below the slices holds the DRAM port buffers between the
+# top's pins on the die edge and the slices' own south pins. The slice pitch is a multiple of 0.432 um (8 sites, 12 M3 and 9 M5 tracks), so
 # the pins of every slice lie on the top's tracks, and the channels shrink
 # from the plan's 11.988 um to 11.664 um.
 set pitch [expr {floor(($slice_width + $channel) / 0.432 + 1e-6) * 0.432}]
 set x 0.0
 foreach slice [find_macros sve_slice u_slice*] {
-  place_at $slice $x $::env(FLOORPLAN_SOUTH_FEED) R0
+  place_at $slice $x $::env(FLOORPLAN_SOUTH_STRIP) R0
   set x [expr {$x + $pitch}]
 }
 

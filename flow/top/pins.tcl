@@ -4,8 +4,7 @@
 
 # The west edge above the slices and their channel holds every pin that the
 # floorplan has not placed on the notch or under a slice.
-lassign $::env(FLOORPLAN_SLICE) slice_width slice_height
-set bottom [expr {$::env(FLOORPLAN_SOUTH_FEED) + $slice_height + $::env(FLOORPLAN_CHANNEL)}]
+set bottom [lindex $::env(FLOORPLAN_BAND) 0]
 set top    [lindex $::env(FLOORPLAN_NOTCH) 3]
 set_io_pin_constraint -region left:$bottom-$top \
   -pin_names [get_ports {apb_* irq core_rst_n test_* scan_* shift_clk_out}]

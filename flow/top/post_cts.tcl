@@ -69,6 +69,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Slice core clock pins
+# ------------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/top/slice_clock.tcl
+balance_slice_clocks $::env(SLICE_CLOCK_CELL) $::env(SLICE_CLOCK_TOLERANCE) $::env(SLICE_CLOCK_LEAD)
+
+# ------------------------------------------------------------------------------
 # Shift clock phases
 # ------------------------------------------------------------------------------
 

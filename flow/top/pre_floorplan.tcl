@@ -4,8 +4,9 @@
 
 source $::env(FLOW_DIR)/dont_use.tcl
 
-# The DRAM ports run straight onto the slice pins, so no repair may buffer
-# them. Their pins are placed with the macros.
+# The DRAM pins are placed under the slice pin of their net once the slices
+# stand, so the repair of the floorplan stage keeps each net in one piece
+# until then.
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[regexp {^dram\d_} [$bterm getName]]} {
     [$bterm getNet] setDoNotTouch 1
