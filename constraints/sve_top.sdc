@@ -280,6 +280,18 @@ if {$test} {
     }
 }
 
+# The flow times both corners in one session, where a divided clock takes
+# the slow corner's latency up to the divider at the fast corner as well. The
+# slices' DRAM outputs then miss hold against their shift phases by far more
+# than they do with each corner timed alone, where top route 4 left them 270
+# ps or more to spare after 12,000 hold cells. The flow leaves out that hold
+# check, and shift and capture keep it.
+if {$mode eq "flow"} {
+    for {set slice 0} {$slice < 4} {incr slice} {
+        set_false_path -hold -from [get_clocks shift_clk$slice] -to $dram_outputs($slice)
+    }
+}
+
 # Scan enable switches in the flow only; every other mode holds it. The
 # tester changes it only with every shift clock stopped for at least one
 # period, so its setup is bounded to that period from the port, and not to
