@@ -97,6 +97,71 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# No register field takes bits 7 to 5 or 31 to 13 of the APB write data
+# (interface, section 8.2), so synthesis keeps no flop for them.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+          "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+          "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+          "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+          "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+          "apb_pwdata[31]"]
+reason = "APB write data bits that no register field defines are ignored on writes"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# The bridge's request and the register file's acknowledge and interrupt each
+# cross through a two-stage sve_sync.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request", "u_regs.apb_acknowledge", "u_regs.interrupt"]
+modes  = ["func"]
+reason = "APB handshake request and acknowledge, and the interrupt, each through sve_sync"
+
+# Address, data and direction are held by the bridge from the request until
+# the acknowledge returns, and the read data and error by the register file
+# until the bridge takes them, so each is sampled only on a synchronized edge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.write", "u_apb_bridge.write_data", "u_apb_bridge.address",
+          "u_regs.apb_error", "u_regs.apb_read_data"]
+modes  = ["func"]
+reason = "APB command and response held stable across the request and acknowledge handshake"
+
+# Each reset is asserted asynchronously and released through its own
+# two-stage synchronizer. Test modes bypass them.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_apb_sync.first_stage", "u_core_reset_apb_sync.second_stage",
+          "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "core reset asserted asynchronously, released through sve_reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+modes  = ["func"]
+reason = "APB reset asserted asynchronously, released through sve_reset_sync"
+
+# With scan_en held at 0 in func no flop loads its scan input, so the scan
+# pins carry nothing, and scan_out is read by the tester in shift alone.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in", "u_apb_bridge.done_data[29]"]
+modes  = ["func"]
+reason = "scan pins are idle in func, where scan_en holds every flop on its functional input"
+
+# ------------------------------------------------------------------------------
 # Memory-test fault in each other macro kind
 # ------------------------------------------------------------------------------
 
