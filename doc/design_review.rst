@@ -12,7 +12,7 @@ gives the reason for none.
 The findings are listed below. R1 to R9 come from the first review, S1 to S6
 from the second, F1 to F4 were found while the interface specification and
 the protocol models were written, L1 to L6 come from the first synthesis
-and placement, and L7 to L9 from the first routing and sign-off runs. Each
+and placement, and L7 to L12 from the routing and sign-off runs. Each
 names the testbench run, model or check that covers it.
 Where a check is not yet written or a fix is not yet placed, the table says
 so.
@@ -186,23 +186,43 @@ so.
 |     | credits out about 12 more lines of storage are |          | images. The plan's buffer split stays,   |                            |
 |     | needed whichever port is favoured.             |          | with write data outside the macros.      |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
-| L7  | The DRAM ports run from the top's pins         | serious  | The slice's DRAM inputs may change 50 ps | Slice route 5, top route   |
-|     | straight into the slices, with no cell of the  |          | before the mean clock arrival, so the    | 3, signoff/pending         |
-|     | top's own between. The top cannot add hold     |          | slice's own repair adds the hold delay.  |                            |
-|     | delay there, so routed hold misses by 38 to 63 |          | The port buffers are still open.         |                            |
-|     | ps at the DRAM inputs, and every DRAM port     |          |                                          |                            |
-|     | fails the sign-off rule of a buffer at each    |          |                                          |                            |
+| L7  | The DRAM ports run from the top's pins         | serious  | A strip of 16 rows under the slices      | Top route 4, top sign-off  |
+|     | straight into the slices, with no cell of the  |          | holds a buffer for every DRAM port, kept | 1 (electrical)             |
+|     | top's own between. The top cannot add hold     |          | out of later repairs, and the inputs'    |                            |
+|     | delay there, so routed hold misses by 38 to 63 |          | hold cells. The slice's DRAM budget      |                            |
+|     | ps at the DRAM inputs, and every DRAM port     |          | carries 50 ps for it (plan, sections 5.7 |                            |
+|     | fails the sign-off rule of a buffer at each    |          | and 7.1).                                |                            |
 |     | port.                                          |          |                                          |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
-| L8  | Scan hops between branches behind different    | serious  | None yet. Stitching the chains by clock  | Own check cell mix, top    |
-|     | clock gates see the tree's spread as hold, so  |          | leaf after the tree should remove most   | route 3                    |
-|     | the top's hold repair adds buffers at 13.8% of |          | of them.                                 |                            |
-|     | its cell area, against the limit of 7%.        |          |                                          |                            |
+| L8  | Scan hops between branches behind different    | serious  | Each chain runs through one clock gate's | Own check cell mix, top    |
+|     | clock gates see the tree's spread as hold, so  |          | registers before the next (plan, section | route 4                    |
+|     | the top's hold repair adds buffers at 13.8% of |          | 9). The top's hold cells on scan inputs  |                            |
+|     | its cell area, against the limit of 7%.        |          | fell from 13,256 to 326. The top still   |                            |
+|     |                                                |          | spends 10.06% on hold buffers, mostly at |                            |
+|     |                                                |          | the staging SRAMs and the DRAM ports.    |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
-| L9  | The slice has 137,580 cells after routing,     | serious  | None yet. Fewer hold buffers (L8) and a  | Slice sign-off 1           |
-|     | past the size at which a whole sign-off run is |          | run with the machine to itself come      |                            |
-|     | known to fit the machine, and two whole runs   |          | first.                                   |                            |
+| L9  | The slice has 137,580 cells after routing,     | serious  | A whole run with the machine to itself   | Slice sign-off 2           |
+|     | past the size at which a whole sign-off run is |          | reached its verdict at that size (3 h,   |                            |
+|     | known to fit the machine, and two whole runs   |          | 20 GB). Slice route 6 has 136,535 cells. |                            |
 |     | were ended by its memory.                      |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L10 | The slice's port registers and buffers stood   | serious  | Each port register is fixed next to its  | Slice route 6, slice sign- |
+|     | where the logic drew them, up to 173 um from   |          | pin before the last global placement,    | off 2 (electrical)         |
+|     | their pins, so the top saw slews up to 0.56 ns |          | the port buffer goes in front of it, and |                            |
+|     | at the slice's outputs, and the repair at      |          | every port net is kept out of later      |                            |
+|     | placement folded the buffer of mbist_en into   |          | repairs (plan, section 5.7).             |                            |
+|     | logic.                                         |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L11 | The slice's static drop at 1.25 times the      | serious  | M5 straps at 2.7 um (plan, section 8).   | Slice sign-off 2 (ir),     |
+|     | worst functional load is 0.78% (VDD) and 0.86% |          |                                          | slice route 6              |
+|     | (VSS), over its share of 0.6%, mostly along    |          |                                          |                            |
+|     | the cell rails between M5 straps 5.4 um apart. |          |                                          |                            |
++-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
+| L12 | The tree builder balances the slices' core_clk | serious  | Delay cells at each slice's core_clk pin | Top route 4                |
+|     | pins on estimated wires. Routed, the slices'   |          | after the tree, to the top's estimated   |                            |
+|     | registers were clocked 88 ps before the top's  |          | mean plus 40 ps, between the DRAM        |                            |
+|     | mean arrival, and the DRAM inputs missed setup |          | inputs' and outputs' limits (plan,       |                            |
+|     | by 24 to 29 ps.                                |          | section 7.1).                            |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 
 The budgets were also recomputed without a fault in the outline and L shape,

@@ -30,7 +30,7 @@ Top module                      ``sve_top``, with four ``sve_slice`` blocks insi
 Technology                      ASAP7, one supply domain (VDD, VSS)
 Target corner                   SS, 0.63 V, 100 C, 5% OCV, with hold also at FF
 Core clock                      1.05 GHz (952 ps)
-Bounding box                    867.132 x 438.48 um, less the controller's notch (section 8)
+Bounding box                    867.132 x 440.64 um, less the controller's notch (section 8)
 Synthesized cells               45,453 in the top, 107,425 in each slice, 475,153 in all
 SRAM macros                     23 (3 in the top, 5 in each slice)
 Routing layers                  Signals on M1 to M7, power on M8 and M9
@@ -289,10 +289,10 @@ macro power at full rate is 22 mW in each slice and 13 mW in the top, and
 8  Floorplan next to the controller
 ===================================
 
-The block's outline is an L. Its bounding box is 860.22 x 434.16 um, with
+The block's outline is an L. Its bounding box is 867.132 x 440.64 um, with
 its origin at the south-west corner. The CXL controller and its link
-encryption fill the notch in the north-east corner, 472.716 x 172.8 um from
-(387.504, 261.36) to (860.22, 434.16) um. The block's layout covers the
+encryption fill the notch in the north-east corner, 476.604 x 174.96 um from
+(390.528, 265.68) to (867.132, 440.64) um (top route 4). The block's layout covers the
 whole bounding box and holds a placement blockage and routing obstructions
 on M1 to M9 over the notch, so the notch is left entirely to the chip. No
 L-shaped boundary is written yet.
@@ -302,24 +302,24 @@ The block's edges are listed below.
 ==================================  =================================  ==========================================
 Edge                                Extent                             Pins
 ==================================  =================================  ==========================================
-Notch, west-facing (x = 387.5 um)   y = 261.36 to 434.16 um            ``core_clk`` at the south end, then the
+Notch, west-facing (x = 390.5 um)   y = 265.68 to 440.64 um            ``core_clk`` at the south end, then the
                                                                        host response and request ports in bit
                                                                        order, on M4 and M6 alternately
-South (y = 0)                       Under each slice, x = 0, 218.052,  DRAM port k under slice k, on M3 and M5,
-                                    436.104 and 654.156 um, each       each pin in line with the slice's own pin
-                                    206.064 um wide
-West (x = 0)                        y = 215.028 to 434.16 um           APB, interrupt, resets, test and scan
+South (y = 0)                       Under each slice, x = 0, 219.456,  DRAM port k under slice k, on M3 and M5,
+                                    438.912 and 658.368 um, each       each pin in line with the slice's own pin
+                                    207.792 um wide                    and buffered in the strip between them
+West (x = 0)                        y = 219.24 to 440.64 um            APB, interrupt, resets, test and scan
                                                                        ports, on M4 and M6
 North, east, notch south-facing     -                                  No pins
 ==================================  =================================  ==========================================
 
-The host pins face the controller across the notch edge, and the 330 ps
-host budgets assume that the controller's registers are close to them.
-Each DRAM channel controller connects below its slice. The four slices
-stand on the south edge in one orientation, 11.988 um apart, with their
-request pins on their north edges and their DRAM pins on their south edges.
-The block uses every metal layer up to M9, so the chip routes nothing over
-it outside the notch.
+The host pins face the controller across the notch edge, and the 330 ps host
+budgets assume that the controller's registers are close to them. Each DRAM
+channel controller connects below its slice. The four slices stand 4.32 um
+above the south edge in one orientation, 11.664 um apart, with their request
+pins on their north edges and their DRAM pins on their south edges. The
+block uses every metal layer up to M9, so the chip routes nothing over it
+outside the notch.
 
 
 9  Status

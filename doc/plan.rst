@@ -357,9 +357,24 @@ North-west block of the top            311 x 183 um            387.504 x 219.132
 Top's own region                       74,058 um2              106,816 um2
 =====================================  ======================  ==========================
 
-The routed top (top route 3) is 867.132 x 438.48 um. Its slices are
+The routed top (top route 4) is 867.132 x 440.64 um. Its slices are
 207.792 x 203.04 um, and the SRAMs, slices and host pins were moved onto the
-routing tracks, which left 11.664 um channels between the slices.
+routing tracks, which left 11.664 um channels between the slices. The strip
+under the slices is 4.32 um (16 rows) and holds the DRAM port buffers of
+section 5.7. The top's region starts on the last row boundary inside one
+channel above the slices, 11.88 um over them. The measured outline, from
+which the die area is set, is listed below.
+
+=====================================  ======================
+Item                                   Top route 4
+=====================================  ======================
+Bounding box                           867.132 x 440.64 um
+Bounding box area                      382,093 um2
+Notch (north-east)                     476.604 x 174.96 um
+Notch share of width and height        0.550 W x 0.397 H
+L outline area (die area)              298,706 um2
+Top's own region                       108,596 um2
+=====================================  ======================
 
 The slices are larger than estimated, so the die is too. The notch stays at
 0.55 W x 0.4 H of the larger box, so the area left to the controller grows
@@ -447,6 +462,26 @@ signals on M1 to M7 and runs its grid on M7 to M9. M8 and M9 carry power from
 VDD and VSS bumps on a 50 um grid over the outline, alternating in a
 checkerboard. Top placement 1's outline holds 117 bumps (59 VDD, 58 VSS),
 none over the notch.
+
+5.7  Port cells
+---------------
+
+Every port that switches has a buffer of its own. The flow buffers the ports
+before the last global placement and then keeps each port's own net out of
+later repairs, which could otherwise fold the buffer into the logic behind
+it. A port that lost its buffer in global placement gets one again there.
+
+In the slice, each port's register (the one flop behind an input, or ahead
+of an output through one inverter at most) is fixed 2 um inside the core
+edge next to its pin before the last global placement, so the logic is
+placed around it. The port buffer then goes 1 um inside the edge, in front
+of the pin. The top then sees a buffer's own drive at every slice output,
+and every slice port is registered next to its pin.
+
+The top's DRAM ports keep the slice pin's position and layer on the die's
+south edge. Their buffers stand in the middle of the 4.32 um strip of rows
+under the slices, straight above their pins, where the hold cells of the
+DRAM inputs also go. The strip holds 1,109 buffers under each slice.
 
 
 6  Throughput and buffer sizing
@@ -612,7 +647,8 @@ level's port registers. The clock tree keeps the port registers within 30 ps
 of that mean. The budgets of both levels in func mode are listed below,
 maximum over minimum. The slice's budgets are derived from the top's. Its
 DRAM port is wired straight through the top to pins directly under the
-slice, so it gets the top's budget plus 20 ps for the top's short feed.
+slice, so it gets the top's budget plus 50 ps for the top's port buffer
+and its feed through the strip under the slice.
 Every boundary between the top and a slice is registered on both sides, so
 the slice's north ports get half the period each way. The scan pins carry
 nothing in func but keep a budget at the core clock, so that every port is
@@ -622,9 +658,8 @@ period in all. With ``scan_en`` held at 0 no scan flop loads its scan
 input, so the top declares the scan pins' setup false at the core clock in
 func and keeps their hold check (design review, finding L5). The slice's
 DRAM inputs may change 50 ps before the mean clock arrival (a minimum input
-delay of -50 ps), because the top passes them from its pins with no cell of
-its own between, so the slice carries the hold margin of that path
-(finding L7).
+delay of -50 ps), so that the slice carries hold margin of its own on that
+path (finding L7).
 
 =======  ==================================  ====================  ====================
 Level    Ports                               Input delay           Output delay
@@ -633,11 +668,24 @@ top      host_req_*, host_rsp_*              330 / 0 ps            330 / 0 ps
 top      dramk_*                             380 / 0 ps            400 / 0 ps
 top      apb_*, irq (apb_clk)                4.0 / 0 ns            4.0 / 0 ns
 top      scan_in, scan_out                   100 / 0 ps            100 / 0 ps
-slice    dram_*                              400 / 0 ps            420 / 0 ps
+slice    dram_*                              430 / -50 ps          450 / 0 ps
 slice    req_*, rsp_*, seg_*, ctl_*,         476 / 0 ps            476 / 0 ps
          mbist_*
 slice    scan_in, scan_out                   476 / 0 ps            476 / 0 ps
 =======  ==================================  ====================  ====================
+
+The port budgets between the levels hold only if the slices' registers see
+the top's mean clock arrival. The tree builder balances each slice's
+``core_clk`` pin by the insertion delay of the slice's view, on estimated
+wires, and the routed top drifts from that estimate by tens of ps. In top
+route 4 the slices' registers were first clocked 88 ps before the top's
+mean, which cost the DRAM inputs 88 ps of setup. After the tree, delay cells
+in front of each slice's ``core_clk`` pin therefore bring the slice's
+registers (pin latency plus insertion delay) to within 15 ps of the top's
+mean arrival at SS, as estimated, plus a lead of 40 ps. The DRAM inputs need
+the slices no earlier and the combinational DRAM outputs
+(``dram_req_valid``, ``dram_rsp_ready``) no later: with a lead of 0 the
+inputs missed by 33 ps, with 80 ps the outputs by 22 ps.
 
 A reset asserts asynchronously. Its assertion is bounded only from the
 reset pin to the asynchronous clears of the ``sve_reset_sync`` flops, which
@@ -748,6 +796,21 @@ In the shift case every macro takes 0.2 mW and the logic takes the activity
 of a random-fill shift, with the four phases spreading the slices' current.
 That case is analysed by the project's own script.
 
+The grids of both levels are listed below. The slice's M5 straps stand at
+half the M6 pitch, because most of its drop is along the cell rails between
+M5 straps: at 5.4 um the slice dropped 0.78% (VDD) and 0.86% (VSS) at 1.25
+times the worst load (slice sign-off 2).
+
+=======  ===========================================  ===========================================
+Layer    Slice                                        Top
+=======  ===========================================  ===========================================
+M1, M2   rails on every row                           rails on every row
+M5       0.12 um pairs, 2.7 um pitch                  0.12 um pairs, 10.8 um pitch
+M6       0.288 um pairs, 5.4 um pitch, supply pins    0.288 um pairs, 10.8 um pitch
+M7       none                                         0.544 um pairs, 10.8 um pitch
+M8, M9   none                                         1.6 um pairs under each bump row and column
+=======  ===========================================  ===========================================
+
 
 9  Scan
 =======
@@ -779,7 +842,16 @@ that the ports of both levels stay as they are. Its chains then hold about
 273 flops, still under the limit of 300, with less room for later changes.
 
 The scan ports are declared in the RTL with these counts, tied low and
-stitched by location after global placement. The top's scan vector carries
+stitched by location after the first global placement. Each chain runs
+through the registers of one clock gate before it moves to the next. The
+gates' groups follow a serpentine over their centres, and each group is
+taken in a serpentine of stripes about three flops tall. A hop between two
+gated branches sees the tree's coarse balance between them as hold skew in
+shift: in top route 3, whose chains followed location alone, such hops
+carried 22,161 of the top's 27,032 hold cells. The scan enable is buffered
+as a tree whose leaves drive at most 32 pins within 20 um, built again after
+the last global placement so that the leaves follow the registers' final
+places. The top's scan vector carries
 its own chains and then those of slices 0 to 3, so it has the top's count
 plus four times the slice's, 520 pins each way.
 

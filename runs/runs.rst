@@ -30,6 +30,10 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `top-route-1`_         GDS          7.9        0          -29.0  0         0      184,282
 `top-route-2`_         GDS          8.3        0          -38.3  0         0      186,843
 `top-route-3`_         GDS          -9.0       -0.02      -36.3  0         0      186,713
+`slice-signoff-2`_     sign-off     see run    n/a        n/a    n/a       n/a    27,824
+`slice-route-6`_       GDS          22.1       0          7.6    0         0      27,880
+`top-route-4`_         GDS          -20.7      -0.07      1.0    0         0      185,849
+`top-signoff-1`_       sign-off     see run    n/a        n/a    n/a       n/a    185,849
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -46,3 +50,7 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _top-route-1: top-route-1.rst
 .. _top-route-2: top-route-2.rst
 .. _top-route-3: top-route-3.rst
+.. _slice-signoff-2: slice-signoff-2.rst
+.. _slice-route-6: slice-route-6.rst
+.. _top-route-4: top-route-4.rst
+.. _top-signoff-1: top-signoff-1.rst

@@ -8,14 +8,15 @@ is built in ASAP7 for a 952 ps core clock as one top level (`sve_top`) and one
 slice partition (`sve_slice`) placed four times, with 23 SRAM macros and scan
 on four staggered shift clocks.
 
-![Top level after routing, with the four slices](runs/top-route-3.png)
+![Top level after routing, with the four slices](runs/top-route-4.png)
 
 The design has not passed sign-off. Both levels are routed to GDS with no
 router violation, and their final netlists are proved equal to the RTL with
-scan held off. The slice meets the core clock and hold. The top misses setup
-by 9.0 ps and hold at its DRAM ports, and its hold buffers exceed their
-limit. No whole sign-off run has reached its verdict yet. What is open is
-listed under Status and in `signoff/pending`.
+scan held off. The slice meets setup and hold (slice-route-6). The top meets
+hold and misses setup by 20.7 ps at SS on one port path (top-route-4), and
+its hold buffers exceed their limit. The whole sign-off run of the slice
+reached its verdict (slice-signoff-2); that of the top is recorded in
+top-signoff-1. What is open is listed under Status and in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,33 +27,54 @@ own-checks`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +17.0 ps (sign-off slack group +46.5 ps); top -9.0 ps; flat across the hierarchy -9 ps setup, -3 ps hold at FF | slice-route-5, top-route-3; own check flat timing on both |
-| Hold at FF (and SS) | slack >= 0 | slice +1.9 ps; top -36.3 ps at FF and -53.4 ps at SS, at the DRAM ports | slice-route-5, top-route-3 |
-| Instances | about 300,000 | 4 x 107,425 + 45,453 = 475,153 synthesized; 137,580 cells in each routed slice | synthesis at 905dcc0, slice-route-5 |
-| SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-5, top-route-3 |
-| SLVT share | at most 25% of cells | 0% at every level | own check cell mix on slice-route-5 and top-route-3 |
-| Hold buffers | under 7% of cell area | slice 6.76%, top 13.84%, all levels 7.76% (missed) | own check cell mix on slice-route-5 and top-route-3 |
-| Channels between partitions | at most 12 um | 11.66 um between slices; the top's region starts 12.15 um above them (missed) | own check partitions on slice-route-5 and top-route-3 |
-| Outline | L, about 2:1 | 867.132 x 438.48 um box, notch in the north-east | top-route-3 |
-| Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top 520 chains, longest 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-5 and top-route-2 |
-| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.461 to 2.553 ns apart at SS, 2.490 to 2.509 at FF | own check shift phases on slice-route-5 and top-route-3 |
+| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +22.1 ps; top -20.7 ps (host_rsp_ready into the staging SRAMs); flat across the hierarchy -15 ps setup, -6 ps hold at FF | slice-route-6, top-route-4; own check flat timing on both |
+| Hold at FF (and SS) | slack >= 0 | slice +7.6 ps at FF, +24.2 ps at SS; top +1.0 ps at FF, +23.0 ps at SS | slice-route-6, top-route-4 |
+| Instances | about 300,000 | 4 x 107,425 + 45,453 = 475,153 synthesized; 136,535 cells in each routed slice | synthesis at 905dcc0, slice-route-6 |
+| SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-6, top-route-4 |
+| SLVT share | at most 25% of cells | slice 0%, top 0.02% | own check cell mix on slice-route-6 and top-route-4 |
+| Hold buffers | under 7% of cell area | slice 4.47%, top 10.06% (missed), all levels 5.22% | own check cell mix on slice-route-6 and top-route-4 |
+| Channels between partitions | at most 12 um | 11.66 um between slices; the top's region starts 11.88 um above them | own check partitions on slice-route-6 and top-route-4 |
+| Outline | L, about 2:1 | 867.132 x 440.64 um box (1.97:1), notch 476.604 x 174.96 um in the north-east, die area 298,706 um2 | top-route-4 |
+| Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top 520 chains, longest 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-6 and top-route-4 |
+| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.458 to 2.531 ns apart at SS, 2.482 to 2.522 at FF | own check shift phases on slice-route-6 and top-route-4 |
 | Static IR drop, 1.25 x worst functional load | under 3% per rail (slice 0.6%, top 1.8%) | not measured (the sign-off IR check has not completed) | |
-| Static IR drop, 1.25 x random-fill shift | under 3% per rail | 1.319% (VDD) and 1.534% (VSS), slice 0.140% and top 1.090% at most; estimate from a set activity | own check shift IR on slice-route-5 and top-route-3 |
+| Static IR drop, 1.25 x random-fill shift | under 3% per rail | 0.984% (VDD) and 1.534% (VSS): slice 0.054% and 0.059%, top 0.930% and 1.475%; estimate from a set activity | own check shift IR on slice-route-6 and top-route-4 |
 | Throughput | one 64-byte request per cycle | 1.000 requests per cycle | bench test=workload at 930001a |
 | Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.697 | bench test=slice_rate at 930001a |
 | Index-hit latency | at most 8 cycles | 7 | bench test=latency at 930001a |
 | Coverage | 90% of lines and branches | top 100% / 100%, slice 99.6% / 99.6% | sign-off coverage run on the testbench of b926f99 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off mutants run on the testbench of 130a3a2 |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 16 of 20; slice 22 of 30 (missed) and the control draw passed | sign-off mutants runs on the testbench of 130a3a2 (top), slice-signoff-2 |
 
 ## Status
 
 - Specification, interface, design review, protocol models and reference model are written (`doc/`, `model/`).
-- The testbench passes all 12 runs on the RTL and on the design as synthesis reads it, and its memory-test bench adds faults in the other macro kinds. Coverage and mutants pass and run in CI.
-- Both levels are routed to GDS with no router violation. The slice meets setup and hold (slice-route-5). The top misses setup by 9.0 ps into the east response merge and hold at the DRAM ports, which run from the top's pins straight into the slices (top-route-3).
-- Two whole sign-off runs of the slice were ended by the machine's memory before their verdict (slice-signoff-1); the slice has 137,580 cells after routing, beyond the size at which a whole run is known to fit this machine. The top's whole run has not been run. `make signoff` is written but has not been run.
-- The own checks pass for scan shift, reset state, shift clock spacing and shift IR, and fail for flat timing (-9 ps setup, -3 ps hold), hold buffer area and the channel to the top's region.
+- The testbench passes all 12 runs on the RTL and on the design as synthesis reads it, and its memory-test bench adds faults in the other macro kinds. Coverage and the top's mutants pass and run in CI. The slice's own mutant draw catches 22 of 30 (slice-signoff-2), below the 85% required.
+- Both levels are routed to GDS with no router violation. The slice meets setup and hold (slice-route-6). The top meets hold and misses setup by 20.7 ps from `host_rsp_ready` into the staging SRAMs (top-route-4).
+- The slice's whole sign-off run reached its verdict on slice-route-5 (slice-signoff-2): FAIL on mutants, static IR (0.78% and 0.86% against 0.6%), clock pin slew at TT, an exceptions item caused by a file changed during the run, and the missing record row. Slice-route-6 answers the IR drop and the port buffer, and was not judged whole.
+- The top's whole run (top-signoff-1) was stopped before its timing audits ended. It fails static IR at the staging SRAMs (4.87% against 1.8%), setup and hold on the `host_rsp_ready` paths, slew on the scan enable tree's middle level, and its legal-placement check stops inside the command (a `tool:` row in `signoff/pending`, for which the layout flow's own `check_placement` stands in). Its bench, gate simulation, coverage and mutant groups ran on a testbench with uncommitted changes and are not taken as results.
+- `make signoff` has not been run in full.
+- The own checks pass for scan shift, reset state, shift clock spacing, partitions and shift IR, and fail for flat timing (-15 ps setup, -6 ps hold) and the top's hold buffer area (10.06%).
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
-- The RTL is not frozen.
+
+## RTL freeze
+
+The RTL is frozen at commit 905dcc0. The runs made on it since (slice-route-6,
+top-route-4, slice-signoff-2 and top-signoff-1) asked for no RTL change: the
+testbench, gate simulation, the proof against the RTL and the equivalence of
+the routed netlists pass, and their misses lie in layout and in the
+testbench. A later RTL change needs a reason from a report, a review finding
+or a failing test, named in its commit message.
+
+The outline measured on top-route-4, from which the die-area target is set,
+is listed below.
+
+| Item | Value |
+|---|---|
+| Bounding box | 867.132 x 440.64 um, 382,093 um2, 1.97:1 |
+| Notch (north-east, left to the controller) | 476.604 x 174.96 um, 0.550 W x 0.397 H |
+| Die area (the L outline) | 298,706 um2 |
+| Slice outline, four copies | 207.792 x 203.04 um |
+| Top's own region | 108,596 um2 |
 
 ## Use
 
