@@ -198,7 +198,7 @@ so.
 |     | clock gates see the tree's spread as hold, so  |          | registers before the next (plan, section | route 4                    |
 |     | the top's hold repair adds buffers at 13.8% of |          | 9). The top's hold cells on scan inputs  |                            |
 |     | its cell area, against the limit of 7%.        |          | fell from 13,256 to 326. The top still   |                            |
-|     |                                                |          | spends 10.06% on hold buffers, mostly at |                            |
+|     |                                                |          | spends 9.49% on hold buffers, mostly at  |                            |
 |     |                                                |          | the staging SRAMs and the DRAM ports.    |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | L9  | The slice has 137,580 cells after routing,     | serious  | A whole run with the machine to itself   | Slice sign-off 2           |

@@ -30,8 +30,8 @@ Top module                      ``sve_top``, with four ``sve_slice`` blocks insi
 Technology                      ASAP7, one supply domain (VDD, VSS)
 Target corner                   SS, 0.63 V, 100 C, 5% OCV, with hold also at FF
 Core clock                      1.05 GHz (952 ps)
-Bounding box                    867.132 x 440.64 um, less the controller's notch (section 8)
-Synthesized cells               45,453 in the top, 107,425 in each slice, 475,153 in all
+Bounding box                    865.404 x 440.64 um, less the controller's notch (section 8)
+Synthesized cells               45,453 in the top, 107,069 in each slice, 473,729 in all
 SRAM macros                     23 (3 in the top, 5 in each slice)
 Routing layers                  Signals on M1 to M7, power on M8 and M9
 Bumps                           VDD and VSS on a 50 um grid over the block, 117 in all
@@ -289,10 +289,10 @@ macro power at full rate is 22 mW in each slice and 13 mW in the top, and
 8  Floorplan next to the controller
 ===================================
 
-The block's outline is an L. Its bounding box is 867.132 x 440.64 um, with
+The block's outline is an L. Its bounding box is 865.404 x 440.64 um, with
 its origin at the south-west corner. The CXL controller and its link
-encryption fill the notch in the north-east corner, 476.604 x 174.96 um from
-(390.528, 265.68) to (867.132, 440.64) um (top route 4). The block's layout covers the
+encryption fill the notch in the north-east corner, 475.74 x 174.96 um from
+(389.664, 265.68) to (865.404, 440.64) um (top route 4). The block's layout covers the
 whole bounding box and holds a placement blockage and routing obstructions
 on M1 to M9 over the notch, so the notch is left entirely to the chip. No
 L-shaped boundary is written yet.
@@ -302,12 +302,12 @@ The block's edges are listed below.
 ==================================  =================================  ==========================================
 Edge                                Extent                             Pins
 ==================================  =================================  ==========================================
-Notch, west-facing (x = 390.5 um)   y = 265.68 to 440.64 um            ``core_clk`` at the south end, then the
+Notch, west-facing (x = 389.7 um)   y = 265.68 to 440.64 um            ``core_clk`` at the south end, then the
                                                                        host response and request ports in bit
                                                                        order, on M4 and M6 alternately
-South (y = 0)                       Under each slice, x = 0, 219.456,  DRAM port k under slice k, on M3 and M5,
-                                    438.912 and 658.368 um, each       each pin in line with the slice's own pin
-                                    207.792 um wide                    and buffered in the strip between them
+South (y = 0)                       Under each slice, x = 0, 219.024,  DRAM port k under slice k, on M3 and M5,
+                                    438.048 and 657.072 um, each       each pin in line with the slice's own pin
+                                    207.36 um wide                     and buffered in the strip between them
 West (x = 0)                        y = 219.24 to 440.64 um            APB, interrupt, resets, test and scan
                                                                        ports, on M4 and M6
 North, east, notch south-facing     -                                  No pins
@@ -326,8 +326,7 @@ outside the notch.
 =========
 
 The design has not passed sign-off. Both levels are routed to GDS with no
-router violation and with setup met at SS, and their final netlists are
-proved equal to the RTL. No whole sign-off run has reached its verdict. The
+router violation, and their final netlists are proved equal to the RTL. The
 state of each stage is listed below.
 
 ==============================  ===========================================================================
@@ -335,18 +334,19 @@ Stage                           State
 ==============================  ===========================================================================
 Protocol models                 Both run with no error (the models' datasheet, section 1.2)
 Testbench                       Twelve runs, all passing on the RTL and on the design as synthesis reads it
-Synthesis                       Both levels, no SLVT cells
-Layout                          Slice routed (slice route 5), top routed on its views (top route runs)
-Sign-off, slice                 Two whole runs ended by the machine's memory before their verdict
-                                (slice sign-off 1); slack passes when run alone
-Sign-off, top                   Slack and electrical groups run alone; DRAM input hold, slew and port
-                                buffers fail (top route records)
-Own checks                      Scan shift, reset state, shift clock spacing and shift IR pass; flat
-                                timing, hold buffer area and the channel to the top's region fail
+Synthesis                       Both levels, RTL frozen at commit 905dcc0
+Layout                          Slice route 6 meets setup and hold; top route 4 meets hold and misses
+                                setup by 7.6 ps at the slices' DRAM ready outputs
+Sign-off, slice                 Whole run on slice route 5 (slice sign-off 2): mutants, IR drop, clock
+                                pin slew and the record fail
+Sign-off, top                   Whole run stopped in its timing audits (top sign-off 1): IR drop at the
+                                staging SRAMs, slack on the host ready paths and scan enable slew fail
+Own checks                      Scan shift, reset state, shift clock spacing and partitions pass; flat
+                                timing, the top's hold buffer area and its shift IR drop fail
 ==============================  ===========================================================================
 
 The open items are listed in ``signoff/pending``. Those that bear on
-integration are the DRAM ports, which run from the top's pins straight into
-the slices with no buffer of the top's own, the hold buffer area of the top,
-and the flat setup across the slice boundary, which follows the difference
-between the slice's clock tree and the views the top was balanced on.
+integration are the top's static drop at the staging SRAMs next to the
+notch, the hold buffer area of the top, and the flat timing across the
+slice boundary, which follows the balance between the slices' clock pins
+and the top's registers.

@@ -357,8 +357,8 @@ North-west block of the top            311 x 183 um            387.504 x 219.132
 Top's own region                       74,058 um2              106,816 um2
 =====================================  ======================  ==========================
 
-The routed top (top route 4) is 867.132 x 440.64 um. Its slices are
-207.792 x 203.04 um, and the SRAMs, slices and host pins were moved onto the
+The routed top (top route 4) is 865.404 x 440.64 um. Its slices are
+207.36 x 203.04 um, and the SRAMs, slices and host pins were moved onto the
 routing tracks, which left 11.664 um channels between the slices. The strip
 under the slices is 4.32 um (16 rows) and holds the DRAM port buffers of
 section 5.7. The top's region starts on the last row boundary inside one
@@ -368,12 +368,12 @@ which the die area is set, is listed below.
 =====================================  ======================
 Item                                   Top route 4
 =====================================  ======================
-Bounding box                           867.132 x 440.64 um
-Bounding box area                      382,093 um2
-Notch (north-east)                     476.604 x 174.96 um
+Bounding box                           865.404 x 440.64 um
+Bounding box area                      381,332 um2
+Notch (north-east)                     475.74 x 174.96 um
 Notch share of width and height        0.550 W x 0.397 H
-L outline area (die area)              298,706 um2
-Top's own region                       108,596 um2
+L outline area (die area)              298,096 um2
+Top's own region                       108,365 um2
 =====================================  ======================
 
 The slices are larger than estimated, so the die is too. The notch stays at

@@ -31,9 +31,9 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `top-route-2`_         GDS          8.3        0          -38.3  0         0      186,843
 `top-route-3`_         GDS          -9.0       -0.02      -36.3  0         0      186,713
 `slice-signoff-2`_     sign-off     see run    n/a        n/a    n/a       n/a    27,824
-`slice-route-6`_       GDS          22.1       0          7.6    0         0      27,880
-`top-route-4`_         GDS          -20.7      -0.07      1.0    0         0      185,849
-`top-signoff-1`_       sign-off     see run    n/a        n/a    n/a       n/a    185,849
+`slice-route-6`_       GDS          0.4        0          5.9    0         0      27,687
+`top-route-4`_         GDS          -7.6       -0.01      3.8    0         0      185,580
+`top-signoff-1`_       sign-off     stopped    n/a        n/a    n/a       n/a    185,849
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst

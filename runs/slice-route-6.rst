@@ -18,7 +18,8 @@ clock branches. The whole sign-off run measured a static drop of 0.78%
 
 The slice was taken from the floorplan to GDS on the RTL of commit 905dcc0
 by ``make -f flow/flow.mk floorplan-slice place-slice route-slice
-abstract-slice`` with the flow of commit 4f8153c. The changes are listed
+abstract-slice`` with the flow of commit 4f8153c, and again from a clean
+clone by CI's steps. The changes are listed
 below (the plan, sections 5.7, 7.1, 8 and 9).
 
 - Each port's register is fixed 2 um inside the edge next to its pin before
@@ -36,34 +37,39 @@ below (the plan, sections 5.7, 7.1, 8 and 9).
 1  Results
 ----------
 
-The lines below are from ``6_final_timing.rpt``, after the repair on the
-extracted wires.
+The slice was built twice with the same flow. The first build (A) took the
+synthesized netlist from before the DRAM budgets changed (107,425 cells).
+The second (B) is the one that a clean clone rebuilds, as CI did at commit
+2f6d886, with the slice synthesized again under the new budgets (107,069
+cells). Its outline is 207.36 x 203.04 um. The lines below are from build
+B's ``6_final_timing.rpt``, after the repair on the extracted wires.
 
 ::
 
-    slow  setup wns     22.1 tns        0.0   hold wns     24.2 tns        0.0
-    fast  setup wns    178.9 tns        0.0   hold wns      7.6 tns        0.0
-    cells 136535  area 21468.2 um2  slvt 0 (0.00%)  hold buffers 11187 (4.47% of area)
+    slow  setup wns      0.4 tns        0.0   hold wns     22.4 tns        0.0
+    fast  setup wns    188.8 tns        0.0   hold wns      5.9 tns        0.0
+    cells 135954  area 21275.2 um2  slvt 69 (0.05%)  hold buffers 12178 (4.75% of area)
 
-The table below compares the run with slice route 5.
+The table below compares both builds with slice route 5.
 
-===========================  ==================  ==================
-Figure                       Route 5             Route 6
-===========================  ==================  ==================
-Setup WNS at SS              +17.0 ps            +22.1 ps
-Hold WNS at FF               +1.9 ps             +7.6 ps
-Hold cells at the tree       13,981              7,699
-Hold buffers                 6.76% of area       4.47% of area
-Cells after routing          137,580             136,535
-Port registers at the pins   none                1,622 cells
-Global route overflow        45 tracks           3,323 tracks
-Router violations            0                   0
-Design area                  27,824 um2          27,880 um2
-===========================  ==================  ==================
+===========================  ==================  ==================  ==================
+Figure                       Route 5             Route 6, build A    Route 6, build B
+===========================  ==================  ==================  ==================
+Setup WNS at SS              +17.0 ps            +22.1 ps            +0.4 ps
+Hold WNS at FF               +1.9 ps             +7.6 ps             +5.9 ps
+Hold cells at the tree       13,981              7,699               8,382
+Hold buffers                 6.76% of area       4.47% of area       4.75% of area
+Cells after routing          137,580             136,535             135,954
+Global route overflow        45 tracks           3,323 tracks        605 tracks
+Router violations            0                   0                   0
+Design area                  27,824 um2          27,880 um2          27,687 um2
+===========================  ==================  ==================  ==================
 
 Global routing ends with more overflow than before, on M3 and M5 along the
 north and south edges, where the port registers and buffers now stand, and
-the M5 straps take twice the tracks. Detailed routing clears it.
+the M5 straps take twice the tracks. Detailed routing clears it. Build A is
+the one that top sign-off 1 judged, through the top route built on its
+views.
 
 2  Sign-off groups
 ------------------

@@ -84,8 +84,20 @@ clock group was run again (section 3).
 Mutants. The slice's own draw of 30 mutants left eight survivors, in the
 index pipeline's dirty bit, a clock gate's clock, the reset synchronizer
 and its bypass, a miss handler tag bit, the miss free vector and two SRAM
-write addresses. The testbench work that answers them is listed in
-section 4.
+write addresses. Stronger checks in three existing runs catch survivors 7,
+16 and 17 when each is applied by hand: a line fetched back clean from its
+bucket and rewritten after an open (test=index), an initialization in test
+mode with ``core_clk`` still running (test=mbist), and the DRAM response
+ready held low until the fifth rising edge after ``core_rst_n`` rises (every
+run). These checks have not landed yet, because the top's bench then took
+40.6 s against the 40 s that the bench is held to. The other five change
+nothing visible at the ports. The clock inverted at one read-queue clock
+gate only makes a free place load half a cycle early in a zero-delay
+simulation. Bit 20 of the DRAM tag is never read. A miss handler of 31
+entries in place of 32 only changes a miss rate that no requirement bounds.
+The dirty and pseudo-LRU bits of one set are written by insertions before
+any is read, because initialization invalidates every way. With the three,
+25 of 30 would be caught, one short of the 26 required.
 
 Exceptions. The check names the reset's two exceptions at lines 195 and 196
 of ``constraints/sve_slice.sdc`` as matching no path::

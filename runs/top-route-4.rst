@@ -33,6 +33,8 @@ The changes are listed below (the plan, sections 5.2, 5.7, 7.1 and 9).
 
 .. image:: top-route-4.png
 
+The picture is of build A (section 2); CI's rebuild stops before the GDS.
+
 1  Trials
 ---------
 
@@ -59,44 +61,59 @@ the flow no longer repairs them.
 2  Results
 ----------
 
-The lines below are from ``6_final_summary.txt``.
+The top was built twice on the same flow, as slice route 6 was: build A on
+the views of slice route 6, build A, and build B from a clean clone at
+commit 2f6d886 by CI's steps, on build B of the slice. Build B's outline is
+865.404 x 440.64 um, because the slice resynthesized under its new DRAM
+budgets came out 0.432 um narrower. The lines below are from build B's
+``6_final_summary.txt``.
 
 ::
 
-    setup_wns_slow_ps    -20.7    hold_wns_slow_ps    23.0    setup_tns_slow_ps   -73.2
-    setup_wns_fast_ps    231.9    hold_wns_fast_ps     1.0    router violations   0
-    shift_phase_spread_ps 40.1    design_area_um2  185848.6
+    setup_wns_slow_ps     -7.6    hold_wns_slow_ps    13.4    setup_tns_slow_ps   -13.9
+    setup_wns_fast_ps    185.7    hold_wns_fast_ps     3.8    router violations   0
+    shift_phase_spread_ps 35.4    design_area_um2  185580.2
 
-The table below compares the route with route 3.
+The table below compares both builds with route 3.
 
-===========================  ===============  ===============
-Figure                       Route 3          Route 4
-===========================  ===============  ===============
-Die                          867.132 x        867.132 x
-                             438.48 um        440.64 um
-Setup WNS at SS              -9.0 ps          -20.7 ps
-Setup TNS at SS              -18.8 ps         -73.2 ps
-Hold WNS at SS / FF          -53.4 / -36.3    +23.0 / +1.0 ps
-Hold cells                   27,032           11,721
-Hold cells on scan inputs    13,256           326
-Hold buffers, share of area  13.84%           10.06%
-DRAM ports with a buffer     0 of 4,436       4,436 of 4,436
-Channel to the top's region  12.15 um         11.88 um
-Shift phase spread           50.4 ps          40.1 ps
-Router violations            0                0
-Design area, slices counted  186,713 um2      185,849 um2
-===========================  ===============  ===============
+===========================  ===============  ===============  ===============
+Figure                       Route 3          Route 4, A       Route 4, B
+===========================  ===============  ===============  ===============
+Die                          867.132 x        867.132 x        865.404 x
+                             438.48 um        440.64 um        440.64 um
+Setup WNS at SS              -9.0 ps          -20.7 ps         -7.6 ps
+Hold WNS at SS / FF          -53.4 / -36.3    +23.0 / +1.0     +13.4 / +3.8
+Hold cells                   27,032           11,721           not counted
+Hold cells on scan inputs    13,256           326              not counted
+Hold buffers, share of area  13.84%           10.06%           9.49%
+DRAM ports with a buffer     0 of 4,436       4,436            4,436
+Channel to the top's region  12.15 um         11.88 um         11.88 um
+Shift phase spread           50.4 ps          40.1 ps          35.4 ps
+Router violations            0                0                0
+Design area, slices counted  186,713 um2      185,849 um2      185,580 um2
+===========================  ===============  ===============  ===============
 
-The own checks on this route and slice route 6 (``make own-checks``) pass
-scan shift, reset state, shift phase spacing (2.458 to 2.531 ns at SS,
-2.482 to 2.522 ns at FF), partitions and shift IR (top 0.930% VDD and
-1.475% VSS at 1.25 times a random-fill shift), and fail flat timing and
-hold buffers::
+The worst setup ends differ between the builds. In A they are the staging
+SRAMs' enables from ``host_rsp_ready`` (-20.7 ps); in B the slices'
+combinational ``dram_rsp_ready`` outputs (-7.6 ps), which the slice clock
+lead of 40 ps leaves on the late side.
 
-    FAIL  func slow: setup met flat (-0.015 ns)
-    FAIL  func fast: hold met flat (-0.006 ns)
-    FAIL  top: hold buffers 10.06% of cell area, under 7%
-    pass  overall: hold buffers 5.22% of cell area, under 7%
+The own checks (``make own-checks``) were run on both builds. On build B
+they pass scan shift, reset state, shift phase spacing (2.477 to 2.536 ns
+at SS, 2.487 to 2.532 ns at FF) and partitions (11.88 um), and fail flat
+timing, hold buffers and shift IR::
+
+    FAIL  func slow: setup met flat (-0.011 ns)
+    FAIL  shift fast: hold met flat (-0.014 ns)
+    FAIL  capture fast: hold met flat (-0.014 ns)
+    FAIL  top: hold buffers 9.49% of cell area, under 7%
+    pass  overall: hold buffers 5.39% of cell area, under 7%
+    FAIL  top VSS: 3.481% at the shift load, at most 1.8%
+
+On build A shift IR passed (top 0.930% VDD and 1.475% VSS), flat timing
+missed by 15 ps of setup and 6 ps of hold at FF in func, and the top's hold
+buffers were 10.06%. The difference in the top's VSS drop between the two
+builds, whose grids are drawn by the same script, is not explained yet.
 
 3  Open
 -------
