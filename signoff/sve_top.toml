@@ -154,12 +154,21 @@ modes  = ["func"]
 reason = "APB reset asserted asynchronously, released through sve_reset_sync"
 
 # With scan_en held at 0 in func no flop loads its scan input, so the scan
-# pins carry nothing, and scan_out is read by the tester in shift alone.
+# pins carry nothing, and scan_out is read by the tester in shift alone. Which
+# register ends a chain at scan_out follows the layout's chain order, so the
+# entry names the port and any register of the other clock before it.
 [[crossing]]
 scheme = "static"
-from   = ["scan_in", "u_apb_bridge.done_data[29]"]
+from   = ["scan_in"]
 modes  = ["func"]
-reason = "scan pins are idle in func, where scan_en holds every flop on its functional input"
+reason = "scan inputs are idle in func, where scan_en holds every flop on its functional input"
+
+[[crossing]]
+scheme = "static"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan_out is read by the tester in shift alone; in func a chain's last register reaches it only through the idle scan path"
 
 # ------------------------------------------------------------------------------
 # Memory-test fault in each other macro kind
