@@ -117,8 +117,10 @@ proc bisect {pins fanout span} {
 
 # Leaves drive the SE pins of one cluster each; each level above drives the
 # buffers below it, until the root net has no more than one fanout's loads.
-# The tree is kept out of the later buffer removal and repair steps, which
-# would otherwise rebuild it from the port.
+# The tree is kept out of the later repair steps, which would otherwise
+# gather its clusters again. Where SCAN_ENABLE_KEEP_LEVELS is set, only that
+# many levels from the leaves are kept, and the levels above, whose nets
+# span up to the whole level, are left to the slew and wire length repair.
 set loads [se_pins $root]
 set tree {}
 set level 0
@@ -154,7 +156,12 @@ while {[llength $loads] > $fanout} {
   incr level
 }
 
-foreach object $tree {
-  $object setDoNotTouch 1
+set keep_levels [expr {[info exists ::env(SCAN_ENABLE_KEEP_LEVELS)] ? $::env(SCAN_ENABLE_KEEP_LEVELS) : $level}]
+foreach {buffer net} $tree {
+  regexp {^scan_enable_tree_([0-9]+)_} [$buffer getName] -> buffer_level
+  if {$buffer_level < $keep_levels} {
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
 }
-puts "Scan: scan enable tree of $buffers buffers in $level levels under [$root getName]"
+puts "Scan: scan enable tree of $buffers buffers in $level levels under [$root getName], [expr {min($keep_levels, $level)}] kept"

@@ -52,6 +52,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/top/pins.tcl
 # Each scan chain runs through one clock gate's registers before the next
 export SCAN_ORDER           = clock_branch
 
+# The scan enable tree keeps its leaves; its upper levels, whose nets cross
+# the die, are repaired for slew like any other net
+export SCAN_ENABLE_KEEP_LEVELS = 1
+
 # After the last global placement the scan enable tree is built again, and
 # the DRAM port buffers go to the middle of the strip under the slices. The
 # top has no register at a DRAM port.

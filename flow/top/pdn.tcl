@@ -24,8 +24,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {5.0 - $width}] -pitch $pitch \
-  -offset $offset
+# Between the bump rows, further M8 pairs every fifth of the bump pitch
+# carry current across the M7 straps: with M8 only under the bumps, current
+# ran up to 25 um along M7 (0.74 ohm/um) and the staging SRAMs dropped 4.9%
+# (top sign-off 2). M8 carries no signal.
+set m8_pitch [expr {$pitch / 5.0}]
+add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {5.0 - $width}] -pitch $m8_pitch \
+  -offset [expr {fmod($offset, $m8_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {5.0 - $width}] -pitch $pitch \
   -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -46,6 +51,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells {sve_slice} -voltage_domains CORE -halo 0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-define_pdn_grid -name srams -macro -cells {fakeram.*} -voltage_domains CORE \
-  -halo "$::env(FLOORPLAN_HALO) $::env(FLOORPLAN_HALO)"
+# An SRAM takes up to 5.5 mW at full rate through its M4 bars. The core
+# grid's M5 and M6 straps, 10.8 um apart, met them at a dozen via stacks a
+# net and dropped 4.9% at the staging SRAMs (top sign-off 1), so each SRAM
+# has its own straps, every 2.16 um on M5 and 4.32 um on M6, which the core
+# grid's M7 straps meet.
+# The core grid's straps run up to the SRAM's edge, so the rails in its halo
+# keep their vias.
+define_pdn_grid -name srams -macro -cells {fakeram.*} -voltage_domains CORE -halo 0
+add_pdn_stripe -grid srams -layer M5 -width 0.12  -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
