@@ -22,6 +22,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.3
+
+# The rails end at the notch up to 10.8 um past the last M5 strap, and
+# dropped 2.0% there (top route 5), so one more M5 pair stands 2.5 um inside
+# the notch's west edge. Denser M5 everywhere took the tracks that the DRAM
+# nets need in the buffer strip (global route overflowed).
+set notch_west [lindex $::env(FLOORPLAN_NOTCH) 0]
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch [expr {$notch_west * 2}] \
+  -offset [expr {$notch_west - 2.5}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 # Between the bump rows, further M8 pairs every fifth of the bump pitch
