@@ -102,10 +102,14 @@ layout-sve_slice: synth-slice
 layout-sve_top: layout-sve_slice
 	$(MAKE) --no-print-directory -f flow/flow.mk route-top
 
-# One whole sign-off run at a time, on the level as it stands
+# One whole sign-off run at a time, on the level as it stands, each with its
+# row in runs/signoff.csv. Five cores kept a top run under about 30 GB;
+# eight ran out of memory (top sign-off 2).
+JUDGE_CORES ?= 5
+
 define judge_level
 judge-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml -j $$(SIGNOFF_CORES)
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(JUDGE_CORES) --record
 endef
 $(foreach level,$(LEVELS),$(eval $(call judge_level,$(level))))
 
