@@ -267,7 +267,8 @@ VDD bumps are those where i + j is even and VSS bumps the others. No bump
 stands over the notch, which leaves 117 bumps (59 VDD, 58 VSS). Under each
 row and column of bumps, M9 and M8 straps run in VDD and VSS pairs 2.5 um
 either side of the bump centre, so every bump lands on a strap of its own
-net. The top's grid pins are on M9. Each slice brings its supply out as M6
+net. Between the bump rows four more M8 pairs stand, every 10 um. The top's
+grid pins are on M9. Each slice brings its supply out as M6
 straps to its edges, where the top's M7 straps meet them.
 
 The requirement allows a static drop of 3% per rail at 1.25 times the worst
@@ -335,18 +336,20 @@ Stage                           State
 Protocol models                 Both run with no error (the models' datasheet, section 1.2)
 Testbench                       Twelve runs, all passing on the RTL and on the design as synthesis reads it
 Synthesis                       Both levels, RTL frozen at commit 905dcc0
-Layout                          Slice route 6 meets setup and hold; top route 4 meets hold and misses
-                                setup by 7.6 ps at the slices' DRAM ready outputs
+Layout                          Slice route 6 meets setup and hold; top route 6 misses setup by 43.4 ps
+                                and hold by 6.0 ps at sign-off (DRAM ready inputs, host ready paths)
 Sign-off, slice                 Whole run on slice route 5 (slice sign-off 2): mutants, IR drop, clock
-                                pin slew and the record fail
-Sign-off, top                   Whole run stopped in its timing audits (top sign-off 1): IR drop at the
-                                staging SRAMs, slack on the host ready paths and scan enable slew fail
-Own checks                      Scan shift, reset state, shift clock spacing and partitions pass; flat
-                                timing, the top's hold buffer area and its shift IR drop fail
+                                pin slew and the record fail; slice route 6 passes the IR group
+Sign-off, top                   Whole run on top route 4 (top sign-off 2): 22 groups pass, DRC and LVS
+                                among them; setup, clock pin slew at TT, shift_clk_out in func and the
+                                levels rule fail; IR drop and scan enable slew open (both mended on
+                                top route 6 in part: 1.85% and 2.28%, slew passes)
+Own checks                      Scan shift, reset state, shift clock spacing, partitions and shift IR
+                                pass; flat timing and the top's hold buffer area fail
 ==============================  ===========================================================================
 
 The open items are listed in ``signoff/pending``. Those that bear on
 integration are the top's static drop at the staging SRAMs next to the
-notch, the hold buffer area of the top, and the flat timing across the
+notch (1.85% and 2.28% against 1.8%), the hold buffer area of the top, and the flat timing across the
 slice boundary, which follows the balance between the slices' clock pins
 and the top's registers.

@@ -805,11 +805,22 @@ times the worst load (slice sign-off 2).
 Layer    Slice                                        Top
 =======  ===========================================  ===========================================
 M1, M2   rails on every row                           rails on every row
-M5       0.12 um pairs, 2.7 um pitch                  0.12 um pairs, 10.8 um pitch
+M5       0.12 um pairs, 2.7 um pitch                  0.12 um pairs, 10.8 um pitch, one more pair
+                                                      2.5 um inside the notch's west edge
 M6       0.288 um pairs, 5.4 um pitch, supply pins    0.288 um pairs, 10.8 um pitch
 M7       none                                         0.544 um pairs, 10.8 um pitch
-M8, M9   none                                         1.6 um pairs under each bump row and column
+M8       none                                         1.6 um pairs, 10 um pitch (under each bump
+                                                      row and four between)
+M9       none                                         1.6 um pairs under each bump column
+SRAMs    M5 straps meet the M4 bars                   M5 0.12 um at 2.16 um, M6 0.288 um at 4.32 um,
+                                                      under the core grid's M7
 =======  ===========================================  ===========================================
+
+The top's grid in this form comes from top routes 5 and 6: with M8 only
+under the bump rows, current into the staging SRAMs ran up to 34 um along
+M7 and dropped 4.95% and 5.12% (top sign-off 2), 1.85% and 2.28% after.
+The buffer strip under the slices starts one row above the die's edge,
+whose rail the DRAM pins keep from any M5 strap.
 
 
 9  Scan

@@ -13,6 +13,9 @@ routed run gives both from its extracted parasitics. Overflow and DRC count
 only after routing. Area is the design area of the level, the top's with its
 four slices counted.
 
+``signoff.csv`` beside this table is written by the sign-off command's
+``--record`` option at the end of each whole run, one row for each figure.
+
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC    Area (um2)
 =====================  ===========  =========  =========  =====  ========  =====  ===========
@@ -34,6 +37,9 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-route-6`_       GDS          0.4        0          5.9    0         0      27,687
 `top-route-4`_         GDS          -7.6       -0.01      3.8    0         0      185,580
 `top-signoff-1`_       sign-off     stopped    n/a        n/a    n/a       n/a    185,849
+`top-signoff-2`_       sign-off     -23.1      n/a        6.4    n/a       0      185,580
+`top-route-5`_         GDS          -56.8      -0.23      5.9    0         0      185,579
+`top-route-6`_         GDS          -39.9      -13.72     0.1    0         0      185,843
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -54,3 +60,6 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-route-6: slice-route-6.rst
 .. _top-route-4: top-route-4.rst
 .. _top-signoff-1: top-signoff-1.rst
+.. _top-signoff-2: top-signoff-2.rst
+.. _top-route-5: top-route-5.rst
+.. _top-route-6: top-route-6.rst
