@@ -136,6 +136,15 @@ if {$functional} {
     # slice keeps hold margin of its own.
     set_input_delay  {*}$core -max 430 $dram_inputs
     set_input_delay  {*}$core -min -50 $dram_inputs
+
+    # dram_req_ready loads every output and skid register of the DRAM port
+    # (about 1,200 enables). At the top its feed and the slices' clock
+    # balance took 43 ps more than the 50 ps above (top route 6 at sign-off),
+    # so the slice keeps its own path from the pin 70 ps shorter. Its early
+    # margin is left to the top's feed, because hold cells that the margin
+    # put on the shared enable path missed that budget by 29 ps.
+    set_input_delay  {*}$core -max 500 [get_ports dram_req_ready]
+    set_input_delay  {*}$core -min 0   [get_ports dram_req_ready]
     set_output_delay {*}$core -max 450 $dram_outputs
     set_output_delay {*}$core -min 0   $dram_outputs
 
