@@ -67,6 +67,7 @@ proc leaf_driver {net} {
   return NULL
 }
 
+set macro_index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -74,6 +75,7 @@ foreach entry $::macro_clock_pins {
   lassign [location $iterm] pin_x pin_y
 
   set best NULL
+  set best_driver NULL
   set best_distance 0
   foreach leaf [tree_leaves $root] {
     lassign $leaf net inversions
@@ -85,18 +87,52 @@ foreach entry $::macro_clock_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $net
+      set best_driver $driver
       set best_distance $distance
     }
   }
 
-  # A net with no tree below it takes its pin back as it was
+  # A net with no tree below it takes its pin back as it was, and a leaf
+  # driven from outside the tree takes the pin itself
   if {$best eq "NULL"} {
-    set best $root
+    $iterm connect $root
+    puts "Clock: $inst_name/$pin_name back on [$root getName]"
+    continue
   }
-  $iterm connect $best
-  puts [format "Clock: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+  if {![is_tree_cell [$best_driver getInst]]} {
+    $iterm connect $best
+    puts "Clock: $inst_name/$pin_name on [$best getName]"
+    continue
+  }
+
+  # The macro gets a buffer of its own, of the leaf driver's cell and fed
+  # from that driver's input. On the leaf itself, an SRAM's clock pin slowed
+  # the edges of the registers beside it to 61 ps at TT, over the 60 ps limit.
+  set driver_inst [$best_driver getInst]
+  set master [$driver_inst getMaster]
+  set buffer [odb::dbInst_create $block $master macro_clock_buf_$macro_index]
+  set net [odb::dbNet_create $block macro_clock_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Beside the pin, outside the macro; the detailed placement after repair
+  # makes the place legal
+  set macro [[$iterm getInst] getBBox]
+  if {abs($pin_x - [$macro xMin]) < abs($pin_x - [$macro xMax])} {
+    set buffer_x [expr {[$macro xMin] - 2 * [$master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + [$master getWidth]}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock: %s/%s on %s (%s), beside the leaf %s %.1f um away" $inst_name $pin_name \
+          [$net getName] [$master getName] [$best getName] \
           [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr macro_index
 }
+global_connect
 
 # ------------------------------------------------------------------------------
 # Constraints against the built tree

@@ -60,9 +60,11 @@ export CLOCK_WIRE_LAYER       = M5
 export CLOCK_HELD_MACROS      = fakeram*
 # LVT buffers and a looser leaf slew keep the tree shallow: every ps of
 # insertion costs 10% of itself in on-chip variation between branches, on
-# setup and on the scan chains' hold alike. 55 ps at SS stays under the
-# 60 ps clock slew limit at the typical corner.
-export CTS_ARGS               = -repair_clock_nets -max_skew 30 -max_slew 55 \
+# setup and on the scan chains' hold alike. The tree builder's slew target
+# reads at the fast corner: a tree built for 55 ps reached 67.92 ps at TT on
+# the extracted wires of its longest leaves (slice sign-off 2), so it is
+# built for 40 ps, to stay under the 60 ps clock slew limit at TT.
+export CTS_ARGS               = -repair_clock_nets -max_skew 30 -max_slew 40 \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # ------------------------------------------------------------------------------
