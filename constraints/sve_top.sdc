@@ -115,6 +115,12 @@ if {$mode eq "func"} {
     set_case_analysis 1 $phase_root(3)
 }
 
+# After the clock tree shift_clk_out has a branch of its own from phase 0's
+# divider output, which the same clear holds at 0 in func
+if {$mode eq "func" && [get_full_name $out_root] ne [get_full_name $phase_root(0)]} {
+    set_case_analysis 0 $out_root
+}
+
 # The core and APB clocks are stopped in shift and capture, so no clock of
 # func reaches a register
 if {$mode in {shift capture}} {
@@ -240,6 +246,15 @@ if {$functional} {
     # as the crossing's value is as idle there as on any other chain, and its
     # hold check goes with the crossing's below.
     set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks apb_clk]
+}
+
+# shift_clk_out is held low in func (see Modes), so no path reaches it. It
+# keeps the scan pins' budget at the core clock, so that every output has a
+# delay in every mode. The flow leaves it out, since there the port is the
+# forwarded shift clock.
+if {$mode eq "func"} {
+    set_output_delay {*}$core -max 100 [get_ports shift_clk_out]
+    set_output_delay {*}$core -min 0   [get_ports shift_clk_out]
 }
 
 # ==============================================================================
