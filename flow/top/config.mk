@@ -77,15 +77,23 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Registers on port paths must lie within 5% of the period of their clock's
 # mean arrival, so the tree's skew is bounded by the router's own option,
-# which the clock tree target passes in
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_SKEW)
+# which the clock tree target passes in. Without a slew target of its own the
+# tree left 44 clock pins at 136.93 ps at TT against the 60 ps limit (top
+# sign-off 2), so it is built for 45 ps, as the slice's is.
+#
+# The tree takes the slice's LVT buffers. On RVT buffers the slices' registers
+# stood 40 ps ahead of the top's at SS but 5 ps behind at FF, so the hold
+# repair turned the dram_req_ready port buffers into delay cells, which then
+# missed setup by 15 ps.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_slew 45 $(PNR_CTS_SKEW) \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Delay cells that bring the slices' registers to the top's mean core_clk
 # arrival, and that match the four shift phases at the slice pins
-export SLICE_CLOCK_CELL       = BUFx4_ASAP7_75t_R
+export SLICE_CLOCK_CELL       = BUFx4_ASAP7_75t_L
 export SLICE_CLOCK_TOLERANCE  = 15
 export SLICE_CLOCK_LEAD       = 40
-export SHIFT_PHASE_CELL       = BUFx4_ASAP7_75t_R
+export SHIFT_PHASE_CELL       = BUFx4_ASAP7_75t_L
 export SHIFT_PHASE_TOLERANCE  = 20
 
 # ------------------------------------------------------------------------------

@@ -30,6 +30,12 @@ foreach net [$block getNets] {
   }
 }
 
+# Each SRAM gets a clock buffer of its own beside its clock pin, of the same
+# cell as the nearest register leaf's driver and fed from that driver's
+# input. Hung on the leaf itself (top route 6), a staging SRAM's clock pin
+# lay 127.5 um from the leaf's driver, so its clock came late and its input
+# paths missed hold, and the hold cells put on them then missed setup.
+set index 0
 foreach entry $::sram_clocks {
   lassign $entry name root
   set iterm [[$block findInst $name] findITerm clk]
@@ -37,6 +43,7 @@ foreach entry $::sram_clocks {
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best {}
+  set best_driver {}
   set best_distance 1e12
   foreach leaf $leaves {
     lassign $leaf net driver
@@ -47,16 +54,42 @@ foreach entry $::sram_clocks {
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
+      set best_driver $driver
       set best_distance $distance
     }
   }
   if {$best eq {}} {
     error "$name/clk: no register leaf behind $root"
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/clk on %s, %.1f um from its driver" $name [$best getName] \
+  set parent [[$best_driver findITerm A] getNet]
+  if {$parent eq "NULL" || $parent eq {}} {
+    error "$name/clk: the leaf driver [$best_driver getName] has no input net"
+  }
+  set buffer [odb::dbInst_create $block [$best_driver getMaster] sram_clock_buf_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Beside the pin, outside the macro: west of a pin on the west edge, else
+  # east. The detailed placement after repair makes the place legal.
+  set macro [[$block findInst $name] getBBox]
+  set width [[$best_driver getMaster] getWidth]
+  if {abs($x - [$macro xMin]) < abs($x - [$macro xMax])} {
+    set buffer_x [expr {[$macro xMin] - 2 * $width}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + $width}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  lassign [$best_driver getLocation] driver_x driver_y
+  puts [format "Clock tree: %s/clk on %s (%s) from %s, whose leaf driver stands %.1f um from the pin" \
+          $name [$net getName] [[$best_driver getMaster] getName] [$parent getName] \
           [expr {$best_distance / double($unit)}]]
+  incr index
 }
+global_connect
 
 # ------------------------------------------------------------------------------
 # Constraints after the tree
@@ -91,11 +124,14 @@ estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_unrepaired.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_unrepaired.sdc
 
-# Most hold repairs are scan hops between gated branches of the tree. The
-# kit's delay cells (HB*xp67), which the platform bars with every other
+# The kit's delay cells (HB*xp67), which the platform bars with every other
 # fractional drive, give several times a buffer's delay for its area, so the
-# RVT ones are freed for this repair, and the share of buffers is raised.
+# RVT ones are freed for the hold repair, and the share of buffers is raised.
+# Setup is repaired first with them still barred: freed for both, they also
+# took the place of 8,393 port and repair buffers, which then counted as
+# hold cells.
+repair_timing_helper -setup -max_buffer_percent 40
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
