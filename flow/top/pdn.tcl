@@ -69,6 +69,10 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name srams -macro -cells {fakeram.*} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid srams -layer M5 -width 0.12  -spacing 0.96 -pitch 2.16 -offset 0.54
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
+# Over the SRAMs the M7 straps stand every 5.4 um: at 10.8 um the staging
+# SRAMs still dropped 1.85% (VDD) and 2.28% (VSS) against 1.8% (top route 6).
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}
