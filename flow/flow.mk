@@ -62,4 +62,20 @@ orfs-slice:
 orfs-top:
 	$(call orfs,top,TOP) ABSTRACT_DIR=$(ABSTRACT_DIR) $(STAGE)
 
+# ------------------------------------------------------------------------------
+# Clock pin slews at TT on the routed levels
+# ------------------------------------------------------------------------------
+
+.PHONY: clock-slew-slice clock-slew-top
+clock-slew-slice:
+	KIT_LIB_DIR=$(KIT_LIB_DIR) BLOCK_VIEWS= NETLIST=$(SLICE_RESULTS)/6_final.v SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  DESIGN=sve_slice CONSTRAINTS=$(SLICE_SDC) $(STA) -no_splash -exit $(FLOW_DIR)/clock_slew.tcl
+
+clock-slew-top:
+	KIT_LIB_DIR=$(KIT_LIB_DIR) BLOCK_VIEWS=$(ABSTRACT_DIR)/sve_slice_typical.lib \
+	  NETLIST=$(TOP_RESULTS)/6_final.v SPEF=$(TOP_RESULTS)/6_final.spef \
+	  DESIGN=sve_top CONSTRAINTS=$(TOP_SDC) $(STA) -no_splash -exit $(FLOW_DIR)/clock_slew.tcl
+
+
 .DEFAULT_GOAL := $(FLOW_OUTER_GOAL)
+
