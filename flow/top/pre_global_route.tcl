@@ -1,16 +1,19 @@
 # ==============================================================================
-# pre_global_route.tcl : RVT delay cells kept free for hold repair
+# pre_global_route.tcl : RVT delay cells kept for the hold repair
 # ==============================================================================
 
-# The global route step bars DONT_USE_CELLS again before its own repair. The
-# list is written out cell by cell here, without the RVT delay cells that the
-# hold repair after the tree uses.
-set barred {}
-foreach cell [get_lib_cells $::env(DONT_USE_CELLS)] {
-  set name [get_name $cell]
-  if {![string match HB*xp67_ASAP7_75t_R $name] && $name ni $barred} {
-    lappend barred $name
+# The stage's repair sizes and buffers with the delay cells still barred, so
+# that only its hold repair places them. Freed for the whole repair, they
+# also took the place of 1,664 slew and setup buffers, which then counted as
+# hold cells (top route 7).
+set ::delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+if {[info commands stock_repair_timing_helper] eq ""} {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc repair_timing_helper {args} {
+    stock_repair_timing_helper -setup {*}$args
+    unset_dont_use $::delay_cells
+    stock_repair_timing_helper -hold {*}$args
+    set_dont_use $::delay_cells
   }
 }
-set ::env(DONT_USE_CELLS) $barred
-puts "Global route: [llength $barred] cells barred, RVT delay cells free"
+puts "Global route: [llength $::delay_cells] RVT delay cells freed for the hold repair only"
