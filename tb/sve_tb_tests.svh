@@ -957,11 +957,11 @@
       for (int pass = 0; pass < 2; pass++) begin
         if (pass == 1)
           for (int slice = 0; slice < CHANNELS; slice++) begin
-            foreach (heads[slice][index])
+            for (int index = 0; index < heads[slice].size(); index++)
               heads[slice][index] = inverted_line(heads[slice][index]);
-            foreach (fillers[slice][index])
+            for (int index = 0; index < fillers[slice].size(); index++)
               fillers[slice][index] = inverted_line(fillers[slice][index]);
-            foreach (evictors[slice][index])
+            for (int index = 0; index < evictors[slice].size(); index++)
               evictors[slice][index] = inverted_line(evictors[slice][index]);
             lasts[slice] = inverted_line(lasts[slice]);
           end
@@ -986,7 +986,7 @@
         wait_drained_queue();
         wait_cycles(300);
         for (int slice = 0; slice < CHANNELS; slice++)
-          foreach (evictors[slice][index])
+          for (int index = 0; index < evictors[slice].size(); index++)
             push(1'b1, 1'b0, evictors[slice][index], 0);
         wait_drained_queue();
         wait_cycles(600);
