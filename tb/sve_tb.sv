@@ -180,6 +180,7 @@ module sve_tb;
     ) u_dram (
       .clock     (core_clk),
       .reset_n   (core_rst_n),
+      .test_mode (test_mode),
       .req_valid (dram_req_valid[channel]),
       .req_ready (dram_req_ready[channel]),
       .req_write (dram_req_write[channel]),

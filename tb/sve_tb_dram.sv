@@ -9,6 +9,7 @@ module sve_tb_dram
 ) (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         test_mode,
   input  logic         req_valid,
   output logic         req_ready,
   input  logic         req_write,
@@ -40,6 +41,7 @@ module sve_tb_dram
   int         tags_generation;
   int         reset_edges;
   int         high_edges;
+  bit         reset_acted;
   sve_random  random;
   bit         trace;
 
@@ -65,6 +67,7 @@ module sve_tb_dram
     tags_generation = 0;
     reset_edges     = 0;
     high_edges      = 0;
+    reset_acted     = 1'b0;
     trace           = $test$plusargs("dram_trace");
     req_ready       = 1'b0;
     rsp_valid       = 1'b0;
@@ -114,6 +117,8 @@ module sve_tb_dram
       reset_edges = 0;
       high_edges++;
     end
+    if (reset_edges >= 2)
+      reset_acted = 1'b1;
 
     // ---- Ports closed in reset ----------------------------------------------
     if (reset_edges >= 2) begin
@@ -121,6 +126,18 @@ module sve_tb_dram
         fail($sformatf("dram%0d_req_valid high in core reset", CHANNEL));
       if (rsp_ready !== 1'b0)
         fail($sformatf("dram%0d_rsp_ready high in core reset", CHANNEL));
+    end
+
+    // ---- Port opened behind both synchronizers ------------------------------
+    // The top's synchronizer and then the slice's each release after two
+    // edges, so the ready is low at the first four rising edges after the
+    // reset rises and high from the fifth. Test mode bypasses both.
+    if (reset_acted && reset_n && !test_mode) begin
+      if (high_edges <= 4 && rsp_ready !== 1'b0)
+        fail($sformatf("dram%0d_rsp_ready high at rising edge %0d after core_rst_n rose, before the slice left reset",
+                       CHANNEL, high_edges));
+      if (high_edges == 5 && rsp_ready !== 1'b1)
+        fail($sformatf("dram%0d_rsp_ready low at rising edge 5 after core_rst_n rose", CHANNEL));
     end
 
     // ---- Response handshake ---------------------------------------------------
