@@ -223,6 +223,37 @@ module sve_tb;
   always @(negedge core_clk)
     cycle = cycle + 1;
 
+  // ---- Shift clock edges ----------------------------------------------------
+  // Rising edges of test_clk are counted from the rise of test_mode, and
+  // shift_clk k rises at edge k + 1 and every fourth edge after it
+  int      test_edges                = 0;
+  realtime shift_rise    [CHANNELS] = '{default: 0.0};
+  bit      shift_watch               = 1'b0;
+  int      shift_changes [CHANNELS] = '{default: 0};
+
+  always @(posedge test_clk) begin
+    if (!test_mode)
+      test_edges = 0;
+    else
+      test_edges++;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (test_edges > channel && (test_edges - 1 - channel) % 4 == 0)
+        shift_rise[channel] = $realtime;
+  end
+
+  // In test mode every register of slice k runs on shift_clk k, so its DRAM
+  // request outputs change only at that clock's rising edges
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_shift_watch
+    always @(dram_req_valid[channel] or dram_req_addr[channel] or dram_req_tag[channel]) begin
+      if (shift_watch) begin
+        if ($realtime - shift_rise[channel] > 0.001)
+          fail($sformatf("dram%0d request outputs changed in test mode %0.3f ns after the last rise of shift_clk%0d",
+                         channel, $realtime - shift_rise[channel], channel));
+        shift_changes[channel]++;
+      end
+    end
+  end
+
   // ==========================================================================
   // Bench state
   // ==========================================================================

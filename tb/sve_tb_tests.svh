@@ -339,6 +339,54 @@
     end
   endtask
 
+  // Initialization carried on in test mode while core_clk still runs. Both
+  // clocks of each slice run, so each slice's bucket writes show which one
+  // its registers follow. The engine is reset afterwards.
+  task automatic init_in_test_mode();
+    longint issued[CHANNELS];
+    bit     started;
+
+    power_up_resets();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      issued[channel] = dram_requests[channel];
+    manual_init_start();
+    started = 1'b0;
+    for (int count = 0; count < 500 && !started; count++) begin
+      wait_cycles(4);
+      started = 1'b1;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (dram_requests[channel] < issued[channel] + 8)
+          started = 1'b0;
+    end
+    if (!started)
+      fail("no bucket writes after INIT_START");
+
+    // test_mode rises while core_clk is high, so no clock of a slice rises
+    @(posedge core_clk);
+    #(core_period_ns * 0.25);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      shift_changes[channel] = 0;
+    shift_watch = 1'b1;
+    test_mode   = 1'b1;
+    repeat (24) @(posedge test_clk);
+    #0.1;
+    shift_watch = 1'b0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (shift_changes[channel] < 3)
+        fail($sformatf("dram%0d request outputs changed %0d times in six shift_clk%0d periods of test mode",
+                       channel, shift_changes[channel], channel));
+
+    // Resets first, then the shift clocks stop before test mode ends
+    core_rst_n = 1'b0;
+    apb_rst_n  = 1'b0;
+    on_core_reset();
+    test_clock_on = 1'b0;
+    repeat (4) #(TEST_PERIOD_NS);
+    test_mode = 1'b0;
+    #(TEST_PERIOD_NS);
+    test_clock_on = 1'b1;
+  endtask
+
   // ==========================================================================
   // workload: throughput at one request per cycle, then the worst load
   // ==========================================================================
@@ -1651,6 +1699,7 @@
     core_rst_n = 1'b0;
     apb_rst_n  = 1'b0;
     check_shift_clock();
+    init_in_test_mode();
 
     // ---- Before the first initialization
     power_up_resets();
