@@ -75,6 +75,25 @@
     return inverted;
   endfunction
 
+  // Fresh line of a set whose bucket holds no other line that the bench has
+  // used in the slice, so that only this line's write-back fetches it
+  function automatic logic [31:0] lone_line(input int region, input int slice, input int set);
+    bit          used[int];
+    logic [31:0] line;
+    foreach (touched[other])
+      if (line_slice(other) == slice)
+        used[line_bucket(other, table_size)] = 1'b1;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      line = make_line(region, slice, set, random.below(1 << 18));
+      if (!touched.exists(line) && !used.exists(line_bucket(line, table_size))) begin
+        touched[line] = 1'b1;
+        return line;
+      end
+    end
+    fail("no line left whose bucket holds no other line");
+    return '0;
+  endfunction
+
   // Hold the responses to reads of one address of a channel until released
   task automatic hold_reads(input int channel, input logic [31:0] address);
     dram_setting[channel].hold_address = address;
@@ -1047,6 +1066,68 @@
         checkpoint("victim buffer full");
       end
     end
+
+    // ---- A line fetched back clean from its bucket and rewritten after an
+    // open. The rewrite logs it and makes its entry dirty, so its next
+    // eviction writes it back and a snapshot read finds the copy there.
+    begin
+      logic [31:0] rewritten[CHANNELS];
+      int          sets[CHANNELS];
+      int          buckets[CHANNELS];
+      open_region(5);
+      for (int slice = 0; slice < CHANNELS; slice++) begin
+        sets[slice]      = random.below(INDEX_SETS);
+        rewritten[slice] = lone_line(5, slice, sets[slice]);
+        buckets[slice]   = line_bucket(rewritten[slice], table_size);
+        push(1'b1, 1'b0, rewritten[slice], 0);
+      end
+      wait_quiet();
+      evict_by_first_writes(5, sets, buckets, "logged in this epoch");
+
+      // A miss whose bucket holds a current entry inserts it clean
+      foreach (rewritten[slice])
+        push(1'b1, 1'b0, rewritten[slice], 0);
+      wait_quiet();
+      open_region(5);
+      foreach (rewritten[slice])
+        push(1'b1, 1'b0, rewritten[slice], 0);
+      wait_quiet();
+      evict_by_first_writes(5, sets, buckets, "rewritten after an open");
+      all_lines.delete();
+      foreach (rewritten[slice])
+        all_lines.push_back(rewritten[slice]);
+      read_back(all_lines, 1'b1);
+      checkpoint("clean entry rewritten after an open");
+    end
+  endtask
+
+  // First writes into one set of every slice until the bucket of the line
+  // cached there is fetched, which only that line's write-back does. A fill
+  // takes its way when its bucket returns, about one round trip later.
+  task automatic evict_by_first_writes(input int region, input int sets[CHANNELS], input int buckets[CHANNELS],
+                                       input string what);
+    bit waiting;
+    for (int slice = 0; slice < CHANNELS; slice++)
+      hold_reads(slice, BUCKET_BASE + 32'(buckets[slice]));
+    for (int count = 0; count < 12; count++) begin
+      waiting = 1'b0;
+      for (int slice = 0; slice < CHANNELS; slice++)
+        if (!dram_hold_seen[slice]) begin
+          push(1'b1, 1'b0, line_by_bucket(region, slice, sets[slice], buckets[slice], 1'b0), 0);
+          waiting = 1'b1;
+        end
+      if (!waiting)
+        break;
+      wait_drained(5000);
+      wait_cycles(250);
+    end
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      if (!dram_hold_seen[slice])
+        fail($sformatf("channel %0d: no write-back of bucket %0h, whose line was %s, after 12 first writes into set %0d",
+                       slice, buckets[slice], what, sets[slice]));
+      release_reads(slice);
+    end
+    wait_quiet();
   endtask
 
   // ==========================================================================
