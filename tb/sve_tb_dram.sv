@@ -180,6 +180,8 @@ module sve_tb_dram
         open_tags[int'(req_tag)] = 1'b1;
         if (req_addr == dram_setting[CHANNEL].hold_address && cycle < dram_setting[CHANNEL].hold_until)
           dram_hold_seen[CHANNEL] = 1'b1;
+        if (dram_watch[CHANNEL].exists(req_addr))
+          dram_watch[CHANNEL][req_addr] = 1'b1;
         entry.tag        = req_tag;
         entry.address    = req_addr;
         entry.generation = generation;

@@ -771,6 +771,9 @@ package sve_tb_pkg;
   longint dram_refused_since[CHANNELS];
   bit     dram_hold_seen[CHANNELS];
 
+  // Addresses whose next read a test waits for
+  bit     dram_watch[CHANNELS][logic [31:0]];
+
   function automatic string dram_state();
     string text;
     text = "";

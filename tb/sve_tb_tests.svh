@@ -94,6 +94,23 @@
     return '0;
   endfunction
 
+  // Index set of a slice to which no line that the bench has used maps, so
+  // every way of it is still invalid
+  function automatic int unused_set(input int slice);
+    bit used[int];
+    int set;
+    foreach (touched[line])
+      if (line_slice(line) == slice)
+        used[line_set(line)] = 1'b1;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      set = random.below(INDEX_SETS);
+      if (!used.exists(set))
+        return set;
+    end
+    fail($sformatf("channel %0d: no index set left unused", slice));
+    return 0;
+  endfunction
+
   // Hold the responses to reads of one address of a channel until released
   task automatic hold_reads(input int channel, input logic [31:0] address);
     dram_setting[channel].hold_address = address;
@@ -1067,53 +1084,56 @@
       end
     end
 
-    // ---- A line fetched back clean from its bucket and rewritten after an
-    // open. The rewrite logs it and makes its entry dirty, so its next
-    // eviction writes it back and a snapshot read finds the copy there.
+    // ---- Lines fetched back clean from their buckets and rewritten after
+    // an open, four in an unused set so that one fills each way. A rewrite
+    // logs its line and makes the entry dirty, so the next eviction writes
+    // it back and a snapshot read finds the copy in the bucket.
     begin
-      logic [31:0] rewritten[CHANNELS];
+      logic [31:0] rewritten[CHANNELS][$];
       int          sets[CHANNELS];
-      int          buckets[CHANNELS];
       open_region(5);
+      all_lines.delete();
       for (int slice = 0; slice < CHANNELS; slice++) begin
-        sets[slice]      = random.below(INDEX_SETS);
-        rewritten[slice] = lone_line(5, slice, sets[slice]);
-        buckets[slice]   = line_bucket(rewritten[slice], table_size);
-        push(1'b1, 1'b0, rewritten[slice], 0);
+        sets[slice] = unused_set(slice);
+        for (int way = 0; way < 4; way++) begin
+          rewritten[slice].push_back(lone_line(5, slice, sets[slice]));
+          all_lines.push_back(rewritten[slice][way]);
+        end
       end
+      foreach (all_lines[index])
+        push(1'b1, 1'b0, all_lines[index], 0);
       wait_quiet();
-      evict_by_first_writes(5, sets, buckets, "logged in this epoch");
+      evict_by_first_writes(5, sets, rewritten, "logged in this epoch");
 
       // A miss whose bucket holds a current entry inserts it clean
-      foreach (rewritten[slice])
-        push(1'b1, 1'b0, rewritten[slice], 0);
+      foreach (all_lines[index])
+        push(1'b1, 1'b0, all_lines[index], 0);
       wait_quiet();
       open_region(5);
-      foreach (rewritten[slice])
-        push(1'b1, 1'b0, rewritten[slice], 0);
+      foreach (all_lines[index])
+        push(1'b1, 1'b0, all_lines[index], 0);
       wait_quiet();
-      evict_by_first_writes(5, sets, buckets, "rewritten after an open");
-      all_lines.delete();
-      foreach (rewritten[slice])
-        all_lines.push_back(rewritten[slice]);
+      evict_by_first_writes(5, sets, rewritten, "rewritten after an open");
       read_back(all_lines, 1'b1);
-      checkpoint("clean entry rewritten after an open");
+      checkpoint("clean entries rewritten after an open");
     end
   endtask
 
-  // First writes into one set of every slice until the bucket of the line
+  // First writes into one set of every slice until the bucket of each line
   // cached there is fetched, which only that line's write-back does. A fill
   // takes its way when its bucket returns, about one round trip later.
-  task automatic evict_by_first_writes(input int region, input int sets[CHANNELS], input int buckets[CHANNELS],
+  task automatic evict_by_first_writes(input int region, input int sets[CHANNELS], input logic [31:0] lines[CHANNELS][$],
                                        input string what);
-    bit waiting;
+    logic [31:0] address;
+    bit          waiting;
     for (int slice = 0; slice < CHANNELS; slice++)
-      hold_reads(slice, BUCKET_BASE + 32'(buckets[slice]));
-    for (int count = 0; count < 12; count++) begin
+      for (int index = 0; index < lines[slice].size(); index++)
+        dram_watch[slice][BUCKET_BASE + 32'(line_bucket(lines[slice][index], table_size))] = 1'b0;
+    for (int round = 0; round < 16; round++) begin
       waiting = 1'b0;
       for (int slice = 0; slice < CHANNELS; slice++)
-        if (!dram_hold_seen[slice]) begin
-          push(1'b1, 1'b0, line_by_bucket(region, slice, sets[slice], buckets[slice], 1'b0), 0);
+        if (!all_fetched(slice)) begin
+          push(1'b1, 1'b0, lone_line(region, slice, sets[slice]), 0);
           waiting = 1'b1;
         end
       if (!waiting)
@@ -1121,14 +1141,26 @@
       wait_drained(5000);
       wait_cycles(250);
     end
-    for (int slice = 0; slice < CHANNELS; slice++) begin
-      if (!dram_hold_seen[slice])
-        fail($sformatf("channel %0d: no write-back of bucket %0h, whose line was %s, after 12 first writes into set %0d",
-                       slice, buckets[slice], what, sets[slice]));
-      release_reads(slice);
-    end
+    for (int slice = 0; slice < CHANNELS; slice++)
+      for (int index = 0; index < lines[slice].size(); index++) begin
+        address = BUCKET_BASE + 32'(line_bucket(lines[slice][index], table_size));
+        if (!dram_watch[slice][address])
+          fail($sformatf("channel %0d: no write-back of line %0h, %s, after 16 first writes into set %0d",
+                         slice, lines[slice][index], what, sets[slice]));
+      end
+    for (int slice = 0; slice < CHANNELS; slice++)
+      dram_watch[slice].delete();
     wait_quiet();
   endtask
+
+  function automatic bit all_fetched(input int slice);
+    bit watched[logic [31:0]];
+    watched = dram_watch[slice];
+    foreach (watched[address])
+      if (!watched[address])
+        return 1'b0;
+    return 1'b1;
+  endfunction
 
   // ==========================================================================
   // limits: register rules, full bucket, epoch wrap, free list
