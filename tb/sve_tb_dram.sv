@@ -166,6 +166,10 @@ module sve_tb_dram
     if (req_valid === 1'b1 && req_ready) begin
       if (!reset_n)
         fail($sformatf("dram%0d request taken in core reset", CHANNEL));
+      // The slice reads back only bits 23, 22 and 15 to 0 of a returned tag,
+      // which loses nothing only while every tag it issues has 21 to 16 at zero
+      if (req_tag[21:16] !== 6'd0)
+        fail($sformatf("dram%0d %s tag %06h has bits 21 to 16 set", CHANNEL, req_write ? "write" : "read", req_tag));
       dram_requests[CHANNEL]++;
       dram_last_request[CHANNEL] = cycle;
       if (trace)
