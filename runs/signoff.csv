@@ -1,4 +1,24 @@
 name,figure,value
+sve_slice,bench_hit_latency_cycles,7
+sve_slice,bench_host_requests_per_cycle,1
+sve_slice,bench_slice_first_writes_per_cycle,0.123
+sve_slice,bench_slice_lines_per_cycle,0.697
+sve_slice,bench_worst_load_dram_requests_per_cycle,0.62
+sve_slice,bench_worst_load_end_ns,15800.8
+sve_slice,bench_worst_load_start_ns,13896.8
+sve_slice,cell_area_um2,21049.1
+sve_slice,core_area_um2,41133.8
+sve_slice,die_area_um2,42014.7
+sve_slice,excepted_endpoints,4
+sve_slice,exceptions,11
+sve_slice,hold_slack_ns,0.004628
+sve_slice,max_delays_ns,0.476
+sve_slice,period_ns,0.952
+sve_slice,power_mw,72.9071
+sve_slice,setup_slack_ns,0.004027
+sve_slice,synth_cells,106190
+sve_slice,timed_endpoints,186689
+sve_slice,wire_length_um,1.27641e+06
 sve_top,bench_hit_latency_cycles,7
 sve_top,bench_host_requests_per_cycle,1
 sve_top,bench_slice_first_writes_per_cycle,0.123
