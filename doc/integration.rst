@@ -336,20 +336,19 @@ Stage                           State
 Protocol models                 Both run with no error (the models' datasheet, section 1.2)
 Testbench                       Twelve runs, all passing on the RTL and on the design as synthesis reads it
 Synthesis                       Both levels, RTL frozen at commit 905dcc0
-Layout                          Slice route 6 meets setup and hold; top route 6 misses setup by 43.4 ps
-                                and hold by 6.0 ps at sign-off (DRAM ready inputs, host ready paths)
-Sign-off, slice                 Whole run on slice route 5 (slice sign-off 2): mutants, IR drop, clock
-                                pin slew and the record fail; slice route 6 passes the IR group
-Sign-off, top                   Whole run on top route 4 (top sign-off 2): 22 groups pass, DRC and LVS
-                                among them; setup, clock pin slew at TT, shift_clk_out in func and the
-                                levels rule fail; IR drop and scan enable slew open (both mended on
-                                top route 6 in part: 1.85% and 2.28%, slew passes)
-Own checks                      Scan shift, reset state, shift clock spacing, partitions and shift IR
-                                pass; flat timing and the top's hold buffer area fail
+Layout                          Slice route 7 meets setup and hold; top route 7 misses setup by 4.7 ps
+                                at one slice input and the slew limit by 1.2 ps at two hold cells at
+                                sign-off
+Sign-off, slice                 Whole run on slice route 7 (slice sign-off 3): open only on mutants (22 of
+                                30); 26 of 30 with the later bench, judged by the mutant group alone
+Sign-off, top                   Whole run on top route 4 (top sign-off 2); top route 7 judged by the
+                                slack, electrical and IR groups (drop 1.92% and 2.15% against 1.8%)
+Own checks                      Scan shift, reset state, shift clock spacing, cell mix, partitions and
+                                shift IR pass; flat timing misses setup in func by under 0.5 ps
 ==============================  ===========================================================================
 
 The open items are listed in ``signoff/pending``. Those that bear on
 integration are the top's static drop at the staging SRAMs next to the
-notch (1.85% and 2.28% against 1.8%), the hold buffer area of the top, and the flat timing across the
-slice boundary, which follows the balance between the slices' clock pins
-and the top's registers.
+notch (1.92% and 2.15% against 1.8%) and the flat timing across the slice
+boundary, which follows the balance between the slices' clock pins and the
+top's registers.

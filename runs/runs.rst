@@ -40,6 +40,9 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `top-signoff-2`_       sign-off     -23.1      n/a        6.4    n/a       0      185,580
 `top-route-5`_         GDS          -56.8      -0.23      5.9    0         0      185,579
 `top-route-6`_         GDS          -39.9      -13.72     0.1    0         0      185,843
+`slice-route-7`_       GDS          3.3        0          5.1    0         0      27,460
+`slice-signoff-3`_     sign-off     see run    n/a        n/a    n/a       0      27,460
+`top-route-7`_         GDS          1.3        0          5.5    0         0      185,046
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -63,3 +66,6 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _top-signoff-2: top-signoff-2.rst
 .. _top-route-5: top-route-5.rst
 .. _top-route-6: top-route-6.rst
+.. _slice-route-7: slice-route-7.rst
+.. _slice-signoff-3: slice-signoff-3.rst
+.. _top-route-7: top-route-7.rst
