@@ -813,12 +813,14 @@ M8       none                                         1.6 um pairs, 10 um pitch 
                                                       row and four between)
 M9       none                                         1.6 um pairs under each bump column
 SRAMs    M5 straps meet the M4 bars                   M5 0.12 um at 2.16 um, M6 0.288 um at 4.32 um,
-                                                      under the core grid's M7
+                                                      M7 0.544 um pairs at 5.4 um
 =======  ===========================================  ===========================================
 
 The top's grid in this form comes from top routes 5 and 6: with M8 only
 under the bump rows, current into the staging SRAMs ran up to 34 um along
 M7 and dropped 4.95% and 5.12% (top sign-off 2), 1.85% and 2.28% after.
+Denser M7 over the SRAMs (top route 7) gave 1.92% and 2.15%: the cells in
+the corner beside the notch, which has no grid, drop about as much.
 The buffer strip under the slices starts one row above the die's edge,
 whose rail the DRAM pins keep from any M5 strap.
 
