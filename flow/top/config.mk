@@ -102,8 +102,15 @@ export SHIFT_PHASE_TOLERANCE  = 20
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/top/pre_global_route.tcl
 
-# Setup and hold are repaired once more on the extracted wires
+# Setup and hold are repaired once more on the extracted wires. Sign-off's
+# extraction read the long nets into the slices about 3% slower than the
+# flow's, so a north input of u_slice3 that met setup by 14.6 ps here missed
+# by 4.7 ps there, and two hold cells at 304 ps and 313 ps read 321 ps against
+# the 320 ps limit (top route 7). Setup is repaired to 20 ps and slew to 10%
+# under the limit.
 export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/tools/routed_repair.tcl
+export ROUTED_SETUP_MARGIN    = 20
+export ROUTED_SLEW_MARGIN     = 10
 
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 0
