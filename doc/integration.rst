@@ -264,11 +264,11 @@ clock tree is built, and is not yet measured.
 The block has one supply domain. The top's grid takes VDD and VSS from bumps
 on a 50 um grid over the block, with centres at (25 + 50 i, 25 + 50 j) um.
 VDD bumps are those where i + j is even and VSS bumps the others. No bump
-stands over the notch, which leaves 117 bumps (59 VDD, 58 VSS). Under each
-row and column of bumps, M9 and M8 straps run in VDD and VSS pairs 2.5 um
-either side of the bump centre, so every bump lands on a strap of its own
-net. Between the bump rows four more M8 pairs stand, every 10 um. The top's
-grid pins are on M9. Each slice brings its supply out as M6
+stands over the notch, which leaves 117 bumps (59 VDD, 58 VSS). M8 and M9
+are meshes of 1.4 um straps, VDD and VSS in turn every 2.5 um, with VDD
+straps on the bump centres' 5 um grid. A 16 um bump pad therefore covers
+three straps of its own net (VDD) or two (VSS). The top's grid pins are on
+M9. Each slice brings its supply out as M6
 straps to its edges, where the top's M7 straps meet them.
 
 The requirement allows a static drop of 3% per rail at 1.25 times the worst

@@ -809,9 +809,10 @@ M5       0.12 um pairs, 2.7 um pitch                  0.12 um pairs, 10.8 um pit
                                                       2.5 um inside the notch's west edge
 M6       0.288 um pairs, 5.4 um pitch, supply pins    0.288 um pairs, 10.8 um pitch
 M7       none                                         0.544 um pairs, 10.8 um pitch
-M8       none                                         1.6 um pairs, 10 um pitch (under each bump
-                                                      row and four between)
-M9       none                                         1.6 um pairs under each bump column
+M8       none                                         1.4 um straps, VDD and VSS in turn, 2.5 um
+                                                      apart
+M9       none                                         1.4 um straps, VDD and VSS in turn, 2.5 um
+                                                      apart, fed at the bumps
 SRAMs    M5 straps meet the M4 bars                   M5 0.12 um at 2.16 um, M6 0.288 um at 4.32 um,
                                                       M7 0.544 um pairs at 5.4 um
 =======  ===========================================  ===========================================
@@ -820,7 +821,11 @@ The top's grid in this form comes from top routes 5 and 6: with M8 only
 under the bump rows, current into the staging SRAMs ran up to 34 um along
 M7 and dropped 4.95% and 5.12% (top sign-off 2), 1.85% and 2.28% after.
 Denser M7 over the SRAMs (top route 7) gave 1.92% and 2.15%: the cells in
-the corner beside the notch, which has no grid, drop about as much.
+the corner beside the notch, which has no grid, dropped about as much,
+because the staging SRAMs' 17 mW spread from the bumps over M8 and M9, at
+0.4 ohm a square as resistive as the layers below. M9 straps every 10 um in
+place of 50 um gave 1.60% and 1.86%, and the present mesh, whose straps
+cover 56% of M8 and of M9, gives 0.93% and 1.17% (top route 8).
 The buffer strip under the slices starts one row above the die's edge,
 whose rail the DRAM pins keep from any M5 strap.
 

@@ -11,11 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# M8 and M9 run in VDD and VSS pairs under each row and column of bumps, so a
-# bump of either net lands on a strap of its own net: the pair's straps sit
-# 2.5 um either side of the bump centre, under its pad.
+# M8 and M9 are meshes of VDD and VSS straps in turn, 2.5 um apart, so that
+# every bump's pad covers straps of its own net
 set pitch  $::env(FLOORPLAN_BUMP_PITCH)
-set width  1.6
 set offset [expr {$pitch / 2 - 2.5}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -32,15 +30,20 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch [expr {$n
   -offset [expr {$notch_west - 2.5}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-# Between the bump rows, further M8 pairs every fifth of the bump pitch
-# carry current across the M7 straps: with M8 only under the bumps, current
-# ran up to 25 um along M7 (0.74 ohm/um) and the staging SRAMs dropped 4.9%
-# (top sign-off 2). M8 carries no signal.
-set m8_pitch [expr {$pitch / 5.0}]
-add_pdn_stripe -grid core -layer M8 -width $width -spacing [expr {5.0 - $width}] -pitch $m8_pitch \
-  -offset [expr {fmod($offset, $m8_pitch)}]
-add_pdn_stripe -grid core -layer M9 -width $width -spacing [expr {5.0 - $width}] -pitch $pitch \
-  -offset $offset
+# The staging SRAMs draw 17 mW in the corner beside the notch, and their
+# current spreads from the bumps over M8 and M9, whose sheet resistance
+# (0.4 ohm a square) is that of the layers below. With 1.6 um straps every
+# 10 um on M8 and every 50 um on M9 that corner dropped 1.92% and 2.15%
+# (top route 7), and with M9 at 10 um, 1.60% and 1.86% (top route 8, build B). The
+# straps are 1.4 um wide with 1.1 um between them, inside the kit's 2 um
+# width limit and its 1 um spacing between wide straps. M8 and M9 carry no
+# signal.
+set mesh_pitch [expr {$pitch / 10.0}]
+set width      1.4
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$mesh_pitch / 2 - $width}] \
+    -pitch $mesh_pitch -offset [expr {fmod($offset, $mesh_pitch)}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
