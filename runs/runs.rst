@@ -43,6 +43,7 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-route-7`_       GDS          3.3        0          5.1    0         0      27,460
 `slice-signoff-3`_     sign-off     see run    n/a        n/a    n/a       0      27,460
 `top-route-7`_         GDS          1.3        0          5.5    0         0      185,046
+`top-route-8`_         GDS          0.8        0          6.5    0         0      185,496
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -69,3 +70,4 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-route-7: slice-route-7.rst
 .. _slice-signoff-3: slice-signoff-3.rst
 .. _top-route-7: top-route-7.rst
+.. _top-route-8: top-route-8.rst
