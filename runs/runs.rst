@@ -44,6 +44,7 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-signoff-3`_     sign-off     see run    n/a        n/a    n/a       0      27,460
 `top-route-7`_         GDS          1.3        0          5.5    0         0      185,046
 `top-route-8`_         GDS          0.8        0          6.5    0         0      185,496
+`slice-signoff-4`_     sign-off     4.0        0          4.6    n/a       0      27,460
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -71,3 +72,4 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-signoff-3: slice-signoff-3.rst
 .. _top-route-7: top-route-7.rst
 .. _top-route-8: top-route-8.rst
+.. _slice-signoff-4: slice-signoff-4.rst
