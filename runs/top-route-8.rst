@@ -86,12 +86,20 @@ M8 and M9 by a further 43%, and a bump now feeds the two (VSS) or three
 (VDD) straps of its net that its pad covers, in place of one. The straps
 keep to the kit's 2 um width limit and its 1 um spacing between wide shapes.
 
-3  Open
--------
+3  Own checks and what is open
+-----------------------------
 
-The clocks, constrained, sdc, exceptions and placement groups on build C,
-and the own checks, are recorded in the status of the README once run. The
-legal-placement check of the command still stops inside it on build A, with
-the same error as on top route 7 (881 and 837), although the command is now
-at version 1.6d. The DRC and LVS groups and the whole run of the top were
-not run on this layout.
+The project's own checks (``make own-checks``) on slice route 7 under build
+C all pass, flat timing among them::
+
+    pass  func slow: setup met flat (0.015 ns)
+    pass  func fast: hold met flat (0.005 ns)
+    pass  top: hold buffers 5.70% of cell area, under 7%
+    pass  slow: u_slice3 to u_slice0 2.447 ns apart (2.50 +- 0.150)
+    pass  VSS: slice and top together 0.481% at 1.25 times the shift load, under 3.0%
+
+The legal-placement check of the command still stops inside it on build C,
+with the same error as on top route 7 (880 and 837), although the command is
+now at version 1.6d. The clocks, constrained, sdc and exceptions groups run
+on build C apart from the groups above. The DRC and LVS groups and the whole
+run of the top were not run on this layout.

@@ -8,17 +8,17 @@ is built in ASAP7 for a 952 ps core clock as one top level (`sve_top`) and one
 slice partition (`sve_slice`) placed four times, with 23 SRAM macros and scan
 on four staggered shift clocks.
 
-![Top level after routing, with the four slices](runs/top-route-6.png)
+![Top level after routing, with the four slices](runs/top-route-8.png)
 
-The design has not passed sign-off. Both levels are routed to GDS with no
-router violation, and their final netlists are proved equal to the RTL with
-scan held off. The slice meets setup and hold (slice-route-7), and its whole
-sign-off run (slice-signoff-3) fails only on mutants, which a later bench
-change brings to the required count. The top, as the flow now builds it
-(top-route-7), misses setup by 4.7 ps at one slice input and the slew limit
-by 1.2 ps at two hold cells at sign-off, and its static drop is 1.92% and
-2.15% against 1.8% beside the notch. What is open is listed under Status
-and in `signoff/pending`.
+The design has not passed sign-off at the top. Both levels are routed to GDS
+with no router violation, and their final netlists are proved equal to the
+RTL with scan held off. The slice's whole sign-off run on slice-route-7
+(slice-signoff-4) gives SIGNOFF PASS. The top, as the flow now builds it
+(top-route-8), meets setup (+25.5 ps), hold (+7.3 ps), the slew limits and
+its share of the IR drop (0.93% and 1.17% against 1.8%) in the sign-off
+groups run on it, and the project's own checks pass, but no whole sign-off
+run of the top has been made on it. What is open is listed under Status and
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,39 +29,39 @@ own-checks`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice met (sign-off slack group passes; +3.3 ps in the flow's report); top -4.7 ps at sign-off at one input of u_slice3 (+1.3 ps in the flow's report); flat across the hierarchy -0.000 ns setup in func (missed by under 0.5 ps) | slice-signoff-3, top-route-7 (sign-off by groups); own check flat timing on both |
-| Hold at FF (and SS) | slack >= 0 | slice met at sign-off (+5.1 ps at FF in the flow's report); top +6.4 ps at sign-off; flat +3 ps at FF | slice-signoff-3, top-route-7; own check flat timing |
+| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +4.0 ps at sign-off; top +25.5 ps at sign-off (+0.8 ps in the flow's report, at an output whose slack follows the tree); flat across the hierarchy +15 ps in func | slice-signoff-4, top-route-8 (sign-off by groups); own check flat timing on both |
+| Hold at FF (and SS) | slack >= 0 | slice +4.6 ps at sign-off; top +7.3 ps at sign-off; flat +5 ps at FF | slice-signoff-4, top-route-8; own check flat timing |
 | Instances | about 300,000 | 4 x 106,190 + 45,453 = 470,213 synthesized; 133,055 cells in each routed slice | synthesis at f6cadea, slice-route-7 |
-| SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-7, top-route-7 |
-| SLVT share | at most 25% of cells | slice 0.00%, top 0.12%, all levels 0.02% | own check cell mix on slice-route-7 and top-route-7 |
-| Hold buffers | under 7% of cell area | slice 4.22%, top 6.21%, all levels 4.49% | own check cell mix on slice-route-7 and top-route-7 |
-| Channels between partitions | at most 12 um | 11.66 um between slices; the top's region starts 11.88 um above them | own check partitions on slice-route-7 and top-route-7 |
+| SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-7, top-route-8 |
+| SLVT share | at most 25% of cells | slice 0.00%, top 0.00% (3 cells), all levels 0.00% | own check cell mix on slice-route-7 and top-route-8 |
+| Hold buffers | under 7% of cell area | slice 4.22%, top 5.70%, all levels 4.42% | own check cell mix on slice-route-7 and top-route-8 |
+| Channels between partitions | at most 12 um | 11.66 um between slices, no cell in them | own check partitions on slice-route-7 and top-route-8 |
 | Outline | L, about 2:1 | 865.404 x 440.64 um box (1.96:1), notch 475.74 x 174.96 um in the north-east, die area 298,096 um2 | top-route-4 (clean-clone build) |
-| Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top 520 chains, longest 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-7 and top-route-7 |
-| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.459 to 2.543 ns apart | own check shift phases on slice-route-7 and top-route-7 |
-| Static IR drop, 1.25 x worst functional load | under 3% per rail (slice 0.6%, top 1.8%) | slice within its 0.6% (the command's ir group, both rails); top 1.92% and 2.15% beside the notch at the staging SRAMs (missed) | slice-signoff-3, sign-off ir group on top-route-7 |
-| Static IR drop, 1.25 x random-fill shift | under 3% per rail | VSS 0.886% (slice 0.038%, top 0.670%), VDD 0.677%; estimate from a set activity | own check shift IR on slice-route-7 and top-route-7 |
+| Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top 520 chains, longest 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-7 and top-route-8 |
+| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.447 to 2.546 ns apart | own check shift phases on slice-route-7 and top-route-8 |
+| Static IR drop, 1.25 x worst functional load | under 3% per rail (slice 0.6%, top 1.8%) | slice 0.416% (VDD) and 0.416% (VSS); top 0.93% and 1.17% at the staging SRAMs; 1.59% at most together (estimate: typical-only SRAM views) | slice-signoff-4, sign-off ir group on top-route-8 |
+| Static IR drop, 1.25 x random-fill shift | under 3% per rail | VDD 0.473% (slice 0.035%, top 0.343%), VSS 0.481% (slice 0.038%, top 0.347%); estimate from a set activity | own check shift IR on slice-route-7 and top-route-8 |
 | Throughput | one 64-byte request per cycle | 1.000 requests per cycle | bench test=workload at 930001a |
 | Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.697 | bench test=slice_rate at 930001a |
 | Index-hit latency | at most 8 cycles | 7 | bench test=latency at 930001a |
 | Coverage | 90% of lines and branches | top 100% / 100%, slice 99.6% / 99.6% | sign-off coverage run on the testbench of b926f99 |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 16 of 20; slice 26 of 30, 18 of 20 with the bench of 7f1edee (22 of 30 in slice-signoff-3, on the bench before it) | sign-off mutants runs on the testbench of 7f1edee (mutants group alone), slice-signoff-3 |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 16 of 20; slice 26 of 30, 18 of 20 | slice-signoff-4; top mutants group on the testbench of 7f1edee |
 
 ## Status
 
 - Specification, interface, design review, protocol models and reference model are written (`doc/`, `model/`).
 - The testbench passes all 12 runs on the RTL and on the design as synthesis reads it, and its memory-test bench adds faults in the other macro kinds. Coverage and the top's mutants pass and run in CI. With the bench of 7f1edee the slice's own mutant draw catches 26 of 30 (18 of 20 in control). One of the checks that brought it there rests on the tag forms of the slice's package, since the interface leaves bits 23 to 16 of a DRAM tag unspecified (interface, section 6.2). The four survivors left change nothing at the ports (a read-queue clock gate clocked on the falling edge, a miss handler of 31 entries, and the reset of one set's replacement and dirty bits).
-- Both levels are routed to GDS with no router violation, and a clean clone rebuilds them as CI does (slice-route-7 and top-route-7 came out the same figure for figure). The slice meets setup and hold at sign-off. The top (top-route-7) misses setup by 4.7 ps at one north input of `u_slice3` and the slew limit by 1.2 ps at two hold delay cells, both inside the flow's own limits; its hold is met (+6.4 ps).
-- The slice's whole sign-off run on slice-route-7 (slice-signoff-3) ended SIGNOFF OPEN: 26 groups pass, DRC, LVS, IR, clocks, slack and gate simulation among them, and only the mutant group is open, at 22 of 30 on the bench as it stood at the run's start. The bench commits after it bring the group to 26 of 30 on its own; no whole run of the slice has been made on them, so the top's levels rule stays open.
-- The top's last whole sign-off run is top-signoff-2, on top-route-4. Top-route-7 was judged by groups: slack (setup -4.7 ps, hold met), electrical (two slews 1.2 ps over) and IR (1.92% and 2.15% against 1.8%, the corner beside the notch). Its legal-placement check still stops inside the command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in). Its clocks, constrained, sdc and exceptions groups were not run on it; the flow's reading of the clock pin slew at TT is 51.78 ps at worst.
-- `make signoff` has not been run in full: its two whole runs take about three and four and a half hours at five cores, and together with the rebuild they exceed one working session on this machine.
-- The own checks on slice-route-7 and top-route-7 pass for scan shift, reset state, shift clock spacing, cell mix, partitions and shift IR, and fail for flat timing (func setup at SS -0.000 ns, under 0.5 ps; every hold met).
+- Both levels are routed to GDS with no router violation, and a clean clone rebuilds them as CI does (slice-route-7 and top-route-7 came out the same figure for figure; top-route-8 gave the same DEF in two work trees). The top's repair after routing keeps 20 ps of setup and 10% of slew in hand, because sign-off's extraction reads its long nets about 3% slower than the flow's.
+- The slice's whole sign-off run on slice-route-7 with the current bench (slice-signoff-4) gives SIGNOFF PASS: 27 groups pass and the rest do not apply. With it the top's levels group passes.
+- The top's last whole sign-off run is top-signoff-2, on top-route-4. Top-route-8 was judged by groups: slack (setup +25.5 ps, hold +7.3 ps), electrical (worst slew 0.234 ns), IR (0.93% and 1.17% against 1.8%, after the M8 and M9 mesh) and levels pass, each failing only on the pending row that it made void, and those rows are gone. Its legal-placement check still stops inside the command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in). The clocks, constrained, sdc and exceptions groups on it are listed under the pending rows that stand for them. DRC, LVS and the remaining groups have not been run on top-route-8.
+- `make signoff` has not been run in full: its two whole runs take about three and a quarter and four and a half hours at five cores, and together with the rebuild they exceed one working session on this machine.
+- The own checks on slice-route-7 and top-route-8 all pass: scan shift, reset state, flat timing (func setup at SS +15 ps, hold at FF +5 ps), cell mix, shift clock spacing, partitions and shift IR.
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
 
 ## RTL freeze
 
 The RTL is frozen at commit 905dcc0. The runs made on it since (slice-route-6
-and slice-route-7, top-route-4 to top-route-7, slice-signoff-2, slice-signoff-3,
+and slice-route-7, top-route-4 to top-route-8, slice-signoff-2 to slice-signoff-4,
 top-signoff-1 and top-signoff-2) asked for no RTL change: the
 testbench, gate simulation, the proof against the RTL and the equivalence of
 the routed netlists pass, and their misses lie in layout and in the
