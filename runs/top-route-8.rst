@@ -87,7 +87,7 @@ M8 and M9 by a further 43%, and a bump now feeds the two (VSS) or three
 keep to the kit's 2 um width limit and its 1 um spacing between wide shapes.
 
 3  Own checks and what is open
------------------------------
+------------------------------
 
 The project's own checks (``make own-checks``) on slice route 7 under build
 C all pass, flat timing among them::
