@@ -100,6 +100,8 @@ C all pass, flat timing among them::
 
 The legal-placement check of the command still stops inside it on build C,
 with the same error as on top route 7 (880 and 837), although the command is
-now at version 1.6d. The clocks, constrained, sdc and exceptions groups run
-on build C apart from the groups above. The DRC and LVS groups and the whole
-run of the top were not run on this layout.
+now at version 1.6d. The clocks, constrained, sdc and exceptions groups were
+started on build C, but their audits took about 90 minutes for each mode
+and had not ended when the session closed, so they are not judged here. The
+DRC and LVS groups and the whole run of the top were not run on this
+layout.

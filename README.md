@@ -53,7 +53,7 @@ own-checks`.
 - The testbench passes all 12 runs on the RTL and on the design as synthesis reads it, and its memory-test bench adds faults in the other macro kinds. Coverage and the top's mutants pass and run in CI. With the bench of 7f1edee the slice's own mutant draw catches 26 of 30 (18 of 20 in control). One of the checks that brought it there rests on the tag forms of the slice's package, since the interface leaves bits 23 to 16 of a DRAM tag unspecified (interface, section 6.2). The four survivors left change nothing at the ports (a read-queue clock gate clocked on the falling edge, a miss handler of 31 entries, and the reset of one set's replacement and dirty bits).
 - Both levels are routed to GDS with no router violation, and a clean clone rebuilds them as CI does (slice-route-7 and top-route-7 came out the same figure for figure; top-route-8 gave the same DEF in two work trees). The top's repair after routing keeps 20 ps of setup and 10% of slew in hand, because sign-off's extraction reads its long nets about 3% slower than the flow's.
 - The slice's whole sign-off run on slice-route-7 with the current bench (slice-signoff-4) gives SIGNOFF PASS: 27 groups pass and the rest do not apply. With it the top's levels group passes.
-- The top's last whole sign-off run is top-signoff-2, on top-route-4. Top-route-8 was judged by groups: slack (setup +25.5 ps, hold +7.3 ps), electrical (worst slew 0.234 ns), IR (0.93% and 1.17% against 1.8%, after the M8 and M9 mesh) and levels pass, each failing only on the pending row that it made void, and those rows are gone. Its legal-placement check still stops inside the command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in). The clocks, constrained, sdc and exceptions groups on it are listed under the pending rows that stand for them. DRC, LVS and the remaining groups have not been run on top-route-8.
+- The top's last whole sign-off run is top-signoff-2, on top-route-4. Top-route-8 was judged by groups: slack (setup +25.5 ps, hold +7.3 ps), electrical (worst slew 0.234 ns), IR (0.93% and 1.17% against 1.8%, after the M8 and M9 mesh) and levels pass, each failing only on the pending row that it made void, and those rows are gone. Its legal-placement check still stops inside the command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in). The clocks, constrained, sdc and exceptions groups were started on it, but their audits take about 90 minutes a mode at the top and had not ended at the close of the session; their rows stay in `signoff/pending`. DRC, LVS and the remaining groups have not been run on top-route-8.
 - `make signoff` has not been run in full: its two whole runs take about three and a quarter and four and a half hours at five cores, and together with the rebuild they exceed one working session on this machine.
 - The own checks on slice-route-7 and top-route-8 all pass: scan shift, reset state, flat timing (func setup at SS +15 ps, hold at FF +5 ps), cell mix, shift clock spacing, partitions and shift IR.
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
