@@ -26,16 +26,16 @@ sve_top,bench_slice_lines_per_cycle,0.697
 sve_top,bench_worst_load_dram_requests_per_cycle,0.62
 sve_top,bench_worst_load_end_ns,15800.8
 sve_top,bench_worst_load_start_ns,13896.8
-sve_top,cell_area_um2,13356.2
-sve_top,core_area_um2,381332
-sve_top,die_area_um2,381332
+sve_top,cell_area_um2,13623.2
+sve_top,core_area_um2,380337
+sve_top,die_area_um2,380570
 sve_top,excepted_endpoints,1357
-sve_top,exceptions,24
-sve_top,hold_slack_ns,0.006433
+sve_top,exceptions,25
+sve_top,hold_slack_ns,0.007274
 sve_top,max_delays_ns,12.856
 sve_top,period_ns,0.952
-sve_top,power_mw,33.007
-sve_top,setup_slack_ns,-0.023129
+sve_top,power_mw,325.587
+sve_top,setup_slack_ns,0.02548
 sve_top,synth_cells,45453
 sve_top,timed_endpoints,146462
-sve_top,wire_length_um,2.10647e+06
+sve_top,wire_length_um,2.07585e+06
