@@ -13,12 +13,13 @@ on four staggered shift clocks.
 The design has not passed sign-off at the top. Both levels are routed to GDS
 with no router violation, and their final netlists are proved equal to the
 RTL with scan held off. The slice's whole sign-off run on slice-route-7
-(slice-signoff-4) gives SIGNOFF PASS. The top, as the flow now builds it
-(top-route-8), meets setup (+25.5 ps), hold (+7.3 ps), the slew limits and
-its share of the IR drop (0.93% and 1.17% against 1.8%) in the sign-off
-groups run on it, and the project's own checks pass, but no whole sign-off
-run of the top has been made on it. What is open is listed under Status and
-in `signoff/pending`.
+(slice-signoff-4) gives SIGNOFF PASS. The top's whole sign-off run on
+top-route-8 (top-signoff-3) passes 26 groups. It failed only on three
+pending rows left from an earlier run, now removed, and the legal-placement
+check stops inside the sign-off command itself, a fault of the command
+listed in `signoff/pending`. With those rows gone the top stands at
+SIGNOFF OPEN (not run again), which is not a sign-off.
+The project's own checks pass on both levels.
 
 ## Targets and results
 
@@ -29,8 +30,8 @@ own-checks`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +4.0 ps at sign-off; top +25.5 ps at sign-off (+0.8 ps in the flow's report, at an output whose slack follows the tree); flat across the hierarchy +15 ps in func | slice-signoff-4, top-route-8 (sign-off by groups); own check flat timing on both |
-| Hold at FF (and SS) | slack >= 0 | slice +4.6 ps at sign-off; top +7.3 ps at sign-off; flat +5 ps at FF | slice-signoff-4, top-route-8; own check flat timing |
+| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +4.0 ps at sign-off; top +25.5 ps at sign-off (+0.8 ps in the flow's report, at an output whose slack follows the tree); flat across the hierarchy +15 ps in func | slice-signoff-4, top-signoff-3; own check flat timing on both |
+| Hold at FF (and SS) | slack >= 0 | slice +4.6 ps at sign-off; top +7.3 ps at sign-off; flat +5 ps at FF | slice-signoff-4, top-signoff-3; own check flat timing |
 | Instances | about 300,000 | 4 x 106,190 + 45,453 = 470,213 synthesized; 133,055 cells in each routed slice | synthesis at f6cadea, slice-route-7 |
 | SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-7, top-route-8 |
 | SLVT share | at most 25% of cells | slice 0.00%, top 0.00% (3 cells), all levels 0.00% | own check cell mix on slice-route-7 and top-route-8 |
@@ -39,7 +40,7 @@ own-checks`.
 | Outline | L, about 2:1 | 865.404 x 440.64 um box (1.96:1), notch 475.74 x 174.96 um in the north-east, die area 298,096 um2 | top-route-4 (clean-clone build) |
 | Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top 520 chains, longest 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-7 and top-route-8 |
 | Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.447 to 2.546 ns apart | own check shift phases on slice-route-7 and top-route-8 |
-| Static IR drop, 1.25 x worst functional load | under 3% per rail (slice 0.6%, top 1.8%) | slice 0.416% (VDD) and 0.416% (VSS); top 0.93% and 1.17% at the staging SRAMs; 1.59% at most together (estimate: typical-only SRAM views) | slice-signoff-4, sign-off ir group on top-route-8 |
+| Static IR drop, 1.25 x worst functional load | under 3% per rail (slice 0.6%, top 1.8%) | slice 0.416% (VDD) and 0.416% (VSS); top 1.593% and 1.719% over slice 0, with the slices' current; 2.13% at most together (estimate: typical-only SRAM views) | slice-signoff-4, top-signoff-3 |
 | Static IR drop, 1.25 x random-fill shift | under 3% per rail | VDD 0.473% (slice 0.035%, top 0.343%), VSS 0.481% (slice 0.038%, top 0.347%); estimate from a set activity | own check shift IR on slice-route-7 and top-route-8 |
 | Throughput | one 64-byte request per cycle | 1.000 requests per cycle | bench test=workload at 930001a |
 | Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.697 | bench test=slice_rate at 930001a |
@@ -53,8 +54,8 @@ own-checks`.
 - The testbench passes all 12 runs on the RTL and on the design as synthesis reads it, and its memory-test bench adds faults in the other macro kinds. Coverage and the top's mutants pass and run in CI. With the bench of 7f1edee the slice's own mutant draw catches 26 of 30 (18 of 20 in control). One of the checks that brought it there rests on the tag forms of the slice's package, since the interface leaves bits 23 to 16 of a DRAM tag unspecified (interface, section 6.2). The four survivors left change nothing at the ports (a read-queue clock gate clocked on the falling edge, a miss handler of 31 entries, and the reset of one set's replacement and dirty bits).
 - Both levels are routed to GDS with no router violation, and a clean clone rebuilds them as CI does (slice-route-7 and top-route-7 came out the same figure for figure; top-route-8 gave the same DEF in two work trees). The top's repair after routing keeps 20 ps of setup and 10% of slew in hand, because sign-off's extraction reads its long nets about 3% slower than the flow's.
 - The slice's whole sign-off run on slice-route-7 with the current bench (slice-signoff-4) gives SIGNOFF PASS: 27 groups pass and the rest do not apply. With it the top's levels group passes.
-- The top's last whole sign-off run is top-signoff-2, on top-route-4. Top-route-8 was judged by groups: slack (setup +25.5 ps, hold +7.3 ps), electrical (worst slew 0.234 ns), IR (0.93% and 1.17% against 1.8%, after the M8 and M9 mesh) and levels pass, each failing only on the pending row that it made void, and those rows are gone. Its legal-placement check still stops inside the command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in). The clocks, constrained, sdc and exceptions groups were started on it, but their audits take about 90 minutes a mode at the top and had not ended at the close of the session; their rows stay in `signoff/pending`. DRC, LVS and the remaining groups have not been run on top-route-8.
-- `make signoff` has not been run in full: its two whole runs take about three and a quarter and four and a half hours at five cores, and together with the rebuild they exceed one working session on this machine.
+- The top's whole sign-off run on top-route-8 (top-signoff-3) passes 26 groups, among them slack (setup +25.5 ps, hold +7.3 ps), electrical, clocks (clock pin slew at TT 38.4 ps), IR (1.593% and 1.719% against 1.8%), DRC, LVS, gate simulation and mutants. It ended SIGNOFF FAIL only on three pending rows for the clocks and constrained groups under which nothing failed any more, and those rows are removed. Its legal-placement check still stops inside the command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in), so the top's best verdict is SIGNOFF OPEN, which is not a sign-off.
+- `make signoff` has not been run in full: its two whole runs take about three and a quarter hours at five cores and four and a quarter hours at four cores, and together with the rebuild they exceed one working session on this machine.
 - The own checks on slice-route-7 and top-route-8 all pass: scan shift, reset state, flat timing (func setup at SS +15 ps, hold at FF +5 ps), cell mix, shift clock spacing, partitions and shift IR.
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
 
@@ -62,7 +63,7 @@ own-checks`.
 
 The RTL is frozen at commit 905dcc0. The runs made on it since (slice-route-6
 and slice-route-7, top-route-4 to top-route-8, slice-signoff-2 to slice-signoff-4,
-top-signoff-1 and top-signoff-2) asked for no RTL change: the
+top-signoff-1 to top-signoff-3) asked for no RTL change: the
 testbench, gate simulation, the proof against the RTL and the equivalence of
 the routed netlists pass, and their misses lie in layout and in the
 testbench. A later RTL change needs a reason from a report, a review finding
