@@ -103,9 +103,10 @@ layout-sve_top: layout-sve_slice
 	$(MAKE) --no-print-directory -f flow/flow.mk route-top
 
 # One whole sign-off run at a time, on the level as it stands, each with its
-# row in runs/signoff.csv. Five cores kept a top run under about 30 GB;
-# eight ran out of memory (top sign-off 2).
-JUDGE_CORES ?= 5
+# row in runs/signoff.csv. Four cores kept a top run under about 40 GB (top
+# sign-off 3); five ran out of memory once the RTL and mutant syntheses met
+# (top sign-off 3, first start), and eight did (top sign-off 2).
+JUDGE_CORES ?= 4
 
 define judge_level
 judge-$(1):
@@ -120,14 +121,47 @@ signoff-sve_slice: layout-sve_slice
 signoff-sve_top: layout-sve_top
 	$(MAKE) --no-print-directory judge-sve_slice judge-sve_top
 
-# Every level rebuilt and judged, then the project's own checks. Every part
-# runs, so one call shows each verdict.
+# make signoff : every level rebuilt and judged, then the project's own checks.
+# Every step runs, so one call shows each verdict. The top is judged before
+# the slice: its run is the longer one, and neither run reads what the other
+# writes.
+#
+# A step that ends leaves a stamp with the commit, a digest of the
+# uncommitted changes (runs/signoff.csv aside, which the runs write) and its
+# exit status. A later make signoff with the same key reports that status
+# again and goes on with the next step, so a call that was stopped resumes
+# at the step it stopped in. A step ended by a signal leaves no stamp.
+# SIGNOFF_FRESH=1 runs every step again.
+SIGNOFF_STEPS  := layout-sve_top judge-sve_top judge-sve_slice own-checks
+SIGNOFF_STAMPS := $(BUILD)/signoff_make
+SIGNOFF_FRESH  ?= 0
+
 signoff:
-	@status=0; \
-	for step in layout-sve_top judge-sve_slice judge-sve_top own-checks; do \
-	  echo "==== signoff step $$step"; \
-	  $(MAKE) --no-print-directory $$step || { status=1; echo "==== signoff step $$step FAILED"; }; \
+	@mkdir -p $(SIGNOFF_STAMPS); \
+	head=$$(git rev-parse HEAD 2>/dev/null) || head=; \
+	if [ -n "$$head" ] && [ "$(SIGNOFF_FRESH)" != 1 ]; then \
+	  key="$$head $$(git status --porcelain --untracked-files=no -- . ':(exclude)runs/signoff.csv' | sha1sum | cut -c1-12)"; \
+	else key=; fi; \
+	echo "==== signoff key: $${key:-none, every step runs}"; \
+	status=0; summary=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  stamp=$(SIGNOFF_STAMPS)/$$step; \
+	  if [ -n "$$key" ] && [ -f $$stamp ] && [ "$$(sed -n 1p $$stamp)" = "$$key" ]; then \
+	    rc=$$(sed -n 2p $$stamp); \
+	    echo "==== signoff step $$step ended on this key with exit $$rc ($$(sed -n 3p $$stamp)); not run again"; \
+	  else \
+	    rm -f $$stamp; \
+	    echo "==== signoff step $$step started $$(date -u +%FT%TZ)"; \
+	    $(MAKE) --no-print-directory $$step; rc=$$?; \
+	    if [ $$rc -gt 128 ]; then \
+	      echo "==== signoff step $$step stopped by signal $$((rc - 128)); make signoff ends here"; exit $$rc; \
+	    fi; \
+	    printf '%s\n%s\n%s\n' "$$key" $$rc "$$(date -u +%FT%TZ)" > $$stamp; \
+	  fi; \
+	  if [ "$$rc" = 0 ]; then summary="$$summary $$step:passed"; \
+	  else summary="$$summary $$step:FAILED"; status=1; echo "==== signoff step $$step FAILED"; fi; \
 	done; \
+	echo "==== signoff steps:$$summary"; \
 	exit $$status
 
 # ==============================================================================
