@@ -122,9 +122,11 @@ signoff-sve_top: layout-sve_top
 	$(MAKE) --no-print-directory judge-sve_slice judge-sve_top
 
 # make signoff : every level rebuilt and judged, then the project's own checks.
-# Every step runs, so one call shows each verdict. The top is judged before
-# the slice: its run is the longer one, and neither run reads what the other
-# writes.
+# Every step runs, so one call shows each verdict. The slice is judged before
+# the top: the top's levels group asks for the slice's own run on the GDS that
+# the top merges, and the top's power takes each slice's power from that run.
+# Judged first, the top failed levels and drew no current in its slices (the
+# first make signoff, on 920e2ad).
 #
 # A step that ends leaves a stamp with the commit, a digest of the
 # uncommitted changes (runs/signoff.csv aside, which the runs write) and its
@@ -132,7 +134,7 @@ signoff-sve_top: layout-sve_top
 # again and goes on with the next step, so a call that was stopped resumes
 # at the step it stopped in. A step ended by a signal leaves no stamp.
 # SIGNOFF_FRESH=1 runs every step again.
-SIGNOFF_STEPS  := layout-sve_top judge-sve_top judge-sve_slice own-checks
+SIGNOFF_STEPS  := layout-sve_top judge-sve_slice judge-sve_top own-checks
 SIGNOFF_STAMPS := $(BUILD)/signoff_make
 SIGNOFF_FRESH  ?= 0
 
