@@ -66,16 +66,18 @@ Liberty, slow, typical   slice         ``abstract-slice``              Built fro
 and fast                                                               each written in a session of its own
 LEF, Liberty             top           none                            Not built
 SDC, by mode             slice, top    none (``constraints/*.sdc``)    Complete, one file per level for every mode
-Sign-off configuration   slice, top    ``make signoff``                Written. No whole sign-off run has reached its
-                                                                       verdict yet
+Sign-off configuration   slice, top    ``make signoff``                Written. Whole runs: the slice at SIGNOFF PASS,
+                                                                       the top open on one fault of the command
 =======================  ============  ==============================  ===================================================
 
 ``make route-top`` synthesizes the top and takes it from the floorplan to
 GDS with the four slices read from the slice's views. The slice's own flow,
 ``make -f flow/flow.mk floorplan-slice place-slice route-slice
 abstract-slice``, must have run first. ``make signoff`` rebuilds both levels
-in that order and then runs the sign-off command on each level and the
-project's own checks.
+in that order and then runs the sign-off command on the slice, then on the
+top, and the project's own checks. The slice is judged first because the
+top's levels group asks for the slice's own run on the GDS that the top
+merges, and the top's power takes each slice's power from that run.
 
 Each SDC file holds every mode of its level. The mode is chosen by the Tcl
 variable ``sdc_mode`` (or ``SIGNOFF_MODE``) before the file is read, as

@@ -46,6 +46,7 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `top-route-8`_         GDS          0.8        0          6.5    0         0      185,496
 `slice-signoff-4`_     sign-off     4.0        0          4.6    n/a       0      27,460
 `top-signoff-3`_       sign-off     25.5       0          7.3    n/a       0      185,496
+`make-signoff-1`_      sign-off     25.5       0          7.3    n/a       0      185,496
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -75,3 +76,4 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _top-route-8: top-route-8.rst
 .. _slice-signoff-4: slice-signoff-4.rst
 .. _top-signoff-3: top-signoff-3.rst
+.. _make-signoff-1: make-signoff-1.rst

@@ -40,7 +40,7 @@ own-checks`.
 | Outline | L, about 2:1 | 865.404 x 440.64 um box (1.96:1), notch 475.74 x 174.96 um in the north-east, die area 298,096 um2 | top-route-4 (clean-clone build) |
 | Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top 520 chains, longest 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-7 and top-route-8 |
 | Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.447 to 2.546 ns apart | own check shift phases on slice-route-7 and top-route-8 |
-| Static IR drop, 1.25 x worst functional load | under 3% per rail (slice 0.6%, top 1.8%) | slice 0.416% (VDD) and 0.416% (VSS); top 1.593% and 1.719% over slice 0, with the slices' current; 2.13% at most together (estimate: typical-only SRAM views) | slice-signoff-4, top-signoff-3 |
+| Static IR drop, 1.25 x worst functional load | under 3% per rail (slice 0.6%, top 1.8%) | slice 0.416% (VDD) and 0.416% (VSS); top 1.593% and 1.719% over slice 0, with each slice drawing its own run's 72.9 mW (0.93% and 1.17% without that current, make-signoff-1); 2.13% at most together (estimate: typical-only SRAM views) | slice-signoff-4, top-signoff-3 |
 | Static IR drop, 1.25 x random-fill shift | under 3% per rail | VDD 0.473% (slice 0.035%, top 0.343%), VSS 0.481% (slice 0.038%, top 0.347%); estimate from a set activity | own check shift IR on slice-route-7 and top-route-8 |
 | Throughput | one 64-byte request per cycle | 1.000 requests per cycle | bench test=workload at 930001a |
 | Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.697 | bench test=slice_rate at 930001a |
@@ -55,7 +55,7 @@ own-checks`.
 - Both levels are routed to GDS with no router violation, and a clean clone rebuilds them as CI does (slice-route-7 and top-route-7 came out the same figure for figure; top-route-8 gave the same DEF in two work trees). The top's repair after routing keeps 20 ps of setup and 10% of slew in hand, because sign-off's extraction reads its long nets about 3% slower than the flow's.
 - The slice's whole sign-off run on slice-route-7 with the current bench (slice-signoff-4) gives SIGNOFF PASS: 27 groups pass and the rest do not apply. With it the top's levels group passes.
 - The top's whole sign-off run on top-route-8 (top-signoff-3) passes 26 groups, among them slack (setup +25.5 ps, hold +7.3 ps), electrical, clocks (clock pin slew at TT 38.4 ps), IR (1.593% and 1.719% against 1.8%), DRC, LVS, gate simulation and mutants. It ended SIGNOFF FAIL only on three pending rows for the clocks and constrained groups under which nothing failed any more, and those rows are removed. Its legal-placement check still stops inside the command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in), so the top's best verdict is SIGNOFF OPEN, which is not a sign-off.
-- `make signoff` has not been run in full: its two whole runs take about three and a quarter hours at five cores and four and a quarter hours at four cores, and together with the rebuild they exceed one working session on this machine.
+- `make signoff` has not yet run to its end. Its first call, on a clean clone of 920e2ad (make-signoff-1), rebuilt both levels to the same GDS in 16.5 minutes and judged the top first, as that commit ordered. The top failed only its levels group, because no run of the slice's own had judged the slice's GDS in that build, and the placement `tool:` row stayed open; without the slice's run its slices also drew no current, and the top's drop read the same 0.93% and 1.17% as the ir group alone had on that layout. The call was stopped before the slice's run. The target now judges the slice first and resumes a stopped call at the step it stopped in, since the layout and the two whole runs (about 3 h 15 min for the slice, 4 h 20 min for the top at four cores) take longer than one working session.
 - The own checks on slice-route-7 and top-route-8 all pass: scan shift, reset state, flat timing (func setup at SS +15 ps, hold at FF +5 ps), cell mix, shift clock spacing, partitions and shift IR.
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
 
@@ -63,7 +63,7 @@ own-checks`.
 
 The RTL is frozen at commit 905dcc0. The runs made on it since (slice-route-6
 and slice-route-7, top-route-4 to top-route-8, slice-signoff-2 to slice-signoff-4,
-top-signoff-1 to top-signoff-3) asked for no RTL change: the
+top-signoff-1 to top-signoff-3, make-signoff-1) asked for no RTL change: the
 testbench, gate simulation, the proof against the RTL and the equivalence of
 the routed netlists pass, and their misses lie in layout and in the
 testbench. A later RTL change needs a reason from a report, a review finding
@@ -86,7 +86,7 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-It runs the reference model's self-test, synthesis of both levels, the sign-off command's lock, design and bench checks at each level, the layout of the slice from floorplan to GDS with its views and of the top likewise, each checked against the floorplan, scan, router-violation and slack targets and `signoff/pending`, equivalence of each routed netlist with the RTL, the sign-off command's early check on each placed layout, coverage of both levels and the top's mutants. It takes well over the 30 minutes aimed at, mostly in layout and the mutants. Other targets: `make model` (protocol models, outside CI, needs the `rumur` package), `make sim` (testbench runs), `make synth`, `make equiv`, `make own-checks` (the project's own sign-off scripts), `make signoff` (every level rebuilt to GDS, then the whole sign-off run of each level and the own checks).
+It runs the reference model's self-test, synthesis of both levels, the sign-off command's lock, design and bench checks at each level, the layout of the slice from floorplan to GDS with its views and of the top likewise, each checked against the floorplan, scan, router-violation and slack targets and `signoff/pending`, equivalence of each routed netlist with the RTL, the sign-off command's early check on each placed layout, coverage of both levels and the top's mutants. It takes well over the 30 minutes aimed at, mostly in layout and the mutants. Other targets: `make model` (protocol models, outside CI, needs the `rumur` package), `make sim` (testbench runs), `make synth`, `make equiv`, `make own-checks` (the project's own sign-off scripts), `make signoff` (every level rebuilt to GDS, then the whole sign-off run of the slice and of the top, at four cores each, and the own checks; a step that ends leaves a stamp in `build/signoff_make` with the commit, so a stopped call resumes where it stopped, and `SIGNOFF_FRESH=1` runs every step again). Run it from a clone that stands beside the locked limits, or the sign-off command's lock group has nothing to compare.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Verilator, Yosys, OpenROAD and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. Only SIGNOFF PASS at every level signs the design off.
 
