@@ -5,7 +5,8 @@ kit = "asap7"
 cells = 132000                      # twice the planned 66,000 instances
 
 [limits]
-ir_drop_pct = 0.6                   # slice share of 3% at 1.25 x load (top 1.8%)
+ir_drop_pct = 0.48                  # slice share of 3%: 0.6% at 1.25 x the worst functional load,
+                                    # judged at 1.0 x the power of the worst-load window (drop is linear in current)
 
 [routing]
 top_layer = "M6"

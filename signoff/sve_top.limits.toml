@@ -5,7 +5,8 @@ kit = "asap7"
 cells = 66000                       # twice the planned 33,000 instances of the top's own logic
 
 [limits]
-ir_drop_pct = 1.8                   # top share of 3% at 1.25 x load (slice 0.6%)
+ir_drop_pct = 1.44                  # top share of 3%: 1.8% at 1.25 x the worst functional load,
+                                    # judged at 1.0 x the power of the worst-load window (drop is linear in current)
 
 [routing]
 top_layer = "M7"
