@@ -201,7 +201,8 @@ slots and the bucket table), given in the interface specification,
 section 5.5. The channel controller must perform requests to one address
 in the order of issue and answer every read within 1,024 cycles of its
 request (interface specification, sections 6.1 and 6.4). Responses to reads
-issued before a core reset are taken and dropped during initialization.
+that the channel accepted before a core reset are taken and dropped during
+initialization.
 
 
 6  Test mode

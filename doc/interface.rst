@@ -226,7 +226,7 @@ ctl_open_region          in   4                 Region of the open or close
 ctl_init_start           in   1                 Pulse, start initialization
 ctl_table_size           in   5                 Bucket table size, log2 of buckets, valid with the pulse
 ctl_scrub_valid          in   1                 Pulse, remove every entry of the region
-ctl_scrub_region         in   4                 Region to remove
+ctl_scrub_region         in   4                 Region, held from the pulse until ctl_busy falls
 ctl_idle                 out  1      0          No work in the slice (section 7.4)
 ctl_busy                 out  1      0          Initialization or scrub running
 ctl_bucket_full_valid    out  1      0          Pulse, an index entry was dropped from a full bucket
@@ -311,7 +311,7 @@ Snapshot read, region disabled                 0      1      None
 Snapshot read, region lost (section 9.4)       0      1      None
 =============================================  =====  =====  ==========================
 
-A write completion is returned once the live write has been issued on the
+A write completion is returned once the live write has been taken on the
 DRAM port. The host keeps its tags unique among its outstanding requests. The
 engine carries them unchanged and does not check them.
 
@@ -580,15 +580,17 @@ the slice. They are not specified here.
 
 * while the slice is in reset
 * while MBIST runs, when no read is outstanding
-* while the slice holds a response carrying host data (a live read, or the log
-  read of a snapshot read) that it cannot pass on because it holds no response
-  credit
+* while the slice's queue of host data toward the top (three places) is full
+  or about to be
 
-Bucket fetches, old-line reads and the live reads of snapshot reads that
-missed have their space reserved before they issue, so they never cause the
-ready to fall. From the end of a core reset until initialization ends, the
-ready is high and every response is dropped. A testbench assertion may allow
-two cycles of delay between the credit count and the ready.
+Host data is the data of a live read or of the log read of a snapshot read.
+The queue grows only while the slice is short of response credits. It drains
+one response per cycle, so the ready can stay low for a few cycles after
+credits have returned, while the slice holds one or two of them. Bucket
+fetches, old-line reads and the live reads of snapshot reads that missed have
+their space reserved before they issue, so they never cause the ready to fall.
+From the end of a core reset until initialization ends, the ready is high and
+every response is dropped.
 
 6.4  Longest response time
 --------------------------
@@ -624,11 +626,14 @@ points:
   answers it has issued, or its live read's data has been passed on
 * refused request: when its response has been sent
 
+A request has issued once it has entered the two-place output stage of the
+DRAM port, where it may still wait for ``dram_req_ready``.
+
 The slice sends one ``req_wcredit`` pulse for each request with ``req_write``
 high once its data is no longer held. The write data waits in one of the 12
-write-data lines of the line buffer only while the DRAM port cannot take the
-live write. Either credit pulse is sent at most once per cycle, and a slice
-that frees two in one cycle sends them in consecutive cycles.
+write-data lines of the line buffer only until its live write has issued.
+Either credit pulse is sent at most once per cycle, and a slice that frees
+two in one cycle sends them in consecutive cycles.
 
 ``req_epoch`` equals the number of ``ctl_open_valid`` pulses for the
 request's region since the last ``ctl_init_start``, modulo 256.
@@ -664,11 +669,12 @@ Pulse              Effect in the slice
 ctl_open_valid     A command on the region has happened. The slice drops its segment and
                    slot for the region and clears its lost bit for the region
 ctl_scrub_valid    Removes every entry of the region from the index cache and the bucket
-                   table. ``ctl_busy`` is high until this is done
+                   table. A removed entry is written as 0 in the bucket table and in the
+                   tag row of the index cache. ``ctl_busy`` is high until this is done
 ctl_init_start     Clears the index cache, the log pointers and the lost bits, writes an
-                   empty bucket to each of the 2^ctl_table_size buckets, and drops every DRAM
-                   response. ``ctl_busy`` is high until this is done, and for at least 1,024
-                   cycles
+                   empty bucket (every bit 0) to each of the 2^ctl_table_size buckets, and
+                   drops every DRAM response. ``ctl_busy`` is high until the last bucket
+                   write has issued, and for at least 1,024 cycles
 =================  ============================================================================
 
 ``ctl_busy`` is high from the second cycle after the pulse is sampled at the
@@ -678,7 +684,8 @@ latest. The top ignores ``ctl_busy`` for 4 cycles after each pulse.
 operation, segment request or DRAM read is outstanding, the victim buffer and
 the line buffer are empty, no credit or response waits to be sent and
 ``ctl_busy`` is low. It falls by the second cycle after a request is sampled
-on ``req_valid``. It is low in reset and rises when the reset ends.
+on ``req_valid``. It is low in reset, and after a reset it rises once the
+credit allotment has been handed out.
 
 ``ctl_bucket_full_valid`` pulses once for each entry dropped from a full
 bucket, with the region of the entry.
@@ -688,16 +695,18 @@ bucket, with the region of the entry.
 
 The top raises ``mbist_en`` only while the slice is idle, and sends no request
 or control pulse while it is high. While ``mbist_en`` is high the test port
-overrides every macro access, ``dram_req_valid`` and ``dram_rsp_ready`` are
-low, and every test access goes to all five macros at once. A cycle with
+overrides every macro access, and every test access goes to all five macros
+at once. ``dram_req_valid`` and ``dram_rsp_ready`` are low within two cycles
+after ``mbist_en`` rises, and stay low while it is high. A cycle with
 ``mbist_ce`` high reads (``mbist_we`` low) or writes (high) row
 ``mbist_addr``. A macro with fewer rows ignores rows at or above its depth.
 Writes put ``mbist_data`` on every bit. A read with ``mbist_compare`` high is
 compared with ``mbist_data`` on every bit, and a mismatch sets the macro's
 ``mbist_fail`` bit by the fourth cycle after the read was sampled. The fail
-bits are sticky while ``mbist_en`` is high and clear while it is low. After
-MBIST the macro contents are undefined, and the slice takes requests again
-only after the next ``ctl_init_start`` has finished.
+bits are sticky while ``mbist_en`` is high. Within three cycles after
+``mbist_en`` falls they clear and ``dram_rsp_ready`` rises. After MBIST the
+macro contents are undefined, and the slice takes requests again only after
+the next ``ctl_init_start`` has finished.
 
 The macros of a slice are numbered as listed below.
 
@@ -862,11 +871,11 @@ A COMMAND write that is taken runs these steps:
    and the lost bit is cleared.
 6. The host port reopens, CMD_BUSY is cleared and CMD_DONE is set.
 
-Requests accepted before the APB transfer of the COMMAND write ends are
+Requests accepted before the host port closes for the command (step 1) are
 handled with the old epoch and enable. No request is accepted from then until
-the command has ended, and every later request uses the new ones. The drain
-waits for the host to take its responses. A scrub takes about two cycles for
-each bucket of the table.
+the command has ended, and every later request uses the new ones, even before
+the APB transfer has ended. The drain waits for the host to take its
+responses. A scrub takes about two cycles for each bucket of the table.
 
 9.3  MBIST
 ----------
@@ -876,8 +885,9 @@ MBIST_PASS and MBIST_FAIL, and closes the host port. The top drains as for a
 command, then keeps every port closed and runs March C- over rows 0 to 255 of
 all 23 macros at once, which takes about 2,600 cycles. It then writes
 MBIST_RESULT, sets MBIST_PASS or MBIST_FAIL, discards every snapshot as a core
-reset does, sets SNAPSHOTS_DISCARDED and clears MBIST_BUSY. The whole
-initialization of section 9.1 follows, and waits for CONTROL.INIT_START.
+reset does (FREE_COUNT reads 0 until the next initialization rebuilds the free
+list), sets SNAPSHOTS_DISCARDED and clears MBIST_BUSY. The whole initialization
+of section 9.1 follows, and waits for CONTROL.INIT_START.
 
 9.4  Limits
 -----------
@@ -977,11 +987,11 @@ rst_n (slice)   16 core_clk cycles   Driven from the top's synchronized core res
 A core reset ends every transfer on the host and DRAM ports at its assertion.
 A request presented on the host port is not accepted. Accepted requests not
 yet answered get no response, and a response not yet taken is withdrawn. A
-DRAM request not yet taken is withdrawn, and DRAM reads already issued are
-answered later and dropped (section 11.5). Live lines hold every write issued
-before the reset. Every snapshot is discarded, the registers take their reset
-values, TABLE_SIZE is unlocked and the host port stays closed until
-initialization has ended (section 9.1).
+DRAM request not yet taken is withdrawn, and DRAM reads already taken are
+answered later and dropped (section 11.5). Live lines hold every write taken
+on the DRAM port before the reset. Every snapshot is discarded, the registers
+take their reset values, TABLE_SIZE is unlocked and the host port stays
+closed until initialization has ended (section 9.1).
 
 An APB transfer in progress ends in one of two ways, and which one is free.
 If the core side has already answered it, it ends normally, and a write it
@@ -1054,7 +1064,7 @@ Segment used up                           The write that needs slot 65,536 waits
 Two slices ask in one cycle               Served in either order, with different segments
 Empty free list                           Section 9.4
 **Other resources**
-Snapshot command and host traffic         Split at the end of the COMMAND write's APB transfer
+Snapshot command and host traffic         Split where the host port closes for the command
                                           (section 9.2)
 APB and host                              A register read during a command returns the old or the new
                                           value, which one is free. TABLE_SIZE is locked from INIT_START.

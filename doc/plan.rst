@@ -545,7 +545,7 @@ while the DRAM port is busy, so that no old-line read could reserve a line
 and the slice would stop.
 
 * 12 lines hold host write data, under the top's write-data credits. The data
-  of a write waits there only while the DRAM port cannot take its live write.
+  of a write waits there only until its live write has issued.
   The credit loop (credit check in cycle 2, live write issued in cycle 8, the
   credit back through the slice's output register, the band stage and the
   top's counter) is 10 cycles, and the registered ``host_req_ready`` needs 2
