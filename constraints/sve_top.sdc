@@ -36,11 +36,11 @@ if {$functional} {
     create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
 }
 
-# Test clock, in every mode: in func it only clocks the divider, which its
-# clear holds still
+# Test clock, in every mode. In func it clocks only the divider, whose
+# phases the test_mode gates hold low.
 create_clock -name test_clk -period 2500 [get_ports test_clk]
 
-# Divider outputs, found where each phase enters its slice, so that the
+# Gated divider phases, found where each enters its slice, so that the
 # names of synthesis do not matter. After the clock tree this is the last
 # cell of the phase's trunk.
 for {set phase 0} {$phase < 4} {incr phase} {
@@ -90,7 +90,9 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Modes
 # ==============================================================================
 
-# Scan enable and test mode are static in each mode
+# Scan enable and test mode are static in each mode. In func test_mode also
+# closes the gates behind the divider, so no shift clock reaches a register,
+# a slice or shift_clk_out, whether or not test_clk runs.
 switch $mode {
     func {
         set_case_analysis 0 [get_ports test_mode]
@@ -104,21 +106,6 @@ switch $mode {
         set_case_analysis 1 [get_ports test_mode]
         set_case_analysis 0 [get_ports scan_en]
     }
-}
-
-# In func the divider's clear holds its outputs at 0, 0, 1 and 1, so no shift
-# clock reaches a register, a slice or shift_clk_out
-if {$mode eq "func"} {
-    set_case_analysis 0 $phase_root(0)
-    set_case_analysis 0 $phase_root(1)
-    set_case_analysis 1 $phase_root(2)
-    set_case_analysis 1 $phase_root(3)
-}
-
-# After the clock tree shift_clk_out has a branch of its own from phase 0's
-# divider output, which the same clear holds at 0 in func
-if {$mode eq "func" && [get_full_name $out_root] ne [get_full_name $phase_root(0)]} {
-    set_case_analysis 0 $out_root
 }
 
 # The core and APB clocks are stopped in shift and capture, so no clock of
@@ -248,10 +235,10 @@ if {$functional} {
     set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks apb_clk]
 }
 
-# shift_clk_out is held low in func (see Modes), so no path reaches it. It
-# keeps the scan pins' budget at the core clock, so that every output has a
-# delay in every mode. The flow leaves it out, since there the port is the
-# forwarded shift clock.
+# In func test_mode holds the gate of shift_clk_out low, so no path reaches
+# it. It keeps the scan pins' budget at the core clock, so that every output
+# has a delay in every mode. The flow leaves it out, since there the port is
+# the forwarded shift clock.
 if {$mode eq "func"} {
     set_output_delay {*}$core -max 100 [get_ports shift_clk_out]
     set_output_delay {*}$core -min 0   [get_ports shift_clk_out]

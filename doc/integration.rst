@@ -134,9 +134,10 @@ shift_clk_out    100 MHz          Output of the block          Copy of shift_clk
 The four shift clocks are made inside the block by a two-bit Johnson counter
 on ``test_clk``, each with a 10 ns period and 2.5 ns after the one before. The top
 and slice 0 shift on ``shift_clk0`` and slice k on ``shift_clk`` k. In
-functional mode the counter is held cleared, so no shift clock runs, and
-timing assumes that ``test_clk`` may run. In shift and capture, timing
-assumes that ``core_clk`` and ``apb_clk`` are held low.
+functional mode ``test_mode`` holds every shift clock and ``shift_clk_out``
+low, whether ``test_clk`` runs or not, and timing assumes that it may run.
+In shift and capture, timing assumes that ``core_clk`` and ``apb_clk`` are
+held low.
 
 
 5  Resets and initialization

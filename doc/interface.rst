@@ -931,7 +931,7 @@ capture    1          0        shift_clk0 to shift_clk3, 100 MHz
 =========  =========  =======  ====================================================
 
 The shift clocks are divided from ``test_clk`` by a two-bit Johnson counter,
-which is held in one fixed state while ``test_mode`` is 0. After
+which every rising edge of ``test_clk`` clears while ``test_mode`` is 0. After
 ``test_mode`` rises, ``shift_clk0`` rises at the first rising edge of
 ``test_clk`` and ``shift_clk`` k one ``test_clk`` period (2.5 ns) later for
 each k, each with a 10 ns period and a 50% duty cycle. ``shift_clk_out`` is

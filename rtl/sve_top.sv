@@ -107,6 +107,7 @@ module sve_top
 
   // ---- Clocks and resets --------------------------------------------------
   logic [3:0]                                shift_clock;
+  logic [3:0]                                shift_phase;
   logic                                      core_clock;
   logic                                      apb_clock;
   logic                                      core_reset_n;
@@ -223,7 +224,20 @@ module sve_top
     .shift_clock (shift_clock)
   );
 
-  assign shift_clk_out = shift_clock[0];
+  // The divider clears only on a test_clk edge, so while test_clk is idle it
+  // keeps whatever state it has. Each phase therefore leaves through a mux
+  // that test_mode holds low in func. A clock gate would not do, because its
+  // latch keeps the old enable while its clock stays high.
+  for (genvar phase = 0; phase < 4; phase++) begin : g_shift_phase
+    sve_clock_mux u_gate (
+      .clock_a   (1'b0),
+      .clock_b   (shift_clock[phase]),
+      .select    (test_mode),
+      .clock_out (shift_phase[phase])
+    );
+  end
+
+  assign shift_clk_out = shift_phase[0];
 
   sve_clock_mux u_core_clock_mux (
     .clock_a   (core_clk),
@@ -506,7 +520,7 @@ module sve_top
 
   sve_slice u_slice0 (
     .core_clk               (core_clk),
-    .shift_clk              (shift_clock[0]),
+    .shift_clk              (shift_phase[0]),
     .rst_n                  (core_reset_n),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
@@ -565,7 +579,7 @@ module sve_top
 
   sve_slice u_slice1 (
     .core_clk               (core_clk),
-    .shift_clk              (shift_clock[1]),
+    .shift_clk              (shift_phase[1]),
     .rst_n                  (core_reset_n),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
@@ -624,7 +638,7 @@ module sve_top
 
   sve_slice u_slice2 (
     .core_clk               (core_clk),
-    .shift_clk              (shift_clock[2]),
+    .shift_clk              (shift_phase[2]),
     .rst_n                  (core_reset_n),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
@@ -683,7 +697,7 @@ module sve_top
 
   sve_slice u_slice3 (
     .core_clk               (core_clk),
-    .shift_clk              (shift_clock[3]),
+    .shift_clk              (shift_phase[3]),
     .rst_n                  (core_reset_n),
     .test_mode              (test_mode),
     .scan_en                (scan_en),
