@@ -317,6 +317,11 @@ if {$functional} {
     set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]  -to [all_registers -async_pins]
     set_false_path -hold                      -from [get_ports {core_rst_n apb_rst_n}]
 
+    # The APB bridge takes the core reset as data, through an sve_sync that
+    # synchronizes both edges. Its first stage is bounded to one APB period,
+    # and the hold check goes with the other reset paths above.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks apb_clk]
+
     # The synchronized core reset enters each slice at rst_n, where it clears
     # the slice's own synchronizer and closes the slice's ports, with no clock
     # edge between. As a core_clk cycle that assertion would carry the slice's

@@ -155,7 +155,7 @@ while the named clock runs.
 ==============  ===================  ======================================================
 Reset           Minimum length       Held in test mode
 ==============  ===================  ======================================================
-core_rst_n      16 core_clk cycles   High (inactive)
+core_rst_n      40 core_clk cycles   High (inactive)
 apb_rst_n       4 apb_clk cycles     High (inactive)
 ==============  ===================  ======================================================
 

@@ -970,10 +970,11 @@ are listed below, counted while the named clock runs.
 ==============  ===================  ==================================================================
 Reset           Minimum length       Reason
 ==============  ===================  ==================================================================
-core_rst_n      16 core_clk cycles   One apb_clk period (10.5 cycles) for the APB side to abandon its
-                                     request, plus the two synchronizer stages that carry the request's
-                                     fall into core_clk, so that the core side leaves reset with no
-                                     request pending
+core_rst_n      40 core_clk cycles   Three apb_clk periods (31.5 cycles) for the APB side to take the
+                                     reset through its two-stage synchronizer and abandon its request,
+                                     plus the two synchronizer stages that carry the request's fall
+                                     into core_clk, so that the core side leaves reset with no request
+                                     pending
 apb_rst_n       4 apb_clk cycles     One cycle for the APB side to drop its request, and the two
                                      synchronizer stages of the returning acknowledge, so that the APB
                                      side leaves reset with the handshake at rest

@@ -5,7 +5,7 @@
 module sve_apb_bridge (
   input  logic        clock,
   input  logic        reset_n,
-  input  logic        core_reset_n,
+  input  logic        core_rst_n,
 
   // ---- APB3 slave ---------------------------------------------------------
   input  logic        apb_psel,
@@ -29,6 +29,7 @@ module sve_apb_bridge (
   input  logic        interrupt
 );
 
+  logic        core_reset_n;
   logic        acknowledge_seen;
   logic        interrupt_seen;
   logic        start;
@@ -37,6 +38,15 @@ module sve_apb_bridge (
   logic        done;
   logic        done_error;
   logic [31:0] done_data;
+
+  // The core reset enters as data, so it must change only at an apb_clk
+  // edge. Its asynchronous assertion could otherwise set done in a cycle in
+  // which done_error and done_data keep their old values.
+  sve_sync u_core_reset_sync (
+    .clock    (clock),
+    .data_in  (core_rst_n),
+    .data_out (core_reset_n)
+  );
 
   sve_sync u_acknowledge_sync (
     .clock    (clock),
@@ -54,9 +64,9 @@ module sve_apb_bridge (
   // Transfer
   // ==========================================================================
 
-  // A new request waits until the last acknowledge has fallen. While the core
-  // domain is in reset a transfer ends at once with an error, and a request
-  // already raised is withdrawn unless its acknowledge has come back.
+  // A new request waits until the last acknowledge has fallen. While the
+  // synchronized core reset is low a transfer ends at once with an error, and
+  // a request already raised is withdrawn unless its acknowledge has come back.
   assign start  = apb_psel && apb_penable && !request && !done && !acknowledge_seen;
   assign finish = request && acknowledge_seen;
   assign refuse = !core_reset_n && (start || (request && !acknowledge_seen));

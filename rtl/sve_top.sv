@@ -112,7 +112,6 @@ module sve_top
   logic                                      apb_clock;
   logic                                      core_reset_n;
   logic                                      apb_reset_n;
-  logic                                      core_reset_apb_n;
 
   // ---- Request path -------------------------------------------------------
   logic                                      port_open;
@@ -265,14 +264,6 @@ module sve_top
     .reset_n_in  (apb_rst_n),
     .test_mode   (test_mode),
     .reset_n_out (apb_reset_n)
-  );
-
-  // The APB side sees a core reset from its assertion, to refuse transfers
-  sve_reset_sync u_core_reset_apb_sync (
-    .clock       (apb_clock),
-    .reset_n_in  (core_rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (core_reset_apb_n)
   );
 
   // ==========================================================================
@@ -440,7 +431,7 @@ module sve_top
   sve_apb_bridge u_apb_bridge (
     .clock        (apb_clock),
     .reset_n      (apb_reset_n),
-    .core_reset_n (core_reset_apb_n),
+    .core_rst_n   (core_rst_n),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
     .apb_pwrite   (apb_pwrite),

@@ -141,10 +141,9 @@ reason = "APB command and response held stable across the request and acknowledg
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_apb_sync.first_stage", "u_core_reset_apb_sync.second_stage",
-          "u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
 modes  = ["func"]
-reason = "core reset asserted asynchronously, released through sve_reset_sync in each domain"
+reason = "core reset asserted asynchronously, released through sve_reset_sync on core_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -152,6 +151,16 @@ from   = ["apb_rst_n"]
 to     = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
 modes  = ["func"]
 reason = "APB reset asserted asynchronously, released through sve_reset_sync"
+
+# The APB bridge refuses transfers while the core is in reset. It takes
+# core_rst_n as data, so both edges pass a two-stage sve_sync on apb_clk and
+# no bridge register sees the asynchronous assertion.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+to     = ["u_apb_bridge.u_core_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "core reset used as data by the APB bridge, synchronized on both edges through sve_sync"
 
 # With scan_en held at 0 in func no flop loads its scan input, so the scan
 # pins carry nothing, and scan_out is read by the tester in shift alone. Which
