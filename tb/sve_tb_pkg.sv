@@ -19,7 +19,7 @@ package sve_tb_pkg;
   // ---- Timing -------------------------------------------------------------
   localparam int DRAM_LATENCY           = 200;
   localparam int LONGEST_DRAM_RESPONSE  = 1024;
-  localparam int CORE_RESET_CYCLES      = 16;
+  localparam int CORE_RESET_CYCLES      = 40;
   localparam int APB_RESET_CYCLES       = 4;
   localparam int HIT_LATENCY_LIMIT      = 8;
   localparam real APB_PERIOD_NS         = 10.0;
