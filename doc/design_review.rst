@@ -123,12 +123,12 @@ so.
 |     |                                                |          | reset.                                   |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | F1  | A core reset shorter than the APB handshake    | serious  | The APB side sees the core reset through | test=reset_core,           |
-|     | leaves the APB request high. The core side     |          | a synchronizer that asserts              | test=reset_both (each      |
-|     | leaves reset, carries out the old transfer     |          | asynchronously and abandons its transfer | cycle of a transfer        |
-|     | again and raises an acknowledge, which the APB |          | with apb_pslverr. The core side acts on  | between clocks)            |
-|     | side takes for its next transfer, so that      |          | a request only after it has seen it low  |                            |
-|     | transfer ends with the wrong data.             |          | once after its reset. The core reset     |                            |
-|     |                                                |          | lasts at least 16 cycles.                |                            |
+|     | leaves the APB request high. The core side     |          | a two-stage synchronizer on apb_clk and  | test=reset_both (each      |
+|     | leaves reset, carries out the old transfer     |          | abandons its transfer with apb_pslverr.  | cycle of a transfer        |
+|     | again and raises an acknowledge, which the APB |          | The core reset lasts at least 40 cycles, | between clocks)            |
+|     | side takes for its next transfer, so that      |          | longer than the APB side takes to drop   |                            |
+|     | transfer ends with the wrong data.             |          | its request and the core side to see it  |                            |
+|     |                                                |          | fall.                                    |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | F2  | A slice leaves reset two cycles after the top, | serious  | The top grants the first response        | test=reset_core (access in |
 |     | through its own synchronizer. Response credits |          | credits only after ctl_init_start.       | the first cycle after      |

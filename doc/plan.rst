@@ -139,11 +139,10 @@ shift_clk_out                 shift_clk0 at     10 ns     300 ps     shift,     
                               its port                               capture
 ============================  ================  ========  =========  ===========  =========================
 
-``test_clk`` is defined in every mode. In func the divider's synchronous
-clear holds its outputs at 0, 0, 1 and 1 (``shift_clk0`` to
-``shift_clk3``), and the constraints set these values as constants. The
-test clock then times only the divider's two flops, and no shift clock
-reaches a register, a slice or ``shift_clk_out``. In shift and capture
+``test_clk`` is defined in every mode. Each divider phase leaves the divider
+through an ``sve_clock_mux`` that ``test_mode`` holds low in func, whether or
+not ``test_clk`` runs. The test clock then times only the divider's two
+flops, and no shift clock reaches a register, a slice or ``shift_clk_out``. In shift and capture
 ``core_clk`` and ``apb_clk`` are held at 0 and are not defined.
 
 ``apb_clk`` is asynchronous to ``core_clk``. Every crossing between them goes
