@@ -52,7 +52,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # Shift clock divider at the die's centre line, on the band
 # ------------------------------------------------------------------------------
 
-# Its four outputs then have trunks of matched length to the slices
+# Its four outputs then have trunks of matched length to the slices. The
+# test_mode muxes behind it stand in the same fence, so that every trunk
+# starts there.
 lassign $::env(FLOORPLAN_DIVIDER) divider_x divider_y
 set half 5.0
 set region [odb::dbRegion_create $block shift_clock_divider]
@@ -60,7 +62,8 @@ odb::dbBox_create $region [expr {round(($divider_x - $half) * $unit)}] [expr {ro
                           [expr {round(($divider_x + $half) * $unit)}] [expr {round(($divider_y + $half) * $unit)}]
 set group [odb::dbGroup_create $region shift_clock_divider]
 foreach inst [$block getInsts] {
-  if {[string match *u_shift_clock_divider* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match *u_shift_clock_divider* $name] || [string first g_shift_phase $name] >= 0} {
     $group addInst $inst
   }
 }
