@@ -113,6 +113,8 @@ balance_slice_clocks $::env(SLICE_CLOCK_CELL) $::env(SLICE_CLOCK_TOLERANCE) $::e
 # ------------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/top/shift_phases.tcl
+join_divider_clocks
+estimate_parasitics -placement
 match_shift_phases $::env(SHIFT_PHASE_CELL) $::env(SHIFT_PHASE_TOLERANCE)
 
 # ------------------------------------------------------------------------------

@@ -59,3 +59,73 @@ proc match_shift_phases {cell tolerance} {
   shift_phase_report
   puts "Shift phases: $added delay cells of $cell added"
 }
+
+# ------------------------------------------------------------------------------
+# Divider flops on one leaf
+# ------------------------------------------------------------------------------
+
+# Buffers of the tree between a net and the clock port, or -1 if the way
+# back meets another cell
+proc tree_depth {net} {
+  set depth 0
+  while {[set driver [net_driver $net]] ne {}} {
+    if {![is_tree_cell $driver]} {
+      return -1
+    }
+    set net [[$driver findITerm A] getNet]
+    incr depth
+  }
+  return $depth
+}
+
+# The tree builder balances the test clock across the divider only where it
+# recognizes a divider output, which phase 0 is (it reaches the top's own
+# clock muxes) and phase 1 is not (it reaches only its test_mode mux). It then
+# delays the second flop's clock by the depth of phase 0's tree, about 30
+# buffers, and phases 1 and 3 arrive over 600 ps late. Both flops are moved
+# onto the shallower leaf, and the buffers left without a load go.
+proc join_divider_clocks {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match *u_shift_clock_divider* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend pins [$inst findITerm CLK]
+    }
+  }
+  if {[llength $pins] != 2} {
+    error "expected two divider flops, found [llength $pins]"
+  }
+  set best {}
+  foreach pin $pins {
+    set depth [tree_depth [$pin getNet]]
+    if {$depth < 0} {
+      error "[[$pin getInst] getName]/CLK is not on a buffer tree"
+    }
+    puts "Divider clock: [[$pin getInst] getName] behind $depth buffers"
+    if {$best eq {} || $depth < [lindex $best 1]} {
+      set best [list [$pin getNet] $depth]
+    }
+  }
+  set leaf [lindex $best 0]
+  set removed 0
+  foreach pin $pins {
+    set net [$pin getNet]
+    if {[$net getName] eq [$leaf getName]} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $leaf
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [net_driver $net]
+      if {$driver eq {} || ![is_tree_cell $driver]} {
+        break
+      }
+      set next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $next
+    }
+  }
+  puts "Divider clock: both flops on [$leaf getName], $removed buffers removed"
+}
