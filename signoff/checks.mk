@@ -112,15 +112,18 @@ CHECK_RTL := rtl/sve_pkg.sv $(filter-out rtl/sve_pkg.sv,$(sort $(wildcard rtl/*_
 RESET_STATE = $(CHECK_PYTHON) $(CHECKS_DIR)/reset_state.py \
   $(foreach file,$(CHECK_RTL) $(CHECK_CELL_MODELS),--file $(file)) --simulate '$(CHECK_SIM_RTL)'
 
+# The top runs twice, with the test clock at 2.5 ns and with it held low,
+# because the test clock may run or rest in functional mode.
+RESET_STATE_TOP = $(RESET_STATE) --module sve_top --source rtl/sve_top.sv \
+  --clock core_clk=0.952 --clock apb_clk=10 --reset core_rst_n=core_clk:16 --reset apb_rst_n=apb_clk:4
+
 check-reset-state: $(CHECK_CELLS)/flavors.v
 	@status=0; \
 	$(RESET_STATE) --module sve_slice --source rtl/sve_slice.sv \
 	  --clock core_clk=0.952 --clock shift_clk=10 --reset rst_n=core_clk:16 \
 	  --work $(CHECKS_BUILD)/slice/reset_state || status=1; \
-	$(RESET_STATE) --module sve_top --source rtl/sve_top.sv \
-	  --clock core_clk=0.952 --clock apb_clk=10 --clock test_clk=2.5 \
-	  --reset core_rst_n=core_clk:16 --reset apb_rst_n=apb_clk:4 \
-	  --work $(CHECKS_BUILD)/top/reset_state || status=1; \
+	$(RESET_STATE_TOP) --clock test_clk=2.5 --work $(CHECKS_BUILD)/top/reset_state || status=1; \
+	$(RESET_STATE_TOP) --hold test_clk=0 --work $(CHECKS_BUILD)/top/reset_state_test_clk_held || status=1; \
 	exit $$status
 
 # ==============================================================================
