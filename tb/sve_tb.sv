@@ -254,6 +254,25 @@ module sve_tb;
     end
   end
 
+  // ---- shift_clk_out in functional mode -------------------------------------
+  // Judged 1 ps after each change of either port, once every change of that
+  // time step has settled
+  bit      shift_out_watch = 1'b0;
+  realtime test_clk_moved  = -1.0;
+
+  always @(posedge test_clk or negedge test_clk)
+    test_clk_moved = $realtime;
+
+  always begin : shift_out_low
+    wait (shift_out_watch);
+    #0.001;
+    if (shift_out_watch && test_mode === 1'b0 && shift_clk_out !== 1'b0)
+      fail($sformatf("shift_clk_out is %b while test_mode is 0, %s", shift_clk_out,
+                     test_clk_moved < 0.0 ? "test_clk never toggled" :
+                     $sformatf("last test_clk edge at %0.3f ns", test_clk_moved)));
+    @(shift_clk_out or test_mode or shift_out_watch);
+  end
+
   // ==========================================================================
   // Bench state
   // ==========================================================================

@@ -330,6 +330,7 @@
     int rises[$];
     int falls[$];
     repeat (8) @(posedge test_clk);
+    shift_out_watch = 1'b1;
     for (int count = 0; count < 16; count++) begin
       @(test_clk);
       #0.1;
@@ -361,9 +362,15 @@
       if (falls[index] % 8 != 4)
         fail($sformatf("shift_clk_out fell %0d half periods of test_clk after test mode began", falls[index]));
 
-    // The shift clocks stop before test mode ends
+    // The shift clocks stop, here with shift_clk0 high, before test mode ends
+    do begin
+      @(posedge test_clk);
+      #0.1;
+    end while (shift_clk_out !== 1'b1);
     test_clock_on = 1'b0;
     repeat (4) #(TEST_PERIOD_NS);
+    if (shift_clk_out !== 1'b1)
+      fail("shift_clk_out not held high by the stopped test_clk");
     test_mode = 1'b0;
     #(TEST_PERIOD_NS);
     test_clock_on = 1'b1;
@@ -1715,6 +1722,7 @@
     bit          error;
     bit          aborted;
 
+    shift_out_watch = 1'b1;
     power_up(8, 1'b1);
     for (int variant = 0; variant < 6; variant++) begin
       open_region(0);
