@@ -462,6 +462,12 @@ module sve_tb;
   int           apb_wait;
   longint       apb_start_cycle;
   longint       apb_start_ready_edges;
+  realtime      apb_edge_last;
+  realtime      apb_edge_before;
+  realtime      core_fall_time;
+
+  always @(negedge core_rst_n)
+    core_fall_time = $realtime;
 
   always @(posedge apb_clk) begin : apb_side
     bit core_steady;
@@ -484,6 +490,18 @@ module sve_tb;
     end
     if (apb_reset_acted && apb_rst_n && ($isunknown(irq) || $isunknown(apb_pready)))
       fail("APB outputs unknown after reset");
+
+    // ---- Core reset on the APB side ------------------------------------------
+    // A transfer to a defined register that ends with an error at the first
+    // apb_clk edge after core_rst_n fell was refused on the reset itself, not
+    // on a copy synchronized to apb_clk. Near an edge, that path can end a
+    // read without an error and with the previous read's data.
+    if (apb_pready === 1'b1 && apb_pslverr === 1'b1 && apb_address_next < 12'h068 && apb_address_next[1:0] == 2'b00 &&
+        core_fall_time > apb_edge_before && core_fall_time < apb_edge_last)
+      fail($sformatf("APB %s of %03h refused at the first apb_clk edge after core_rst_n fell (%0.3f ns before it)",
+                     apb_write_next ? "write" : "read", apb_address_next, apb_edge_last - core_fall_time));
+    apb_edge_before = apb_edge_last;
+    apb_edge_last   = $realtime;
 
     // ---- Master ------------------------------------------------------------------
     case (apb_state)
@@ -1075,6 +1093,9 @@ module sve_tb;
     apb_wait          = 0;
     apb_start_cycle   = 0;
     apb_start_ready_edges = 0;
+    apb_edge_last     = 0.0;
+    apb_edge_before   = 0.0;
+    core_fall_time    = -1.0;
     apb_write_next    = 1'b0;
     apb_address_next  = '0;
     apb_wdata_next    = '0;

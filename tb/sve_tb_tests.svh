@@ -1585,6 +1585,27 @@
             wait_cycles(30);
             reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after a core reset");
           end
+
+          // While a read of ID waits for its acknowledge, after a read of
+          // another value. It ends with ID, or with an error and no data.
+          for (int offset = 0; offset < 6; offset++) begin
+            reg_read(REG_TABLE_SIZE, data);
+            fork
+              begin
+                apb_transfer(1'b0, REG_ID, '0, data, error, aborted);
+                if (aborted || (error ? data !== '0 : data !== ID_VALUE))
+                  fail($sformatf("ID read cut by a core reset %0.1f ns into its access phase: error %0b, data %08h",
+                                 0.3 + 3.3 * offset, error, data));
+              end
+              begin
+                wait (apb_penable);
+                @(posedge apb_clk);
+                #(0.3 + 3.3 * offset);
+                core_reset(CORE_RESET_CYCLES, 0.4);
+              end
+            join
+            wait_cycles(30);
+          end
         end
         default: begin
           // In the first cycle in which the host port is open again
