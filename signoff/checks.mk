@@ -115,7 +115,7 @@ RESET_STATE = $(CHECK_PYTHON) $(CHECKS_DIR)/reset_state.py \
 # The top runs twice, with the test clock at 2.5 ns and with it held low,
 # because the test clock may run or rest in functional mode.
 RESET_STATE_TOP = $(RESET_STATE) --module sve_top --source rtl/sve_top.sv \
-  --clock core_clk=0.952 --clock apb_clk=10 --reset core_rst_n=core_clk:16 --reset apb_rst_n=apb_clk:4
+  --clock core_clk=0.952 --clock apb_clk=10 --reset core_rst_n=core_clk:40 --reset apb_rst_n=apb_clk:4
 
 check-reset-state: $(CHECK_CELLS)/flavors.v
 	@status=0; \
