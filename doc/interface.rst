@@ -997,8 +997,10 @@ closed until initialization has ended (section 9.1).
 An APB transfer in progress ends in one of two ways, and which one is free.
 If the core side has already answered it, it ends normally, and a write it
 made is then cleared by the reset. Otherwise it ends with ``apb_pslverr``
-high and no effect. The core side never carries out, after its reset, a
-transfer that started before it. ``irq`` falls within 4 ``apb_clk`` cycles
+high and no effect. The APB side takes the core reset through a two-stage
+synchronizer on ``apb_clk``, so no transfer ends with an error at the first
+``apb_clk`` edge after ``core_rst_n`` falls. The core side never carries out,
+after its reset, a transfer that started before it. ``irq`` falls within 4 ``apb_clk`` cycles
 because STATUS and IRQ_ENABLE are cleared.
 
 11.3  APB reset alone
