@@ -139,8 +139,7 @@ module sve_index_miss
   logic                   victim_free_found;
   logic [VICTIM_BITS-1:0] victim_free_slot;
   logic [VICTIM_BITS-1:0] victim_slot_q;
-  logic                   victim_done;
-  logic [VICTIM_BITS-1:0] victim_done_slot;
+  logic                   victim_written;
 
   // Cycle 5: compare, cycle 6: select, cycle 7: result
   always_comb begin
@@ -647,8 +646,9 @@ module sve_index_miss
   // Victim state
   // ==========================================================================
 
-  assign victim_done      = (bucket_written && !bucket_written_scrub) || (merged_discard);
-  assign victim_done_slot = merged_discard ? merge_slot : bucket_written_victim;
+  // A victim dropped from a full bucket and another whose bucket write
+  // issues may leave in the same cycle
+  assign victim_written = bucket_written && !bucket_written_scrub;
 
   always_ff @(posedge clock) begin
     if (!reset_n || initialize) begin
@@ -662,7 +662,8 @@ module sve_index_miss
         end else begin
           if (writeback_issue && (head_victim == VICTIM_BITS'(victim)))
             victim_started[victim] <= 1'b1;
-          if (victim_done && (victim_done_slot == VICTIM_BITS'(victim)))
+          if ((victim_written && (bucket_written_victim == VICTIM_BITS'(victim)))
+           || (merged_discard && (merge_slot == VICTIM_BITS'(victim))))
             victim_valid[victim] <= 1'b0;
         end
       end
