@@ -495,11 +495,19 @@ rule that applies:
 4. else the bucket is full, the victim is dropped and the bucket is not
    written (section 9.4)
 
-A bucket is locked from the issue of its fetch until the fetch has returned
-and, for a write-back, until its bucket write has been issued. No other fetch
-of a locked bucket issues. A lookup that needs a locked bucket waits, and a
-victim being written back stays in the victim buffer, so it is found there
-meanwhile.
+Write-backs are issued in the order of eviction. The next write-back is that
+of the oldest victim whose bucket fetch has not been issued. A bucket is
+locked from the issue of a miss fetch until the fetch has returned, and from
+the cycle in which one of its victims becomes the next write-back until that
+victim's bucket write has been issued or the victim is dropped. No other
+fetch of a locked bucket issues. A lookup that needs a locked bucket waits,
+and a victim being written back stays in the victim buffer, so it is found
+there meanwhile.
+
+The next write-back waits only for the fetches and write-backs of its bucket
+that were issued before it locked the bucket. It therefore goes ahead of every
+later lookup of that bucket, and a stream of lookups of one bucket cannot
+hold back its write-backs.
 
 5.5  DRAM address map
 ---------------------
@@ -1060,6 +1068,9 @@ Evicted line accessed again               Found in the victim buffer until its b
 Write-back                                Fetch, merge and write with the bucket locked
 Two evictions into one bucket             The second write-back waits for the first bucket write. Both
                                           entries are kept
+Write-back and later lookups              Once the victim is the next write-back, its fetch and bucket write
+                                          go ahead of the fetch of every later lookup of the bucket
+                                          (section 5.4)
 Lookup during a write-back                Waits for the bucket write. The victim answers meanwhile
 Full bucket                               Section 9.4
 **One log segment**

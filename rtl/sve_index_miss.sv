@@ -30,7 +30,6 @@ module sve_index_miss
   output logic [LOG_BITS-1:0]         victim_offset,
 
   // ---- Cycle 6 to 7: bucket lock ------------------------------------------
-  input  logic                        lock_valid,
   input  logic [SLICE_ADDR_BITS-1:0]  lock_line,
   input  logic                        ahead_valid,
   input  logic [SLICE_ADDR_BITS-1:0]  ahead_line,
@@ -127,7 +126,7 @@ module sve_index_miss
   // ==========================================================================
 
   logic [VICTIMS-1:0]     victim_valid;
-  logic [VICTIMS-1:0]     victim_started;
+  logic [VICTIMS-1:0]     victim_claimed;
   entry_t                 victims [VICTIMS];
   logic [BUCKET_BITS-1:0] victim_buckets [VICTIMS];
   logic [VICTIMS-1:0]     search_match;
@@ -462,32 +461,32 @@ module sve_index_miss
   // Bucket lock
   // ==========================================================================
 
-  // A bucket is locked while a miss fetch is out or a write-back has started
-  // and not yet issued its bucket write. One compare port serves the pass in
-  // cycle 6 and, when that pass reads no index, the head of the write-backs.
+  // A bucket is locked while a miss fetch of it is out, and while a victim
+  // of it is the head of the write-backs or is being written back. One
+  // compare port serves the pass in cycle 6, except in the second cycle of
+  // each head, when it serves the head and that pass is taken as locked.
   // It compares the low 16 bucket bits only, so buckets that differ above
   // them merely wait for each other.
   logic [BUCKET_BITS-1:0] lock_bucket;
   logic [BUCKET_BITS-1:0] ahead_bucket;
   logic                   query_head;
   logic [LOCK_BITS-1:0]   query_bucket;
+  logic [MISSES-1:0]      miss_fetching;
   logic [MISSES-1:0]      miss_lock;
   logic [VICTIMS-1:0]     victim_lock;
   logic                   lock_hit;
-  logic                   head_checked;
-  logic                   head_locked_q;
-  logic                   head_locked;
 
   assign lock_bucket  = bucket_hash(lock_line) & mask;
   assign ahead_bucket = bucket_hash(ahead_line) & mask;
-  assign query_head   = !lock_valid && head_fresh;
   assign query_bucket = query_head ? head_bucket[LOCK_BITS-1:0] : lock_bucket[LOCK_BITS-1:0];
 
   always_comb begin
-    for (int miss = 0; miss < MISSES; miss++)
-      miss_lock[miss] = (miss_state[miss] == MISS_FETCH) && (miss_buckets[miss] == query_bucket);
+    for (int miss = 0; miss < MISSES; miss++) begin
+      miss_fetching[miss] = (miss_state[miss] == MISS_FETCH);
+      miss_lock[miss]     = miss_fetching[miss] && (miss_buckets[miss] == query_bucket);
+    end
     for (int victim = 0; victim < VICTIMS; victim++)
-      victim_lock[victim] = victim_valid[victim] && victim_started[victim]
+      victim_lock[victim] = victim_valid[victim] && victim_claimed[victim]
                          && (victim_buckets[victim][LOCK_BITS-1:0] == query_bucket);
   end
 
@@ -495,20 +494,57 @@ module sve_index_miss
 
   // The pass one stage ahead may take a lock at the end of this cycle
   always_ff @(posedge clock) begin
-    locked        <= lock_hit || (ahead_valid && (ahead_bucket == lock_bucket));
-    head_locked_q <= lock_hit || (ahead_valid && (ahead_bucket == head_bucket));
+    locked <= lock_hit || query_head || (ahead_valid && (ahead_bucket == lock_bucket));
+  end
+
+  // ==========================================================================
+  // Head of the write-backs
+  // ==========================================================================
+
+  // The head claims its bucket in its first cycle, so that lookups of the
+  // bucket cannot keep its write-back out. In its second cycle it reads the
+  // port for the fetches and write-backs of the bucket already out, and
+  // takes the fetch of a pass that committed without seeing the claim. Its
+  // write-back then waits for these alone.
+  logic                   head_claimed;
+  logic                   head_checked;
+  logic [VICTIMS-1:0]     head_select;
+  logic [MISSES-1:0]      head_allocate;
+  logic [MISSES-1:0]      head_miss_wait;
+  logic [VICTIMS-1:0]     head_victim_wait;
+  logic                   head_locked;
+
+  // query_head selects the bucket of the compare port, so it is a register
+  always_ff @(posedge clock) begin
+    if (!reset_n || initialize) begin
+      head_claimed <= 1'b0;
+      head_checked <= 1'b0;
+      query_head   <= 1'b0;
+    end else begin
+      head_claimed <= head_fresh && !order_pop;
+      head_checked <= head_claimed && !order_pop;
+      query_head   <= head_fresh && !order_pop && !head_claimed;
+    end
+  end
+
+  always_comb begin
+    for (int victim = 0; victim < VICTIMS; victim++)
+      head_select[victim] = (head_victim == VICTIM_BITS'(victim));
+    for (int miss = 0; miss < MISSES; miss++)
+      head_allocate[miss] = miss_allocate_select[miss] && (miss_bucket == head_bucket[LOCK_BITS-1:0]);
   end
 
   always_ff @(posedge clock) begin
-    if (!reset_n)
-      head_checked <= 1'b0;
-    else
-      head_checked <= query_head && !order_pop && (order_count != '0);
+    if (query_head) begin
+      head_miss_wait   <= miss_lock | head_allocate;
+      head_victim_wait <= victim_lock & ~head_select;
+    end else begin
+      head_miss_wait   <= (head_miss_wait & miss_fetching) | head_allocate;
+      head_victim_wait <= head_victim_wait & victim_valid;
+    end
   end
 
-  assign head_locked = head_locked_q
-                    || (lock_valid && (lock_bucket == head_bucket))
-                    || (ahead_valid && (ahead_bucket == head_bucket));
+  assign head_locked = (|head_miss_wait) || (|head_victim_wait);
 
   // ==========================================================================
   // Sequencer: initialization, scrub, write-back
@@ -653,15 +689,15 @@ module sve_index_miss
   always_ff @(posedge clock) begin
     if (!reset_n || initialize) begin
       victim_valid   <= '0;
-      victim_started <= '0;
+      victim_claimed <= '0;
     end else begin
       for (int victim = 0; victim < VICTIMS; victim++) begin
         if (victim_insert_select[victim]) begin
           victim_valid[victim]   <= 1'b1;
-          victim_started[victim] <= 1'b0;
+          victim_claimed[victim] <= 1'b0;
         end else begin
-          if (writeback_issue && (head_victim == VICTIM_BITS'(victim)))
-            victim_started[victim] <= 1'b1;
+          if (head_fresh && head_select[victim])
+            victim_claimed[victim] <= 1'b1;
           if ((victim_written && (bucket_written_victim == VICTIM_BITS'(victim)))
            || (merged_discard && (merge_slot == VICTIM_BITS'(victim))))
             victim_valid[victim] <= 1'b0;

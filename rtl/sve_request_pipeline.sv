@@ -29,7 +29,6 @@ module sve_request_pipeline
   input  logic [ENTRY_BITS-1:0]       allocate_entry,
   output logic [INDEX_TAG_BITS-1:0]   compare_tag,
   output logic [EPOCH_BITS-1:0]       compare_epoch,
-  output logic                        lock_valid,
   output logic [SLICE_ADDR_BITS-1:0]  lock_line,
   output logic                        ahead_valid,
   output logic [SLICE_ADDR_BITS-1:0]  ahead_line,
@@ -157,6 +156,7 @@ module sve_request_pipeline
   logic [SET_BITS-1:0] set_six;
   pass_t               pass_seven;
   logic                index_seven;
+  logic                lock_seven;
   logic [SET_BITS-1:0] set_seven;
   logic                hazard;
   logic [BUCKET_BITS-1:0] bucket;
@@ -184,9 +184,8 @@ module sve_request_pipeline
   assign allocate_request = pass_six.request;
   assign compare_tag      = pass_six.request.line[SLICE_ADDR_BITS-1 -: INDEX_TAG_BITS];
   assign compare_epoch    = pass_six.request.epoch;
-  assign lock_valid       = pass_six.valid && read_six;
   assign lock_line        = pass_six.request.line;
-  assign ahead_valid      = pass_seven.valid && index_seven;
+  assign ahead_valid      = lock_seven;
   assign ahead_line       = pass_seven.request.line;
 
   // Same-set hazard: the row read in cycle 5 is stale if the pass ahead may
@@ -196,14 +195,17 @@ module sve_request_pipeline
 
   logic index_ok;
 
+  // A resolution takes no bucket lock, so it does not count as a pass ahead
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       pass_seven.valid <= 1'b0;
       index_seven      <= 1'b0;
+      lock_seven       <= 1'b0;
       index_ok         <= 1'b0;
     end else begin
       pass_seven.valid <= pass_six.valid;
       index_seven      <= pass_six.valid && read_six;
+      lock_seven       <= pass_six.valid && read_six && !pass_six.resolution;
       index_ok         <= read_six && !hazard;
     end
   end

@@ -254,7 +254,6 @@ module sve_slice
   logic [SLICE_ADDR_BITS-1:0]  search_line;
   logic [INDEX_TAG_BITS-1:0]   compare_tag;
   logic [EPOCH_BITS-1:0]       compare_epoch;
-  logic                        lock_valid;
   logic [SLICE_ADDR_BITS-1:0]  lock_line;
   logic                        ahead_valid;
   logic [SLICE_ADDR_BITS-1:0]  ahead_line;
@@ -339,7 +338,6 @@ module sve_slice
     .allocate_entry     (allocate_entry),
     .compare_tag        (compare_tag),
     .compare_epoch      (compare_epoch),
-    .lock_valid         (lock_valid),
     .lock_line          (lock_line),
     .ahead_valid        (ahead_valid),
     .ahead_line         (ahead_line),
@@ -501,7 +499,6 @@ module sve_slice
     .search_line           (search_line),
     .victim_hit            (victim_hit),
     .victim_offset         (victim_offset),
-    .lock_valid            (lock_valid),
     .lock_line             (lock_line),
     .ahead_valid           (ahead_valid),
     .ahead_line            (ahead_line),
