@@ -392,8 +392,9 @@ A log segment holds 65,536 lines. Each slice keeps, for each region, the
 segment it is filling and the next slot. Slots are used in increasing order
 from 0. The slice asks the top for a segment when it has to log a line and
 holds none for the region (after initialization and after each command on the
-region) or when the next slot would pass 65,535. The write that needs the
-segment waits for the answer.
+region) or when the next slot would pass 65,535. Only the log append of the
+write that needs the segment waits for the answer. Its old-line read and live
+write issue without it.
 
 The top keeps one free list of the 256 segments, shared by the four slices.
 After initialization it holds segments 0 to 255 in increasing order. Segments

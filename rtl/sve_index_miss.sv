@@ -43,6 +43,7 @@ module sve_index_miss
   // ---- Cycle 7: miss allocation and resolution ----------------------------
   output logic                        miss_available,
   input  logic                        miss_allocate,
+  input  logic                        miss_skip_fetch,
   input  logic [ENTRY_BITS-1:0]       miss_entry,
   input  logic [SLICE_ADDR_BITS-1:0]  miss_line,
   input  logic [EPOCH_BITS-1:0]       miss_epoch,
@@ -531,7 +532,8 @@ module sve_index_miss
     for (int victim = 0; victim < VICTIMS; victim++)
       head_select[victim] = (head_victim == VICTIM_BITS'(victim));
     for (int miss = 0; miss < MISSES; miss++)
-      head_allocate[miss] = miss_allocate_select[miss] && (miss_bucket == head_bucket[LOCK_BITS-1:0]);
+      head_allocate[miss] = miss_allocate_select[miss] && !miss_skip_fetch
+                         && (miss_bucket == head_bucket[LOCK_BITS-1:0]);
   end
 
   always_ff @(posedge clock) begin
@@ -726,7 +728,7 @@ module sve_index_miss
     end else begin
       for (int miss = 0; miss < MISSES; miss++) begin
         if (miss_allocate_select[miss])
-          miss_state[miss] <= MISS_FETCH;
+          miss_state[miss] <= miss_skip_fetch ? MISS_RESOLVED : MISS_FETCH;
         else if (search_valid && (response_miss == MISS_BITS'(miss)))
           miss_state[miss] <= MISS_RESOLVED;
         else if (resolve_accept && (resolve_slot == MISS_BITS'(miss)))
@@ -747,6 +749,7 @@ module sve_index_miss
         miss_epochs[miss]  <= miss_epoch;
         miss_buffers[miss] <= miss_buffer_line;
         miss_buckets[miss] <= miss_bucket;
+        miss_found[miss]   <= 1'b0;
       end
       if (search_valid && (response_miss == MISS_BITS'(miss))) begin
         miss_found[miss]   <= |entry_search;

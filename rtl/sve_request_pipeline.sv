@@ -87,6 +87,7 @@ module sve_request_pipeline
   output logic                        victim_insert,
   output entry_t                      victim_entry,
   output logic                        miss_allocate,
+  output logic                        miss_skip_fetch,
   output logic [ENTRY_BITS-1:0]       miss_entry,
   output logic [SLICE_ADDR_BITS-1:0]  miss_line,
   output logic [EPOCH_BITS-1:0]       miss_epoch,
@@ -336,6 +337,7 @@ module sve_request_pipeline
 
   logic                      commit;
   logic                      needs_log;
+  logic                      wants_log;
   logic                      insert;
   logic                      insert_dirty;
   logic [LOG_BITS-1:0]       insert_offset;
@@ -357,6 +359,7 @@ module sve_request_pipeline
   always_comb begin
     commit          = 1'b0;
     needs_log       = 1'b0;
+    wants_log       = 1'b0;
     insert          = 1'b0;
     insert_dirty    = 1'b0;
     insert_offset   = log_offset;
@@ -371,13 +374,15 @@ module sve_request_pipeline
     reserve_address = log_offset;
     reserve_owner   = pass_seven.entry;
     miss_allocate   = 1'b0;
+    miss_skip_fetch = 1'b0;
     action_valid    = 1'b0;
     action_kind     = ACTION_DROP;
     action_address  = '0;
     action_owner    = pass_seven.entry;
 
     if (pass_seven.resolution) begin
-      // ---- Resolution of a miss, after its bucket has returned ----
+      // ---- Resolution of a miss after its bucket has returned, or of a
+      // first write that waited for a segment ----
       action_valid = 1'b1;
       if (lost) begin
         steps[0]   = make_step(1'b0, request.write, live, host, snapshot_read, snapshot_read, 1'b1);
@@ -401,6 +406,7 @@ module sve_request_pipeline
         commit        = index_ok && !pending_valid && (!evict_keep || victim_available) && (queue_space != '0);
       end else begin
         needs_log      = 1'b1;
+        wants_log      = 1'b1;
         insert         = 1'b1;
         insert_dirty   = 1'b1;
         action_kind    = ACTION_APPEND;
@@ -423,14 +429,24 @@ module sve_request_pipeline
       commit     = (!logging || index_ok) && (queue_space != '0);
     end else if (plain_write && hit_older) begin
       // ---- First write, entry cached from an older epoch ----
-      needs_log      = 1'b1;
-      touch          = 1'b1;
-      reserve_valid  = 1'b1;
-      reserve_action = ACTION_APPEND;
-      steps[0]       = make_step(1'b1, 1'b0, live, store_tag(reserve_line), 1'b0, 1'b0, 1'b0);
-      steps[1]       = live_write;
-      step_count     = 2'd2;
-      commit         = index_ok && !pending_valid && log_valid && reserve_available && (queue_space >= 3'd2);
+      // Without a segment the old-line read and the live write still issue,
+      // and a resolution pass makes the log append and rewrites the entry
+      // once the segment is in.
+      wants_log     = 1'b1;
+      reserve_valid = 1'b1;
+      steps[0]      = make_step(1'b1, 1'b0, live, store_tag(reserve_line), 1'b0, 1'b0, 1'b0);
+      steps[1]      = live_write;
+      step_count    = 2'd2;
+      if (log_valid) begin
+        needs_log      = 1'b1;
+        touch          = 1'b1;
+        reserve_action = ACTION_APPEND;
+        commit         = index_ok && !pending_valid && reserve_available && (queue_space >= 3'd2);
+      end else begin
+        miss_allocate   = 1'b1;
+        miss_skip_fetch = 1'b1;
+        commit          = index_ok && miss_available && reserve_available && (queue_space >= 3'd2);
+      end
     end else if (plain_write) begin
       // ---- First write, index miss ----
       reserve_valid = 1'b1;
@@ -491,7 +507,7 @@ module sve_request_pipeline
   assign resolution_retry = pass_seven.valid && pass_seven.resolution && !commit;
 
   assign log_take = commit && needs_log;
-  assign log_ask  = pass_seven.valid && needs_log && !lost && !log_valid && !log_pending;
+  assign log_ask  = pass_seven.valid && wants_log && !lost && !log_valid && !log_pending;
 
   assign miss_entry       = pass_seven.entry;
   assign miss_line        = request.line;
@@ -502,8 +518,11 @@ module sve_request_pipeline
 
   assign victim_insert = insert && evict_keep;
 
-  // Row update: in place on a first write that hit, else into the chosen way
-  assign update_way = insert ? insert_way : touch_way;
+  // Row update: in place on a first write that hit, else into the chosen
+  // way. A first write that waited for a segment finds its own older entry
+  // again and rewrites it in place. That entry is stale, so nothing is
+  // evicted for it.
+  assign update_way = (insert && !(|way_hit)) ? insert_way : touch_way;
 
   always_comb begin
     touched_recency = recency;

@@ -302,6 +302,7 @@ module sve_slice
   logic                        victim_insert;
   entry_t                      victim_entry;
   logic                        miss_allocate;
+  logic                        miss_skip_fetch;
   logic [ENTRY_BITS-1:0]       miss_entry;
   logic [SLICE_ADDR_BITS-1:0]  miss_line;
   logic [EPOCH_BITS-1:0]       miss_epoch;
@@ -388,6 +389,7 @@ module sve_slice
     .victim_insert      (victim_insert),
     .victim_entry       (victim_entry),
     .miss_allocate      (miss_allocate),
+    .miss_skip_fetch    (miss_skip_fetch),
     .miss_entry         (miss_entry),
     .miss_line          (miss_line),
     .miss_epoch         (miss_epoch),
@@ -508,6 +510,7 @@ module sve_slice
     .victim_entry          (victim_entry),
     .miss_available        (miss_available),
     .miss_allocate         (miss_allocate),
+    .miss_skip_fetch       (miss_skip_fetch),
     .miss_entry            (miss_entry),
     .miss_line             (miss_line),
     .miss_epoch            (miss_epoch),
