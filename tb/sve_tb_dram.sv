@@ -1,5 +1,5 @@
 // ============================================================================
-// sve_tb_dram.sv : DRAM channel model with fixed read latency
+// sve_tb_dram.sv : DRAM channel model with set read latencies
 // ============================================================================
 
 module sve_tb_dram
@@ -193,9 +193,13 @@ module sve_tb_dram
           entry.data = memory[req_addr];
         else
           entry.data = dram_initial(CHANNEL, req_addr);
-        entry.due        = cycle + dram_setting[CHANNEL].latency;
-        if (dram_setting[CHANNEL].jitter > 0)
-          entry.due += random.below(dram_setting[CHANNEL].jitter + 1);
+        if (req_addr >= BUCKET_BASE && dram_setting[CHANNEL].bucket_latency > 0) begin
+          entry.due = cycle + dram_setting[CHANNEL].bucket_latency;
+        end else begin
+          entry.due = cycle + dram_setting[CHANNEL].latency;
+          if (dram_setting[CHANNEL].jitter > 0)
+            entry.due += random.below(dram_setting[CHANNEL].jitter + 1);
+        end
         position = reads.size();
         while (position > 0 && reads[position-1].due > entry.due)
           position--;

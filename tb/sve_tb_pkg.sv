@@ -750,8 +750,11 @@ package sve_tb_pkg;
   // DRAM channel settings, changed by the tests while running
   // ==========================================================================
 
+  // A read of the bucket table is answered after bucket_latency cycles when
+  // that is set, and every other read after latency plus up to jitter
   typedef struct {
     int     latency;
+    int     bucket_latency;
     int     jitter;
     int     ready_percent;
     longint stall_start;
@@ -786,15 +789,16 @@ package sve_tb_pkg;
 
   function automatic void dram_defaults();
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      dram_setting[channel].latency       = DRAM_LATENCY;
-      dram_setting[channel].jitter        = 0;
-      dram_setting[channel].ready_percent = 100;
-      dram_setting[channel].stall_start   = 0;
-      dram_setting[channel].stall_end     = 0;
-      dram_setting[channel].burst_period  = 0;
-      dram_setting[channel].burst_length  = 0;
-      dram_setting[channel].hold_address  = '1;
-      dram_setting[channel].hold_until    = 0;
+      dram_setting[channel].latency        = DRAM_LATENCY;
+      dram_setting[channel].bucket_latency = 0;
+      dram_setting[channel].jitter         = 0;
+      dram_setting[channel].ready_percent  = 100;
+      dram_setting[channel].stall_start    = 0;
+      dram_setting[channel].stall_end      = 0;
+      dram_setting[channel].burst_period   = 0;
+      dram_setting[channel].burst_length   = 0;
+      dram_setting[channel].hold_address   = '1;
+      dram_setting[channel].hold_until     = 0;
     end
   endfunction
 
