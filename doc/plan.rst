@@ -967,7 +967,7 @@ Run                 Content
 test=workload       Throughput phase (``host_requests_per_cycle``), then the worst-load phase
                     whose window gives power
 test=slice_rate     One-slice traffic against TRACKER_ENTRIES/200
-test=latency        Index-hit latency
+test=latency        Index-hit latency, also of the first logged write after a command
 test=snapshot       Snapshot semantics, same-line ordering, request meeting a release
 test=index          Same-set updates, update during a fill, evictions, write-backs, two
                     evictions into one bucket, re-access of an evicted line

@@ -649,14 +649,22 @@
       latency_probe(1'b0, 1'b0, lines[slice], 1, worst);
     end
 
-    // ---- Entries from an older epoch: the old-line read comes first. The
-    // slice first takes a segment for the region with another line, because
-    // a write that needs a segment waits for it.
+    // ---- Entries from an older epoch: the old-line read comes first. Another
+    // line takes the slice's segment for the region before these probes.
     open_region(1);
     foreach (spare[slice])
       push(1'b1, 1'b0, spare[slice], 0);
     for (int slice = 0; slice < CHANNELS; slice++) begin
       latency_probe(1'b0, 1'b1, lines[slice], 1, worst);
+      latency_probe(1'b1, 1'b0, lines[slice], 3, worst);
+    end
+
+    // ---- The first logged write after a command, with no segment held for
+    // the region: only its log append needs the segment, so the old-line
+    // read still comes within the hit latency
+    open_region(1);
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      latency_probe(1'b1, 1'b0, spare[slice], 3, worst);
       latency_probe(1'b1, 1'b0, lines[slice], 3, worst);
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
