@@ -971,7 +971,8 @@ test=latency        Index-hit latency, also of the first logged write after a co
 test=snapshot       Snapshot semantics, same-line ordering, request meeting a release
 test=index          Same-set updates, update during a fill, evictions, write-backs, two
                     evictions into one bucket, re-access of an evicted line
-test=limits         Register rules, full bucket, epoch wrap scrub, segments freed on close
+test=limits         Register rules, full bucket, epoch wrap scrub, segments freed on close,
+                    48 first writes whose victims share one bucket
 test=open_traffic   Snapshot open and close under traffic, APB against host
 test=reset_core     Core reset alone in mid-traffic
 test=reset_apb      APB reset alone in mid-traffic

@@ -789,7 +789,8 @@ module sve_tb;
       @(posedge core_clk);
   endtask
 
-  task automatic snapshot_command(input int region, input int operation, input bit clear_done);
+  task automatic snapshot_command(input int region, input int operation, input bit clear_done,
+                                  input longint limit = 60000);
     logic [31:0] status;
     logic [31:0] epoch;
     longint      start;
@@ -837,8 +838,9 @@ module sve_tb;
         break;
       if (apb_start_ready_edges != ready_edges && expect_done)
         fail($sformatf("host_req_ready high while the command on region %0d runs", region));
-      if (cycle - start > 60000)
-        fail($sformatf("command %0d on region %0d still busy", operation, region));
+      if (cycle - start > limit)
+        fail($sformatf("command %0d on region %0d still busy after %0d cycles (STATUS %08h, %0d requests outstanding)",
+                       operation, region, cycle - start, status, board.outstanding()));
     end
     if (expect_done && !status[STATUS_CMD_DONE])
       fail($sformatf("command %0d on region %0d: CMD_BUSY clear without CMD_DONE", operation, region));

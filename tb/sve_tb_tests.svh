@@ -111,6 +111,54 @@
     return 0;
   endfunction
 
+  // Bucket of a slice to which no line that the bench has used maps, so it
+  // holds no entry
+  function automatic int unused_bucket(input int slice);
+    bit used[int];
+    int bucket;
+    foreach (touched[line])
+      if (line_slice(line) == slice)
+        used[line_bucket(line, table_size)] = 1'b1;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      bucket = random.below(1 << table_size);
+      if (!used.exists(bucket))
+        return bucket;
+    end
+    fail($sformatf("channel %0d: no bucket left unused", slice));
+    return 0;
+  endfunction
+
+  // Fresh lines of one region, slice, index set and bucket
+  function automatic void lines_in_bucket(input int region, input int slice, input int set, input int bucket,
+                                          input int count, output logic [31:0] lines[$]);
+    lines.delete();
+    for (int index = 0; index < count; index++)
+      lines.push_back(line_by_bucket(region, slice, set, bucket, 1'b1));
+  endfunction
+
+  // Every request queued so far answered within 'limit' cycles. The progress
+  // limit must be longer, so that a request left waiting is named here.
+  task automatic wait_answered(input longint limit, input string what);
+    longint start;
+    int     unanswered[CHANNELS];
+    start = cycle;
+    while (request_queue.size() > 0 || presenting || board.outstanding() > 0) begin
+      wait_cycles(16);
+      if (cycle - start > limit) begin
+        unanswered = '{default: 0};
+        foreach (board.pending[tag])
+          unanswered[line_slice(board.pending[tag].line)]++;
+        foreach (request_queue[index])
+          unanswered[line_slice(request_queue[index].line)]++;
+        if (presenting)
+          unanswered[line_slice(presented.line)]++;
+        fail($sformatf("%s: %0d, %0d, %0d and %0d requests of channels 0 to 3 unanswered after %0d cycles:%s;%s",
+                       what, unanswered[0], unanswered[1], unanswered[2], unanswered[3], cycle - start,
+                       board.describe_outstanding(), dram_state()));
+      end
+    end
+  endtask
+
   // Hold the responses to reads of one address of a channel until released
   task automatic hold_reads(input int channel, input logic [31:0] address);
     dram_setting[channel].hold_address = address;
@@ -1458,6 +1506,66 @@
     close_region(9);
     close_region(6);
     checkpoint("free list after closes");
+
+    // ---- Victims that must leave the buffer
+    lookups_before_write_backs();
+  endtask
+
+  // ==========================================================================
+  // Victims of one bucket behind its lookups
+  // ==========================================================================
+
+  // Forty-eight first writes whose lines share one bucket, offered at once
+  // into an empty part of the index: in slice 1 into two sets, 24 each, and
+  // in slice 2 into one set. Every write misses and fetches the bucket, and
+  // 40 or 44 of them evict a dirty entry back into it, more than the victim
+  // buffer holds. Every write must be answered. Eight victims fit the bucket
+  // and the rest are dropped, so both regions are lost.
+  task automatic lookups_before_write_backs();
+    logic [31:0] pair_lines[$];
+    logic [31:0] single_lines[$];
+    logic [31:0] first[$];
+    logic [31:0] second[$];
+    logic [31:0] status;
+    int          pair_region;
+    int          single_region;
+    int          bucket;
+
+    pair_region   = 10;
+    single_region = 11;
+    open_region(pair_region);
+    open_region(single_region);
+    set_irq_enable(32'(1) << STATUS_BUCKET_FULL);
+    bucket = unused_bucket(1);
+    lines_in_bucket(pair_region, 1, unused_set(1), bucket, 24, first);
+    lines_in_bucket(pair_region, 1, unused_set(1), bucket, 24, second);
+    foreach (first[index])
+      pair_lines = {pair_lines, first[index], second[index]};
+    bucket = unused_bucket(2);
+    lines_in_bucket(single_region, 2, unused_set(2), bucket, 48, single_lines);
+
+    // Write-backs may wait behind the lookups or go ahead of them, so one
+    // write may wait for many round trips of the bucket
+    dram_defaults();
+    progress_limit = 40000;
+    for (int index = 0; index < 48; index++) begin
+      push(1'b1, 1'b0, pair_lines[index], 0);
+      push(1'b1, 1'b0, single_lines[index], 0);
+    end
+    wait_answered(30000, "48 first writes into one bucket");
+    wait_quiet();
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_BUCKET_FULL])
+      fail("STATUS.BUCKET_FULL not set after 48 first writes into one bucket");
+    board.lost[pair_region]   = 1'b1;
+    board.lost[single_region] = 1'b1;
+    board.sticky[STATUS_BUCKET_FULL] = 1'b1;
+    checkpoint("first writes into one bucket");
+    clear_sticky(32'(1) << STATUS_BUCKET_FULL);
+    snapshot_command(pair_region, OP_OPEN, 1'b1, 4000);
+    snapshot_command(single_region, OP_OPEN, 1'b1, 4000);
+    reset_host_settings();
+    checkpoint("regions reopened after first writes into one bucket");
   endtask
 
   // ==========================================================================
