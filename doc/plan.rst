@@ -972,7 +972,8 @@ test=snapshot       Snapshot semantics, same-line ordering, request meeting a re
 test=index          Same-set updates, update during a fill, evictions, write-backs, two
                     evictions into one bucket, re-access of an evicted line
 test=limits         Register rules, full bucket, epoch wrap scrub, segments freed on close,
-                    48 first writes whose victims share one bucket
+                    48 first writes whose victims share one bucket, a full-bucket drop in the
+                    cycle of another bucket write
 test=open_traffic   Snapshot open and close under traffic, APB against host
 test=reset_core     Core reset alone in mid-traffic
 test=reset_apb      APB reset alone in mid-traffic

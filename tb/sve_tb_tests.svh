@@ -1229,6 +1229,12 @@
   // limits: register rules, full bucket, epoch wrap, free list
   // ==========================================================================
 
+  // Bucket fetch latencies of the full-bucket drop beside a bucket write, one
+  // for each channel in each round. The drop meets a bucket write at one
+  // latency in every seven, so eight in a row leave no phase out.
+  localparam int FULL_DROP_ROUNDS = 2;
+  localparam int FULL_DROP_LATENCIES [FULL_DROP_ROUNDS][CHANNELS] = '{'{151, 152, 153, 154}, '{155, 156, 157, 158}};
+
   task automatic apb_refusal(input bit write, input logic [11:0] address);
     logic [31:0] data;
     bit          error;
@@ -1509,10 +1515,13 @@
 
     // ---- Victims that must leave the buffer
     lookups_before_write_backs();
+    for (int round = 0; round < FULL_DROP_ROUNDS; round++)
+      drop_beside_write_back(round);
   endtask
 
   // ==========================================================================
-  // Victims of one bucket behind its lookups
+  // Victims of one bucket behind its lookups, and a full-bucket drop in the
+  // cycle of another bucket write
   // ==========================================================================
 
   // Forty-eight first writes whose lines share one bucket, offered at once
@@ -1566,6 +1575,100 @@
     snapshot_command(single_region, OP_OPEN, 1'b1, 4000);
     reset_host_settings();
     checkpoint("regions reopened after first writes into one bucket");
+  endtask
+
+  // In each slice, twelve first writes into set S1 fill bucket B1 with eight
+  // entries of one region and leave four dirty entries in S1. Four first
+  // writes of another region into set S2 leave four dirty entries there,
+  // whose bucket B2 is empty. Then four more first writes into S2 evict them
+  // toward B2, and one more into S1 evicts an entry that finds B1 full and is
+  // dropped. Bucket fetches take a set time and other reads 1 to 5 cycles,
+  // and the settings of the rounds put the drop in the cycle in which a B2
+  // bucket write issues in some slices. Both victims must leave the buffer:
+  // the next command ends, and a later lookup of B2 is answered.
+  task automatic drop_beside_write_back(input int round);
+    logic [31:0] first[CHANNELS][$];
+    logic [31:0] second[CHANNELS][$];
+    logic [31:0] later[CHANNELS];
+    logic [31:0] kept_lines[$];
+    logic [31:0] status;
+    int          dropped[CHANNELS];
+    int          kept[CHANNELS];
+    int          bucket;
+
+    dropped = '{0, 1, 3, 5};
+    kept    = '{8, 13, 15, 12};
+    if (round == 0) begin
+      foreach (dropped[slice]) begin
+        open_region(dropped[slice]);
+        open_region(kept[slice]);
+      end
+      set_irq_enable(32'(1) << STATUS_BUCKET_FULL);
+    end
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      bucket = unused_bucket(slice);
+      lines_in_bucket(dropped[slice], slice, unused_set(slice), bucket, 13, first[slice]);
+      bucket = unused_bucket(slice);
+      lines_in_bucket(kept[slice], slice, unused_set(slice), bucket, 8, second[slice]);
+      later[slice] = line_by_bucket(kept[slice], slice, unused_set(slice), bucket, 1'b1);
+    end
+
+    // ---- B1 full and both sets dirty, on a fast memory
+    for (int channel = 0; channel < CHANNELS; channel++)
+      dram_setting[channel].latency = 20;
+    for (int slice = 0; slice < CHANNELS; slice++)
+      for (int index = 0; index < 12; index++)
+        push(1'b1, 1'b0, first[slice][index], 0);
+    wait_quiet();
+    for (int slice = 0; slice < CHANNELS; slice++)
+      for (int index = 0; index < 4; index++)
+        push(1'b1, 1'b0, second[slice][index], 0);
+    wait_quiet();
+
+    // ---- Evictions toward B2, then one toward the full B1
+    $write("full-bucket drop, round %0d: bucket fetches answered in", round);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      dram_setting[channel].latency        = 1;
+      dram_setting[channel].jitter         = 4;
+      dram_setting[channel].bucket_latency = FULL_DROP_LATENCIES[round][channel];
+      $write(" %0d", FULL_DROP_LATENCIES[round][channel]);
+    end
+    $display(" cycles");
+    progress_limit = 6000;
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      for (int index = 4; index < 8; index++)
+        push(1'b1, 1'b0, second[slice][index], 0);
+      push(1'b1, 1'b0, first[slice][12], 0);
+    end
+    wait_answered(4000, $sformatf("full-bucket drop, round %0d", round));
+    wait_quiet();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      dram_setting[channel].latency        = 20;
+      dram_setting[channel].jitter         = 0;
+      dram_setting[channel].bucket_latency = 0;
+    end
+
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_BUCKET_FULL])
+      fail("STATUS.BUCKET_FULL not set after an eviction into a full bucket");
+    foreach (dropped[slice])
+      board.lost[dropped[slice]] = 1'b1;
+    board.sticky[STATUS_BUCKET_FULL] = 1'b1;
+    checkpoint("full-bucket drop");
+    clear_sticky(32'(1) << STATUS_BUCKET_FULL);
+
+    // ---- The victim buffer is empty again, so the command drains
+    foreach (dropped[slice])
+      snapshot_command(dropped[slice], OP_OPEN, 1'b1, 4000);
+    foreach (later[slice])
+      push(1'b1, 1'b0, later[slice], 0);
+    wait_answered(4000, $sformatf("lookups after the full-bucket drop, round %0d", round));
+    reset_host_settings();
+    foreach (second[slice])
+      kept_lines = {kept_lines, second[slice]};
+    read_back(kept_lines, 1'b0);
+    dram_defaults();
+    checkpoint("after a full-bucket drop");
   endtask
 
   // ==========================================================================
