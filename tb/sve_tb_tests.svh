@@ -482,15 +482,52 @@
   // workload: throughput at one request per cycle, then the worst load
   // ==========================================================================
 
+  // The worst-load phase starts at a fixed cycle, so that its window stands
+  // at the same simulated time in every run that power is taken from
+  localparam longint WORST_LOAD_START   = 16000;
+  localparam longint WORST_WINDOW_START = WORST_LOAD_START + 400;
+  localparam longint WORST_WINDOW_END   = WORST_WINDOW_START + 2000;
+  localparam int     WORST_SETS         = 32;
+  localparam int     WORST_WRITES       = 9;
+  localparam real    WORST_LOAD_MINIMUM = 0.94;
+
+  // Fresh line of one region, slice and set whose bucket no earlier write of
+  // the run uses in the slice, so that no lookup waits on another's bucket
+  function automatic logic [31:0] spread_line(input int region, input int slice, input int set,
+                                              input bit written[int]);
+    logic [31:0] line;
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      line = make_line(region, slice, set, random.below(1 << 18));
+      if (!touched.exists(line) && !written.exists((slice << 24) | line_bucket(line, table_size))) begin
+        touched[line] = 1'b1;
+        return line;
+      end
+    end
+    fail($sformatf("channel %0d: no line of set %0d left with a bucket of its own", slice, set));
+    return '0;
+  endfunction
+
   task automatic test_workload();
     logic [31:0] logged[$];
     logic [31:0] older[$];
     logic [31:0] cold[$];
+    logic [31:0] current[$];
     logic [31:0] line;
+    bit          written[int];
+    int          entries[int];
+    int          sets[CHANNELS][$];
+    int          slice;
+    int          set;
     longint      start_requests[CHANNELS];
+    longint      end_requests[CHANNELS];
+    longint      start_accepted;
+    longint      end_accepted;
+    longint      boundary;
     longint      total;
     real         rate;
     real         occupancy;
+    real         window_start_ns;
+    real         window_end_ns;
     int          pick;
 
     power_up(10, 1'b1);
@@ -500,6 +537,7 @@
     for (int index = 0; index < 640; index++) begin
       line = fresh_line(index % 16, (index / 16) % 4);
       push(1'b1, 1'b0, line, 0);
+      written[(line_slice(line) << 24) | line_bucket(line, table_size)] = 1'b1;
       if (line_region(line) < 8)
         older.push_back(line);
       else
@@ -507,6 +545,7 @@
     end
     wait_quiet();
     open_regions(0, 7);
+    current = logged;
 
     // ---- Throughput phase: 40% live reads, 30% logged writes, 10% first
     // writes on older entries, 10% first writes that miss, 10% snapshot reads
@@ -518,11 +557,15 @@
         push(1'b1, 1'b0, logged[random.below(logged.size())], 0);
       end else if (pick < 80) begin
         if (older.size() > 40)
-          push(1'b1, 1'b0, older.pop_front(), 0);
+          line = older.pop_front();
         else
-          push(1'b1, 1'b0, fresh_line(random.below(16), random.below(4)), 0);
+          line = fresh_line(random.below(16), random.below(4));
+        push(1'b1, 1'b0, line, 0);
+        current.push_back(line);
       end else if (pick < 90) begin
-        push(1'b1, 1'b0, fresh_line(random.below(16), random.below(4)), 0);
+        line = fresh_line(random.below(16), random.below(4));
+        push(1'b1, 1'b0, line, 0);
+        current.push_back(line);
       end else if (pick < 95) begin
         push(1'b0, 1'b1, logged[random.below(logged.size())], 0);
       end else begin
@@ -535,31 +578,94 @@
       fail($sformatf("host port took %0.3f requests per cycle, expected 1", rate));
     checkpoint("throughput phase");
 
-    // ---- Worst load: first writes over a cold index, live reads beside. The
-    // queue is kept topped up through the window and then left to drain.
-    for (int elapsed = 0; elapsed < 2400; elapsed += 16) begin
-      while (request_queue.size() < 64) begin
-        line = fresh_line(random.below(16), random.below(4));
-        push(1'b1, 1'b0, line, 0);
-        if (random.chance(4))
-          cold.push_back(line);
-        push(1'b0, 1'b0, fresh_line(random.below(16), random.below(4)), 0);
-      end
-      if (elapsed == 400) begin
-        for (int channel = 0; channel < CHANNELS; channel++)
-          start_requests[channel] = dram_requests[channel];
-        $display("FIGURE worst_load_start_ns %0.1f", $realtime);
-      end
-      wait_cycles(16);
+    // ---- Index sets of the worst load
+    // In each slice the sets with the fewest current entries are filled with
+    // dirty current entries, so that every first write of the worst load
+    // evicts one and writes it back. Buckets already written are kept out.
+    foreach (current[index]) begin
+      entries[(line_slice(current[index]) << 8) | line_set(current[index])]++;
+      written[(line_slice(current[index]) << 24) | line_bucket(current[index], table_size)] = 1'b1;
     end
-    $display("FIGURE worst_load_end_ns %0.1f", $realtime);
+    for (slice = 0; slice < CHANNELS; slice++) begin
+      for (int count = 0; count < 4 && sets[slice].size() < WORST_SETS; count++)
+        for (set = 0; set < INDEX_SETS && sets[slice].size() < WORST_SETS; set++)
+          if ((entries.exists((slice << 8) | set) ? entries[(slice << 8) | set] : 0) == count)
+            sets[slice].push_back(set);
+      if (sets[slice].size() < WORST_SETS)
+        fail($sformatf("channel %0d: too few index sets with a free way", slice));
+    end
+    for (int round = 0; round < 4; round++)
+      for (int index = 0; index < WORST_SETS; index++)
+        for (slice = 0; slice < CHANNELS; slice++) begin
+          set = sets[slice][index];
+          if ((entries.exists((slice << 8) | set) ? entries[(slice << 8) | set] : 0) > round)
+            continue;
+          line = spread_line(random.below(REGIONS), slice, set, written);
+          written[(slice << 24) | line_bucket(line, table_size)] = 1'b1;
+          push(1'b1, 1'b0, line, 0);
+        end
+    wait_quiet();
+    @(posedge core_clk);
+    if (cycle >= WORST_LOAD_START)
+      fail($sformatf("worst-load phase due at cycle %0d, but the phases before it ran to %0d",
+                     WORST_LOAD_START, cycle));
+    wait_cycles(int'(WORST_LOAD_START - cycle));
+    if (cycle != WORST_LOAD_START)
+      fail($sformatf("worst-load phase started at cycle %0d, not %0d", cycle, WORST_LOAD_START));
+
+    // ---- Worst load: first writes that each evict a dirty current entry,
+    // 9 in every 16 requests of a slice, and live reads beside them. The
+    // slices take turns, and the queue is kept topped up through the window.
+    while (cycle < WORST_WINDOW_END) begin
+      while (request_queue.size() < 64)
+        for (int step = 0; step < 16; step++)
+          for (int offset = 0; offset < CHANNELS; offset++) begin
+            slice = (offset + step) % CHANNELS;
+            if ((step + 1) * WORST_WRITES / 16 > step * WORST_WRITES / 16) begin
+              line = spread_line(random.below(REGIONS), slice, sets[slice][random.below(WORST_SETS)], written);
+              written[(slice << 24) | line_bucket(line, table_size)] = 1'b1;
+              push(1'b1, 1'b0, line, 0);
+              if (random.chance(4))
+                cold.push_back(line);
+            end else begin
+              push(1'b0, 1'b0, fresh_line(random.below(REGIONS), slice), 0);
+            end
+          end
+
+      // The window opens and closes on a falling edge, where no request or
+      // response is counted, so its counts do not race the clock edge
+      boundary = cycle + 16;
+      if (boundary == WORST_WINDOW_START || boundary == WORST_WINDOW_END) begin
+        wait_cycles(15);
+        @(negedge core_clk);
+        if (boundary == WORST_WINDOW_START) begin
+          for (int channel = 0; channel < CHANNELS; channel++)
+            start_requests[channel] = dram_requests[channel];
+          start_accepted  = board.accepted;
+          window_start_ns = $realtime;
+        end else begin
+          for (int channel = 0; channel < CHANNELS; channel++)
+            end_requests[channel] = dram_requests[channel];
+          end_accepted  = board.accepted;
+          window_end_ns = $realtime;
+        end
+        @(posedge core_clk);
+      end else begin
+        wait_cycles(16);
+      end
+    end
+    $display("FIGURE worst_load_start_ns %0.3f", window_start_ns);
+    $display("FIGURE worst_load_end_ns %0.3f", window_end_ns);
     total = 0;
     for (int channel = 0; channel < CHANNELS; channel++)
-      total += dram_requests[channel] - start_requests[channel];
-    occupancy = real'(total) / real'(CHANNELS * 2000);
+      total += end_requests[channel] - start_requests[channel];
+    occupancy = real'(total) / real'(CHANNELS * (WORST_WINDOW_END - WORST_WINDOW_START));
+    rate      = real'(end_accepted - start_accepted) / real'(WORST_WINDOW_END - WORST_WINDOW_START);
+    $display("FIGURE worst_load_host_requests_per_cycle %0.3f", rate);
     $display("FIGURE worst_load_dram_requests_per_cycle %0.3f", occupancy);
-    if (occupancy < 0.5)
-      fail($sformatf("DRAM ports carried %0.3f requests per cycle under the worst load", occupancy));
+    if (occupancy < WORST_LOAD_MINIMUM)
+      fail($sformatf("DRAM ports carried %0.3f requests per cycle under the worst load, expected %0.2f",
+                     occupancy, WORST_LOAD_MINIMUM));
     checkpoint("worst-load phase");
 
     // ---- Logged copies of the worst load read back
