@@ -12,6 +12,15 @@ def   = "build/flow/top/results/asap7/sve_top/base/6_final.def"
 gds   = "build/flow/top/results/asap7/sve_top/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The worst-load window of test=workload, cycles 16,400 to 18,400 at 952 ps
+[power]
+from_ns = 15612.8
+to_ns   = 17516.8
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
