@@ -105,8 +105,8 @@ sve_index_cache            256 sets of 4 ways in the two 256x128 macros, dirty a
                            in flops, victim buffer of 32 entries
 sve_index_miss             Bucket hash, fetch and search, write-back by fetch, merge and write,
                            bucket lock, epoch scrub, bucket table clear
-sve_line_buffer            64 lines in 2 x 64x256, split into 12 write-data lines and 52 lines for
-                           reads that must not be refused
+sve_line_buffer            64 lines in 2 x 64x256 for reads that must not be refused, and 12
+                           write-data lines in flops
 sve_log_writer             Segment and next slot per region, segment requests
 sve_dram_arbiter           Arbitration onto the DRAM port, tags, response routing
 sve_slice_egress           Response register toward the top
@@ -493,7 +493,7 @@ Each DRAM port takes one request per cycle, and one host request per cycle
 gives each slice 0.25 requests per cycle on average. The DRAM requests of each
 request type are listed below. A write-back is a fetch, merge and write of a
 bucket, because DRAM writes whole lines, so it costs two requests. A line
-held is one of the 52 line-buffer lines, held for one round trip.
+held is one of the 64 line-buffer lines, held for one round trip.
 
 =============================================  ================================================  ======  =====
 Request                                        DRAM requests                                     Count   Lines
@@ -515,7 +515,8 @@ entry is kept, in the tracker payload of the request. It takes no buffer line.
 With the testbench's 200-cycle memory model the round trip is 210 cycles.
 A slice keeps up with its share of the host requests as long as its DRAM
 requests stay under one per cycle, its lines in use (line rate x 210) under
-52, and its tracker entries in use under 112.
+64 (52 for the request pipeline's reads), its victims in flight under 32 and
+its tracker entries in use under 112.
 
 6.2  Tracker
 ------------
@@ -539,37 +540,38 @@ trip cost three or more DRAM requests, so the DRAM port bounds them first.
 ----------------
 
 The line buffer holds 64 lines in its two 64x256 macros, one access per cycle.
-It is split in two parts, because host write data could otherwise fill it
-while the DRAM port is busy, so that no old-line read could reserve a line
-and the slice would stop.
+Host write data waits beside it in 12 write-data registers, because the
+single-port buffer cannot also take the stores of DRAM responses at full
+rate.
 
-* 12 lines hold host write data, under the top's write-data credits. The data
-  of a write waits there only until its live write has issued.
-  The credit loop (credit check in cycle 2, live write issued in cycle 8, the
-  credit back through the slice's output register, the band stage and the
-  top's counter) is 10 cycles, and the registered ``host_req_ready`` needs 2
-  more in reserve. 12 lines therefore let one slice take one write per cycle.
-* 52 lines serve the reads that must not be refused: old-line reads, the live
-  reads of snapshot reads that miss, and the bucket fetches of write-backs,
-  in which the victim is merged. Each reserves its line before it issues and
-  holds it until the log append, the response or the bucket write has issued,
-  about 210 cycles.
+* The 12 write-data registers are filled under the top's write-data credits.
+  The data of a write waits there only until its live write has issued. The credit loop (credit check in cycle 2, live write issued in
+  cycle 8, the credit back through the slice's output register, the band
+  stage and the top's counter) is 10 cycles, and the registered
+  ``host_req_ready`` needs 2 more in reserve. 12 registers therefore let one
+  slice take one write per cycle.
+* The 64 lines serve the reads that must not be refused: old-line reads, the
+  live reads of snapshot reads that miss, and the bucket fetches of
+  write-backs, in which the victim is merged. Each reserves its line before
+  it issues and holds it until the log append, the response or the bucket
+  write has issued, about 210 cycles. The reads that the request pipeline
+  reserves may hold at most 52 lines, so that a write-back always finds one.
 
-52 lines sustain 52/210 = 0.25 reservations per cycle per slice. That is the
-full host rate on a slice when every request is a first write that hits an
-older entry, and 0.124 first writes per cycle per slice when every one misses
-and also writes back a victim.
+52 lines sustain 52/210 = 0.25 pipeline reservations per cycle per slice,
+the full host rate on a slice when every request is a first write that hits
+an older entry. A first write that misses and writes back a victim holds two
+lines, one of them for the write-back, so the 64 lines bound such writes at
+64/(2 x 210) = 0.15 per cycle per slice.
 
 6.4  Victim buffer
 ------------------
 
 A dirty current victim stays in the victim buffer from its eviction until its
-bucket write issues, about one round trip. Evictions come from first writes
-that miss, which the line buffer bounds at 0.124 per cycle per slice, so at
-most 0.124 x 210 = 26 victims are in flight. The buffer holds 32. It is
+bucket write issues, about 213 cycles. Evictions come from first writes that
+miss, so the buffer's 32 entries bound such writes at 32/213 = 0.15 per cycle
+per slice, close to the bound of the lines (section 6.3). The buffer is
 searched beside the four ways in cycle 5, so it is not made larger than
-needed. The DRAM port alone would allow 1/6 x 210 = 35, which the line
-buffer never lets happen.
+needed. The DRAM port alone would allow 1/6 x 210 = 35 victims in flight.
 
 6.5  Response path
 ------------------
@@ -622,17 +624,34 @@ Snapshot read of a line not written since the open     5%
 =====================================================  ========
 
 The mix costs 1.95 DRAM requests per host request, which is 0.49 per cycle
-on each DRAM port. It holds about 24 of the 52 lines, about 13 tracker
-entries and about 10 victims per slice. The host port itself is the only
-bound that the mix reaches.
+on each DRAM port. It holds about 24 lines, about 13 tracker entries and
+about 10 victims per slice. The host port itself is the only bound that the
+mix reaches.
 
-The worst-load phase opens a snapshot over an index that was just cleared and
-makes every write the first to its line. Its half of first writes that miss
-uses all 52 lines of each slice, and live reads fill the rest of the host
-rate. Each DRAM port is then busy in about 87% of the cycles (0.124 x 6 +
-0.126 x 1 per cycle), the most that host traffic can give, because the
-lines bound the first writes. Power and IR are taken over this phase's
-window, at the SS corner.
+The worst-load phase makes every write a first write that misses and evicts
+a dirty current entry, which costs six DRAM requests (section 6.1), and fills
+the rest of the host rate with live reads. Before the phase, first writes
+fill 32 index sets of each slice with dirty current entries, and the phase
+writes only lines of those sets. Each of its lines has a bucket that no other
+write of the run uses in its slice, so no lookup waits for another's bucket.
+
+The victim buffer and the lines bound these first writes at about 0.15 per
+cycle per slice (sections 6.3 and 6.4), and a slice reaches 0.142 when every
+request is one. The phase therefore offers 9 first writes and 7 live reads in
+every 16 requests of a slice, the slices in turn, and the host port takes
+one request per cycle. Each DRAM port then carries 0.141 x 6 + 0.109 x 1 =
+0.95 requests per cycle, the most that host traffic gives. A larger share
+of first writes stops the host port more often (5 in 8 gives 0.91 host
+requests and 0.93 DRAM requests per cycle), and a smaller one trades
+six-request writes for one-request reads (1 in 2 gives 0.87).
+
+The phase starts at cycle 16,000 of the run, and the testbench fails if the
+phases before it have not ended by then. Its window spans cycles 16,400 to
+18,400, which at 952 ps are 15,612.8 to 17,516.8 ns, printed as the figures
+``worst_load_start_ns`` and ``worst_load_end_ns``. Over the window the
+testbench prints ``worst_load_host_requests_per_cycle`` and
+``worst_load_dram_requests_per_cycle``, and the latter must be at least
+0.94. Power and IR are taken over this window, at the SS corner.
 
 
 7  Timing budgets
@@ -782,12 +801,13 @@ Hold buffers                    under 7% of cell area      under 7% of cell area
 
 The requirement allows a static drop of 3% per rail at 1.25 times the worst
 functional load, and again at 1.25 times a random-fill shift. Drops of the
-levels add, and drop scales with current, so 3% at 1.25 times the load is
-2.4% at the load. It is shared as 0.6% for the slice, which carries only its
-own current from its M6 supply pins, and 1.8% for the top, whose grid carries
-all four slices' current from the bumps. The shares are applied at 1.25 times
-the load, as the sign-off limits state, so the sum meets the requirement with
-0.6% of the supply to spare. At 0.63 V the shares are 3.8 mV and 11.3 mV.
+levels add, and drop scales with current. The drop at 1.25 times the load is
+shared as 0.6% for the slice, which carries only its own current from its M6
+supply pins, and 1.8% for the top, whose grid carries all four slices'
+current from the bumps, so the sum meets the requirement with 0.6% of the
+supply to spare. Sign-off analyses the drop at the power of the worst-load
+window itself (section 6.6), 1.0 times the load, where the shares are 0.48%
+for the slice and 1.44% for the top, 3.0 mV and 9.1 mV at 0.63 V.
 
 The macro power at full rate is 22 mW in each slice and 13 mW in the top. The
 logic power comes from the activity of the worst-load window (section 6.6).
@@ -797,8 +817,8 @@ That case is analysed by the project's own script.
 
 The grids of both levels are listed below. The slice's M5 straps stand at
 half the M6 pitch, because most of its drop is along the cell rails between
-M5 straps: at 5.4 um the slice dropped 0.78% (VDD) and 0.86% (VSS) at 1.25
-times the worst load (slice sign-off 2).
+M5 straps: at 5.4 um the slice dropped 0.78% (VDD) and 0.86% (VSS) at the
+power of the whole workload run (slice sign-off 2).
 
 =======  ===========================================  ===========================================
 Layer    Slice                                        Top
