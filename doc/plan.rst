@@ -636,14 +636,15 @@ writes only lines of those sets. Each of its lines has a bucket that no other
 write of the run uses in its slice, so no lookup waits for another's bucket.
 
 The victim buffer and the lines bound these first writes at about 0.15 per
-cycle per slice (sections 6.3 and 6.4), and a slice reaches 0.142 when every
-request is one. The phase therefore offers 9 first writes and 7 live reads in
-every 16 requests of a slice, the slices in turn, and the host port takes
-one request per cycle. Each DRAM port then carries 0.141 x 6 + 0.109 x 1 =
-0.95 requests per cycle, the most that host traffic gives. A larger share
-of first writes stops the host port more often (5 in 8 gives 0.91 host
-requests and 0.93 DRAM requests per cycle), and a smaller one trades
-six-request writes for one-request reads (1 in 2 gives 0.87).
+cycle per slice (sections 6.3 and 6.4). A write-back waits for the fetches
+and write-backs of its bucket that were issued before it (interface
+specification, section 5.4), which leaves a little less. The phase offers 9
+first writes and 7 live reads in every 16 requests of a slice, the slices in
+turn. The host port then takes 0.99 requests per cycle, and each DRAM port
+carries 0.93, the most that host traffic gives. A larger share of first
+writes stops the host port more often (10 in 16 gives 0.90 host requests and
+0.92 DRAM requests per cycle), and a smaller one trades six-request writes
+for one-request reads (8 in 16 gives 1.00 and 0.87).
 
 The phase starts at cycle 16,000 of the run, and the testbench fails if the
 phases before it have not ended by then. Its window spans cycles 16,400 to
@@ -651,7 +652,7 @@ phases before it have not ended by then. Its window spans cycles 16,400 to
 ``worst_load_start_ns`` and ``worst_load_end_ns``. Over the window the
 testbench prints ``worst_load_host_requests_per_cycle`` and
 ``worst_load_dram_requests_per_cycle``, and the latter must be at least
-0.94. Power and IR are taken over this window, at the SS corner.
+0.92. Power and IR are taken over this window, at the SS corner.
 
 
 7  Timing budgets

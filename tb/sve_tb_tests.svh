@@ -489,7 +489,7 @@
   localparam longint WORST_WINDOW_END   = WORST_WINDOW_START + 2000;
   localparam int     WORST_SETS         = 32;
   localparam int     WORST_WRITES       = 9;
-  localparam real    WORST_LOAD_MINIMUM = 0.94;
+  localparam real    WORST_LOAD_MINIMUM = 0.92;
 
   // Fresh line of one region, slice and set whose bucket no earlier write of
   // the run uses in the slice, so that no lookup waits on another's bucket
