@@ -58,9 +58,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices and SRAMs
 # ------------------------------------------------------------------------------
 
-# A slice brings its supply out as M6 straps, which the M7 straps above meet
+# A slice brings its supply out as M6 straps, which the M7 straps above meet.
+# The drop of the whole engine is worst over the slices, because the grid
+# analysis feeds each slice's current into its M6 straps at the slice's
+# centre line. With the core grid's M7 straps every 10.8 um over them the top
+# dropped 1.79% (VDD) and 1.90% (VSS) at a slice power of 80.7 mW, against
+# 1.44% (estimate with the router's grid analysis on top route 8). Straps
+# every 2.7 um, a pair astride the centre line, bring that to 1.06% and 1.14%,
+# and every 5.4 um to 1.13% and 1.19%. The top routes few signals over the
+# slices, so M7 there is free.
 define_pdn_grid -name slices -macro -cells {sve_slice} -voltage_domains CORE -halo 0
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 0.32
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # An SRAM takes up to 5.5 mW at full rate through its M4 bars. The core
 # grid's M5 and M6 straps, 10.8 um apart, met them at a dozen via stacks a
