@@ -142,11 +142,11 @@ so.
 |     | before LOST_REGIONS reaches the slices.        |          |                                          |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | F4  | In the worst-load phase every first write that | minor    | None. Keeping every port busy would need | test=workload (worst-load  |
-|     | misses holds two of the 52 lines for a round   |          | more line storage than the 64-line       | window's DRAM occupancy)   |
-|     | trip, so first writes are bounded at 0.124 per |          | buffer. The window is the most that host |                            |
-|     | cycle per slice and each DRAM port is busy in  |          | traffic can load the ports, and its      |                            |
-|     | about 87% of the cycles, not all of them.      |          | occupancy is reported with the power     |                            |
-|     |                                                |          | figures.                                 |                            |
+|     | misses holds a victim and two of the 64 lines  |          | a larger victim buffer and more line     | window's DRAM occupancy,   |
+|     | for a round trip, so first writes are bounded  |          | storage. The window is the most that     | at least 0.92)             |
+|     | at about 0.15 per cycle per slice and each     |          | host traffic can load the ports, and its |                            |
+|     | DRAM port carries 0.93 requests per cycle, not |          | occupancy is reported with the power     |                            |
+|     | one.                                           |          | figures.                                 |                            |
 +-----+------------------------------------------------+----------+------------------------------------------+----------------------------+
 | L1  | The slice has 29,378 flops, about twice the    | serious  | The outline is derived from the          | Slice placement 1, top     |
 |     | 14,400 estimated, because 512-bit data         |          | synthesized area by the floorplan        | placement 1, floorplan     |
