@@ -1075,7 +1075,7 @@ Write-back and later lookups              Once the victim is the next write-back
 Lookup during a write-back                Waits for the bucket write. The victim answers meanwhile
 Full bucket                               Section 9.4
 **One log segment**
-Segment used up                           The write that needs slot 65,536 waits for a new segment
+Segment used up                           The log append that needs slot 65,536 waits for a new segment
 Two slices ask in one cycle               Served in either order, with different segments
 Empty free list                           Section 9.4
 **Other resources**

@@ -567,7 +567,9 @@ lines, one of them for the write-back, so the 64 lines bound such writes at
 ------------------
 
 A dirty current victim stays in the victim buffer from its eviction until its
-bucket write issues, about 213 cycles. Evictions come from first writes that
+bucket write issues, about 213 cycles, and up to two round trips where
+first writes share its bucket, because its write-back waits for the fetches
+and write-backs of that bucket issued before it. Evictions come from first writes that
 miss, so the buffer's 32 entries bound such writes at 32/213 = 0.15 per cycle
 per slice, close to the bound of the lines (section 6.3). The buffer is
 searched beside the four ways in cycle 5, so it is not made larger than
