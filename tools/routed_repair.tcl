@@ -17,5 +17,5 @@ if {[info exists ::env(ROUTED_SLEW_MARGIN)]} {
   lappend margins -design_args [list -slew_margin $::env(ROUTED_SLEW_MARGIN)]
 }
 
-repair_routed_timing -rounds 2 -hold_margin 0 -hold_args -hold_missed_only \
+repair_routed_timing -rounds 4 -hold_margin 0 -hold_args -hold_missed_only \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] {*}$margins
