@@ -103,6 +103,7 @@ def read_def(path):
         net = re.search(r"\+\s+NET\s+(\S+)", entry)
         layout["pins"][name.group(1)] = {
             "layer": layer.group(1) if layer else None,
+            "layers": set(re.findall(r"\+\s+LAYER\s+(\S+)", entry)),
             "x": float(place.group(1)) / unit if place else None,
             "y": float(place.group(2)) / unit if place else None,
             "use": use.group(1) if use else "SIGNAL",
@@ -295,8 +296,8 @@ def check_layers(level, layout, config):
             if pin["use"] not in ("POWER", "GROUND") and pin["layer"]
             and LAYER_ORDER.index(pin["layer"]) > limit]
     check(not high, f"signal pins at or below {rules['signal']} ({len(high)} above)")
-    supply_pins = sorted({pin["layer"] for pin in layout["pins"].values()
-                          if pin["use"] in ("POWER", "GROUND") and pin["layer"]})
+    supply_pins = sorted({layer for pin in layout["pins"].values()
+                          if pin["use"] in ("POWER", "GROUND") for layer in pin["layers"]})
     top_supply = rules["supply"][-1]
     check(supply_pins == [top_supply], f"supply pins on {top_supply} ({', '.join(supply_pins) or 'none'})")
     grid = layout["supply_layers"]

@@ -36,6 +36,7 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/top/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/top/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/top/edge_pins.tcl
 export PDN_TCL              = $(FLOW_DIR)/top/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/top/post_pdn.tcl
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5
 
