@@ -63,12 +63,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # analysis feeds each slice's current into its M6 straps at the slice's
 # centre line. With the core grid's M7 straps every 10.8 um over them the top
 # dropped 1.79% (VDD) and 1.90% (VSS) at a slice power of 80.7 mW, against
-# 1.44% (estimate with the router's grid analysis on top route 8). Straps
-# every 2.7 um, a pair astride the centre line, bring that to 1.06% and 1.14%,
-# and every 5.4 um to 1.13% and 1.19%. The top routes few signals over the
-# slices, so M7 there is free.
+# 1.44% (estimate with the router's grid analysis on top route 8, in
+# flow/top/ir_estimate.tcl). Straps every 5.4 um, a pair astride the centre
+# line, bring that to 1.13% and 1.19%. Every 2.7 um gave 1.06% and 1.14%,
+# but took a quarter of the top's M7 tracks, and global routing overflowed at
+# the band's corner by the notch (top route 10).
 define_pdn_grid -name slices -macro -cells {sve_slice} -voltage_domains CORE -halo 0
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 0.32
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 0.32
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 
