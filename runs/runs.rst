@@ -47,6 +47,10 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-signoff-4`_     sign-off     4.0        0          4.6    n/a       0      27,460
 `top-signoff-3`_       sign-off     25.5       0          7.3    n/a       0      185,496
 `make-signoff-1`_      sign-off     25.5       0          7.3    n/a       0      185,496
+`slice-route-8`_       GDS          1.6        0          0.1    0         0      27,757
+`top-route-9`_         GDS          5.4        0          0.1    0         0      185,513
+`top-route-10`_        routing      n/a        n/a        n/a    2,753     n/a    n/a
+`top-route-11`_        GDS          1.3        0          -5.5   0         0      185,460
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -77,3 +81,7 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-signoff-4: slice-signoff-4.rst
 .. _top-signoff-3: top-signoff-3.rst
 .. _make-signoff-1: make-signoff-1.rst
+.. _slice-route-8: slice-route-8.rst
+.. _top-route-9: top-route-9.rst
+.. _top-route-10: top-route-10.rst
+.. _top-route-11: top-route-11.rst
