@@ -2,10 +2,14 @@
 # post_global_place.tcl : scan enable tree and port buffers
 # ==============================================================================
 
-source $::env(FLOW_DIR)/scan/enable_tree.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
 set edge_stage buffers
 source $::env(FLOW_DIR)/edge_buffers.tcl
+
+# The scan enable tree comes last, once the port cells stand at their pins:
+# built ahead of them, it left an output register 170 um from its leaf and
+# 0.57 ns of slew on its enable pin (slice sign-off 5).
+source $::env(FLOW_DIR)/scan/enable_tree.tcl
 
 # The macro placement leaves soft blockages in the strip under the end
 # slices, as in a narrow channel. The legalizer honours them, and moved the
