@@ -91,13 +91,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 
 # Delay cells that bring the slices' registers to the top's mean core_clk
 # arrival, and that match the four shift phases at the slice pins. The
-# slices' registers are aimed 100 ps after the mean as the placed tree gives
-# it. Routing delays the top's tree more than the slices' pins, and with 40 ps
-# the slices' DRAM inputs missed setup by 34 ps and the top's hold cells on
-# their DRAM outputs cost 25 ps of setup (top route 11).
+# slices' registers are aimed 40 ps after the mean as the placed tree gives
+# it, which suits a slice whose DRAM inputs carry little hold delay of their
+# own (top route 12); with slice route 8, which carried 470 ps of it, 100 ps
+# served instead (top route 11).
 export SLICE_CLOCK_CELL       = BUFx4_ASAP7_75t_L
 export SLICE_CLOCK_TOLERANCE  = 15
-export SLICE_CLOCK_LEAD       = 100
+export SLICE_CLOCK_LEAD       = 40
 export SHIFT_PHASE_CELL       = BUFx4_ASAP7_75t_L
 export SHIFT_PHASE_TOLERANCE  = 20
 
