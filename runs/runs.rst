@@ -51,6 +51,9 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `top-route-9`_         GDS          5.4        0          0.1    0         0      185,513
 `top-route-10`_        routing      n/a        n/a        n/a    2,753     n/a    n/a
 `top-route-11`_        GDS          1.3        0          -5.5   0         0      185,460
+`slice-signoff-5`_     sign-off     -7.3       -0.03      -0.9   n/a       n/a    27,757
+`slice-route-9`_       GDS          0.8        0          4.5    0         0      27,818
+`top-route-12`_        GDS          2.7        0          -7.9   0         0      185,712
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -85,3 +88,6 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _top-route-9: top-route-9.rst
 .. _top-route-10: top-route-10.rst
 .. _top-route-11: top-route-11.rst
+.. _slice-signoff-5: slice-signoff-5.rst
+.. _slice-route-9: slice-route-9.rst
+.. _top-route-12: top-route-12.rst
