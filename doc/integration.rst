@@ -331,28 +331,27 @@ outside the notch.
 =========
 
 The design has not passed sign-off. Both levels are routed to GDS with no
-router violation, and their final netlists are proved equal to the RTL. The
-state of each stage is listed below.
+router violation. The state of each stage is listed below.
 
 ==============================  ===========================================================================
 Stage                           State
 ==============================  ===========================================================================
 Protocol models                 Both run with no error (the models' datasheet, section 1.2)
-Testbench                       Twelve runs, all passing on the RTL and on the design as synthesis reads it
-Synthesis                       Both levels, RTL frozen at commit 905dcc0
-Layout                          Slice route 7 meets setup and hold; top route 7 misses setup by 4.7 ps
-                                at one slice input and the slew limit by 1.2 ps at two hold cells at
-                                sign-off
-Sign-off, slice                 Whole run on slice route 7 (slice sign-off 3): open only on mutants (22 of
-                                30); 26 of 30 with the later bench, judged by the mutant group alone
-Sign-off, top                   Whole run on top route 4 (top sign-off 2); top route 7 judged by the
-                                slack, electrical and IR groups (drop 1.92% and 2.15% against 1.8%)
-Own checks                      Scan shift, reset state, shift clock spacing, cell mix, partitions and
-                                shift IR pass; flat timing misses setup in func by under 0.5 ps
+Testbench                       Twelve runs, all passing on the RTL
+Synthesis                       Both levels, RTL frozen at commit 905dcc0 apart from five repairs
+                                (README, RTL freeze)
+Layout                          Slice route 9 meets sign-off's setup and hold. Top route 12 meets setup
+                                in the flow's report and misses hold by 7.9 ps at one slice's
+                                ``dram_req_ready`` input
+Sign-off, slice                 Slack on slice route 9 passes; electrical misses the slew limit at the
+                                scan enable tree's second level. Slice sign-off 5, on slice route 8,
+                                was ended by lack of memory after 19 groups
+Sign-off, top                   Not run on top route 12. The static drop over the slices is estimated at
+                                1.11% and 1.36% against 1.44%
 ==============================  ===========================================================================
 
-The open items are listed in ``signoff/pending``. Those that bear on
-integration are the top's static drop at the staging SRAMs next to the
-notch (1.92% and 2.15% against 1.8%) and the flat timing across the slice
-boundary, which follows the balance between the slices' clock pins and the
-top's registers.
+The open items are listed in ``signoff/pending``. The one that bears on
+integration is the hold margin of ``dram_req_ready`` into each slice: the
+slice's view asks about 280 ps of hold at that pin at SS, because it loads
+the enables of about 1,200 registers, so the path from the top's port to
+the slice must keep a few ps of delay more than its own wires give.
