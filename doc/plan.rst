@@ -830,7 +830,8 @@ M1, M2   rails on every row                           rails on every row
 M5       0.12 um pairs, 2.7 um pitch                  0.12 um pairs, 10.8 um pitch, one more pair
                                                       2.5 um inside the notch's west edge
 M6       0.288 um pairs, 5.4 um pitch, supply pins    0.288 um pairs, 10.8 um pitch
-M7       none                                         0.544 um pairs, 10.8 um pitch
+M7       none                                         0.544 um pairs, 10.8 um pitch, and 5.4 um
+                                                      over each slice, a pair astride its centre
 M8       none                                         1.4 um straps, VDD and VSS in turn, 2.5 um
                                                       apart
 M9       none                                         1.4 um straps, VDD and VSS in turn, 2.5 um
@@ -847,7 +848,14 @@ the corner beside the notch, which has no grid, dropped about as much,
 because the staging SRAMs' 17 mW spread from the bumps over M8 and M9, at
 0.4 ohm a square as resistive as the layers below. M9 straps every 10 um in
 place of 50 um gave 1.60% and 1.86%, and the present mesh, whose straps
-cover 56% of M8 and of M9, gives 0.93% and 1.17% (top route 8).
+cover 56% of M8 and of M9, gives 0.93% and 1.17% (top route 8) without the
+slices' current. With it, the worst drop lies over the slices, because the
+analysis feeds each slice's current into its M6 straps at the slice's centre
+line. There the core grid's M7 straps every 10.8 um read 1.80% and 1.96%,
+and M7 pairs every 5.4 um over each slice 1.11% and 1.36% (estimates with
+the router's grid analysis at 85.7 mW a slice, top routes 8 and 12). Pairs
+every 2.7 um took a quarter of the top's M7 tracks, and global routing
+overflowed (top route 10).
 The buffer strip under the slices starts one row above the die's edge,
 whose rail the DRAM pins keep from any M5 strap.
 
