@@ -853,7 +853,8 @@ slices' current. With it, the worst drop lies over the slices, because the
 analysis feeds each slice's current into its M6 straps at the slice's centre
 line. There the core grid's M7 straps every 10.8 um read 1.80% and 1.96%,
 and M7 pairs every 5.4 um over each slice 1.11% and 1.36% (estimates with
-the router's grid analysis at 85.7 mW a slice, top routes 8 and 12). Pairs
+the router's grid analysis, at 80.7 mW a slice on top route 8 and 85.7 mW
+on top route 12). Pairs
 every 2.7 um took a quarter of the top's M7 tracks, and global routing
 overflowed (top route 10).
 The buffer strip under the slices starts one row above the die's edge,

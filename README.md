@@ -51,7 +51,7 @@ own-checks`.
 - Coverage and the top's mutants pass in CI. The slice's own mutant draw has not run on the repaired RTL.
 - Both levels are routed to GDS with no router violation. Slice-route-9 meets sign-off's setup (+7.3 ps) and hold (+3.9 ps) and misses the slew limit at 11 inputs of the scan enable tree's second level (0.368 ns against 0.32 ns). Top-route-12 meets setup in the flow's report (+2.7 ps) and misses hold by 7.9 ps at `u_slice0/dram_req_ready`, which the repair after routing leaves because it keeps 20 ps of setup in hand; an ECO on the routed database is the next step.
 - Slice-signoff-5, the whole run on slice-route-8, was ended by the out-of-memory killer after 19 groups. Its IR group measured the slice's drop over the worst-load window (0.41% against 0.48%). No whole run has judged slice-route-9 or top-route-12, so `make signoff` has not run on them either. The top's legal-placement check stops inside the sign-off command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in), so the top's best verdict is SIGNOFF OPEN even when the rest passes, which is not a sign-off.
-- The top's grid carries M7 straps every 5.4 um over each slice, which the router's grid analysis finds brings the top's drop over the slices from 1.80% and 1.96% to 1.11% and 1.36% against 1.44% (estimates, `flow/top/ir_estimate.tcl`).
+- The top's grid carries M7 straps every 5.4 um over each slice, with which the router's grid analysis reads the top's drop over the slices at 1.11% and 1.36% against 1.44%, with each slice at 85.7 mW (estimate, `flow/top/ir_estimate.tcl`); the core grid's straps alone read 1.80% and 1.96% at 80.7 mW.
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
 
 ## RTL freeze
