@@ -340,14 +340,13 @@ Protocol models                 Both run with no error (the models' datasheet, s
 Testbench                       Twelve runs, all passing on the RTL
 Synthesis                       Both levels, RTL frozen at commit 905dcc0 apart from five repairs
                                 (README, RTL freeze)
-Layout                          Slice route 9 meets sign-off's setup and hold. Top route 12 meets setup
-                                in the flow's report and misses hold by 7.9 ps at one slice's
-                                ``dram_req_ready`` input
+Layout                          Slice route 9 and top route 12, both with no router violation
 Sign-off, slice                 Slack on slice route 9 passes; electrical misses the slew limit at the
                                 scan enable tree's second level. Slice sign-off 5, on slice route 8,
                                 was ended by lack of memory after 19 groups
-Sign-off, top                   Not run on top route 12. The static drop over the slices is estimated at
-                                1.11% and 1.36% against 1.44%
+Sign-off, top                   Slack and electrical on top route 12: setup +12.9 ps, one hold miss of
+                                8.0 ps at ``u_slice0/dram_req_ready``, electrical passes. The static
+                                drop over the slices is estimated at 1.11% and 1.36% against 1.44%
 ==============================  ===========================================================================
 
 The open items are listed in ``signoff/pending``. The one that bears on

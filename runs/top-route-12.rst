@@ -41,11 +41,20 @@ and 0 by 5.5 ps and 4.9 ps. One delay cell on each such net, placed by an
 ECO on the routed database, is the next step; the miss stands in
 ``signoff/pending``.
 
+Sign-off by groups on build 2 (``signoff run signoff/sve_top.toml
+--only slack,electrical,clocks``, in an output folder of its own) reads
+setup at +12.9 ps at SS and the same one hold miss::
+
+    PASS  electrical   19 of 19 items passed, 665 s
+    FAIL  slack        56 of 57 items passed, 667 s
+            fail hold/func/FF: -0.008021 ns (at least 0), dram0_req_ready to u_slice0/dram_req_ready;
+                 1 of 45789 endpoints miss, by 0.008021 ns in all
+
 2  Drop
 -------
 
 The router's grid analysis on build 2 (``flow/top/ir_estimate.tcl``), with
 each slice at 85.7 mW and the top's instances at top sign-off 3's power,
 reads 1.11% on VDD (at ``u_slice3``) and 1.36% on VSS (at ``u_slice0``),
-against 1.44%, as on top route 11. No sign-off group was run on this
-layout.
+against 1.44%, as on top route 11. Sign-off's IR group needs the slice's
+whole run on its GDS for the slices' current, so it was not run.

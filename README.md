@@ -25,8 +25,8 @@ own-checks`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +7.3 ps at sign-off; top +2.7 ps in the flow's report, not yet judged by sign-off | slice-route-9 (slack group), top-route-12 |
-| Hold at FF (and SS) | slack >= 0 | slice +3.9 ps at sign-off; top -7.9 ps at `u_slice0/dram_req_ready` in the flow's report (pending) | slice-route-9 (slack group), top-route-12 |
+| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +7.3 ps at sign-off; top +12.9 ps at sign-off (+2.7 ps in the flow's report); flat timing not run on these layouts | slice-route-9 and top-route-12 (slack groups) |
+| Hold at FF (and SS) | slack >= 0 | slice +3.9 ps at sign-off; top -8.0 ps at sign-off at `u_slice0/dram_req_ready`, its one missing endpoint (pending) | slice-route-9 and top-route-12 (slack groups) |
 | Instances | about 300,000 | 4 x 108,388 + 45,501 = 479,053 synthesized; 136,353 cells in the routed slice | synthesis at f3a3acf, slice-route-9 |
 | SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-9, top-route-12 |
 | SLVT share | at most 25% of cells | slice 0.00%, top 0.00% (3 cells), all levels 0.00% | own check cell mix on slice-route-7 and top-route-8 |
@@ -49,7 +49,7 @@ own-checks`.
 - The testbench passes all 12 runs on the RTL (sign-off's bench group at both levels) and on slice-route-8's final netlist (the gate simulation of slice-signoff-5). Its `limits` run covers the two victim-buffer lock-ups (a full-bucket drop in the cycle of another bucket write, and 48 first writes whose lines share one bucket), its `latency` run the first logged write after a command, its `reset_both` and `mbist` runs `shift_clk_out` with `test_clk` idle and stopped high, and its `reset_core` run the APB side's response to a core reset at the APB port. Simulation without delays cannot show the race that the APB bridge's synchronizer removes, so that run checks only its outcome at the port (no error at the first `apb_clk` edge after `core_rst_n` falls), and a repair that left the raw reset on one of the bridge's other registers would pass it. The own reset-state check also runs the top with `test_clk` held.
 - The worst-load phase of `test=workload` carries 0.93 DRAM requests per port and cycle over a window at fixed times (15,612.8 to 17,516.8 ns), which both sign-off configurations take for power and IR.
 - Coverage and the top's mutants pass in CI. The slice's own mutant draw has not run on the repaired RTL.
-- Both levels are routed to GDS with no router violation. Slice-route-9 meets sign-off's setup (+7.3 ps) and hold (+3.9 ps) and misses the slew limit at 11 inputs of the scan enable tree's second level (0.368 ns against 0.32 ns). Top-route-12 meets setup in the flow's report (+2.7 ps) and misses hold by 7.9 ps at `u_slice0/dram_req_ready`, which the repair after routing leaves because it keeps 20 ps of setup in hand; an ECO on the routed database is the next step.
+- Both levels are routed to GDS with no router violation. Slice-route-9 meets sign-off's setup (+7.3 ps) and hold (+3.9 ps) and misses the slew limit at 11 inputs of the scan enable tree's second level (0.368 ns against 0.32 ns). Top-route-12 meets sign-off's setup (+12.9 ps) and electrical checks and misses hold by 8.0 ps at `u_slice0/dram_req_ready`, its one missing endpoint, which the repair after routing leaves because it keeps 20 ps of setup in hand; an ECO on the routed database is the next step.
 - Slice-signoff-5, the whole run on slice-route-8, was ended by the out-of-memory killer after 19 groups. Its IR group measured the slice's drop over the worst-load window (0.41% against 0.48%). No whole run has judged slice-route-9 or top-route-12, so `make signoff` has not run on them either. The top's legal-placement check stops inside the sign-off command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in), so the top's best verdict is SIGNOFF OPEN even when the rest passes, which is not a sign-off.
 - The top's grid carries M7 straps every 5.4 um over each slice, with which the router's grid analysis reads the top's drop over the slices at 1.11% and 1.36% against 1.44%, with each slice at 85.7 mW (estimate, `flow/top/ir_estimate.tcl`); the core grid's straps alone read 1.80% and 1.96% at 80.7 mW.
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
