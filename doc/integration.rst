@@ -347,6 +347,9 @@ Sign-off, slice                 Slack on slice route 9 passes; electrical misses
 Sign-off, top                   Slack and electrical on top route 12: setup +12.9 ps, one hold miss of
                                 8.0 ps at ``u_slice0/dram_req_ready``, electrical passes. The static
                                 drop over the slices is estimated at 1.11% and 1.36% against 1.44%
+Own checks                      Scan shift, reset state, shift clock spacing, cell mix, partitions and
+                                shift IR pass; flat timing misses hold at FF by 18 ps behind slice 0's
+                                ``dram_req_ready``
 ==============================  ===========================================================================
 
 The open items are listed in ``signoff/pending``. The one that bears on

@@ -25,18 +25,18 @@ own-checks`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +7.3 ps at sign-off; top +12.9 ps at sign-off (+2.7 ps in the flow's report); flat timing not run on these layouts | slice-route-9 and top-route-12 (slack groups) |
-| Hold at FF (and SS) | slack >= 0 | slice +3.9 ps at sign-off; top -8.0 ps at sign-off at `u_slice0/dram_req_ready`, its one missing endpoint (pending) | slice-route-9 and top-route-12 (slack groups) |
+| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +7.3 ps at sign-off; top +12.9 ps at sign-off (+2.7 ps in the flow's report); flat across the hierarchy +1 ps in func | slice-route-9 and top-route-12 (slack groups); own check flat timing on both |
+| Hold at FF (and SS) | slack >= 0 | slice +3.9 ps at sign-off; top -8.0 ps at sign-off at `u_slice0/dram_req_ready`, its one missing endpoint; flat -18 ps at FF behind that pin (both pending) | slice-route-9 and top-route-12 (slack groups); own check flat timing |
 | Instances | about 300,000 | 4 x 108,388 + 45,501 = 479,053 synthesized; 136,353 cells in the routed slice | synthesis at f3a3acf, slice-route-9 |
 | SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-9, top-route-12 |
-| SLVT share | at most 25% of cells | slice 0.00%, top 0.00% (3 cells), all levels 0.00% | own check cell mix on slice-route-7 and top-route-8 |
-| Hold buffers | under 7% of cell area | slice 4.22%, top 5.70%, all levels 4.42% | own check cell mix on slice-route-7 and top-route-8 |
-| Channels between partitions | at most 12 um | 11.66 um between slices, no cell in them | own check partitions on slice-route-7 and top-route-8 |
+| SLVT share | at most 25% of cells | slice 0.03%, top 0.03%, all levels 0.03% | own check cell mix on slice-route-9 and top-route-12 |
+| Hold buffers | under 7% of cell area | slice 3.82%, top 4.73%, all levels 3.94% | own check cell mix on slice-route-9 and top-route-12 |
+| Channels between partitions | at most 12 um | 11.66 um between slices, no cell in them | own check partitions on slice-route-9 and top-route-12 |
 | Outline | L, about 2:1 | 865.404 x 440.64 um box (1.96:1), notch 475.74 x 174.96 um in the north-east, die area 298,096 um2 | top-route-4 (clean-clone build) |
-| Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top 520 chains, longest 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-7 and top-route-8 |
-| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.447 to 2.546 ns apart | own check shift phases on slice-route-7 and top-route-8 |
+| Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top chains of 64 to 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-9 and top-route-12 |
+| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.391 to 2.586 ns apart | own check shift phases on slice-route-9 and top-route-12 |
 | Static IR drop, 1.25 x worst functional load | under 3% per rail; slice 0.48% and top 1.44% at 1.0 x the worst-load window's power | slice 0.41% (VDD and VSS) at its 85.7 mW over the window, 0.51% at 1.25 x; top 1.11% (VDD) and 1.36% (VSS) over the slices at 85.7 mW each, 1.39% and 1.70% at 1.25 x (estimate: the router's grid analysis, the top's own power from the whole run of top-signoff-3); 2.21% at most together at 1.25 x (estimate; typical-only SRAM views). The window carries 0.93 DRAM requests per port and cycle | slice-signoff-5 (ir group, slice-route-8), top-route-12 |
-| Static IR drop, 1.25 x random-fill shift | under 3% per rail | VDD 0.473% (slice 0.035%, top 0.343%), VSS 0.481% (slice 0.038%, top 0.347%); estimate from a set activity | own check shift IR on slice-route-7 and top-route-8 |
+| Static IR drop, 1.25 x random-fill shift | under 3% per rail | VDD 0.473% (slice 0.039%, top 0.339%), VSS 0.481% (slice 0.048%, top 0.337%); estimate from a set activity | own check shift IR on slice-route-9 and top-route-12 |
 | Throughput | one 64-byte request per cycle | 1.000 requests per cycle | bench test=workload at f3a3acf |
 | Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.697 | bench test=slice_rate at f3a3acf |
 | Index-hit latency | at most 8 cycles | 7, also for the first logged write after a command | bench test=latency at f3a3acf |
@@ -52,6 +52,7 @@ own-checks`.
 - Both levels are routed to GDS with no router violation. Slice-route-9 meets sign-off's setup (+7.3 ps) and hold (+3.9 ps) and misses the slew limit at 11 inputs of the scan enable tree's second level (0.368 ns against 0.32 ns). Top-route-12 meets sign-off's setup (+12.9 ps) and electrical checks and misses hold by 8.0 ps at `u_slice0/dram_req_ready`, its one missing endpoint, which the repair after routing leaves because it keeps 20 ps of setup in hand; an ECO on the routed database is the next step.
 - Slice-signoff-5, the whole run on slice-route-8, was ended by the out-of-memory killer after 19 groups. Its IR group measured the slice's drop over the worst-load window (0.41% against 0.48%). No whole run has judged slice-route-9 or top-route-12, so `make signoff` has not run on them either. The top's legal-placement check stops inside the sign-off command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in), so the top's best verdict is SIGNOFF OPEN even when the rest passes, which is not a sign-off.
 - The top's grid carries M7 straps every 5.4 um over each slice, with which the router's grid analysis reads the top's drop over the slices at 1.11% and 1.36% against 1.44%, with each slice at 85.7 mW (estimate, `flow/top/ir_estimate.tcl`); the core grid's straps alone read 1.80% and 1.96% at 80.7 mW.
+- The own checks on slice-route-9 under top-route-12, as a clean clone builds them, pass but for flat timing: scan shift, reset state (also with `test_clk` held), cell mix, shift clock spacing, partitions and shift IR pass, and flat timing meets setup (+1 ps) and misses hold at FF by 18 ps at slice 0's DRAM output and skid registers, which `dram_req_ready` enables (pending).
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
 
 ## RTL freeze
