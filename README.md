@@ -40,15 +40,15 @@ own-checks`.
 | Throughput | one 64-byte request per cycle | 1.000 requests per cycle | bench test=workload at f3a3acf |
 | Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.697 | bench test=slice_rate at f3a3acf |
 | Index-hit latency | at most 8 cycles | 7, also for the first logged write after a command | bench test=latency at f3a3acf |
-| Coverage | 90% of lines and branches | top 100% / 100%, slice 99.7% / 99.6% | coverage group on the RTL and testbench of 870d665 |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20; the slice's own draw not run on the repaired RTL | mutants group on the RTL and testbench of 870d665 |
+| Coverage | 90% of lines and branches | top 100% / 100%, slice 99.7% / 99.6% | coverage group on the RTL and testbench of f3a3acf |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20; the slice's own draw not run on the repaired RTL | mutants group on the RTL and testbench of f3a3acf |
 
 ## Status
 
 - Specification, interface, design review, protocol models and reference model are written (`doc/`, `model/`).
 - The testbench passes all 12 runs on the RTL (sign-off's bench group at both levels) and on slice-route-8's final netlist (the gate simulation of slice-signoff-5). Its `limits` run covers the two victim-buffer lock-ups (a full-bucket drop in the cycle of another bucket write, and 48 first writes whose lines share one bucket), its `latency` run the first logged write after a command, its `reset_both` and `mbist` runs `shift_clk_out` with `test_clk` idle and stopped high, and its `reset_core` run the APB side's response to a core reset at the APB port. Simulation without delays cannot show the race that the APB bridge's synchronizer removes, so that run checks only its outcome at the port (no error at the first `apb_clk` edge after `core_rst_n` falls), and a repair that left the raw reset on one of the bridge's other registers would pass it. The own reset-state check also runs the top with `test_clk` held.
 - The worst-load phase of `test=workload` carries 0.93 DRAM requests per port and cycle over a window at fixed times (15,612.8 to 17,516.8 ns), which both sign-off configurations take for power and IR.
-- Coverage and the top's mutants pass in CI. The slice's own mutant draw has not run on the repaired RTL.
+- Coverage and the top's mutants pass in CI. The slice's own mutant draw has not run on the repaired RTL. Seven of the top draw's mutants survive and want better tests, among them the host port staying open when a command is taken (`command_take` stuck at 0 in `sve_top.sv`, line 273) and a replayed pass of the request pipeline with one bit of its state inverted (`sve_request_pipeline.sv`, line 143).
 - Both levels are routed to GDS with no router violation. Slice-route-9 meets sign-off's setup (+7.3 ps) and hold (+3.9 ps) and misses the slew limit at 11 inputs of the scan enable tree's second level (0.368 ns against 0.32 ns). Top-route-12 meets sign-off's setup (+12.9 ps) and electrical checks and misses hold by 8.0 ps at `u_slice0/dram_req_ready`, its one missing endpoint, which the repair after routing leaves because it keeps 20 ps of setup in hand; an ECO on the routed database is the next step.
 - Slice-signoff-5, the whole run on slice-route-8, was ended by the out-of-memory killer after 19 groups. Its IR group measured the slice's drop over the worst-load window (0.41% against 0.48%). No whole run has judged slice-route-9 or top-route-12, so `make signoff` has not run on them either. The top's legal-placement check stops inside the sign-off command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in), so the top's best verdict is SIGNOFF OPEN even when the rest passes, which is not a sign-off.
 - The top's grid carries M7 straps every 5.4 um over each slice, with which the router's grid analysis reads the top's drop over the slices at 1.11% and 1.36% against 1.44%, with each slice at 85.7 mW (estimate, `flow/top/ir_estimate.tcl`); the core grid's straps alone read 1.80% and 1.96% at 80.7 mW.
