@@ -56,16 +56,16 @@ so the paths through the macros are estimates.
 
 The table below gives the figures at each stage of the run.
 
-===========================  ===========  ===========  ===========  ===========
-Figure                       Tree         Global       Routed       Sign-off
-                                          route        (flow)
-===========================  ===========  ===========  ===========  ===========
-Setup WNS at SS              +2.9 ps      +14.8 ps     +23.0 ps     +37.9 ps
-Hold WNS at FF               +5.9 ps      +4.8 ps      +5.1 ps      +5.3 ps
-Hold buffers (share of area) 5.5%         6.4%         6.4%         n/a
-SLVT cells                   0            0            0            n/a
-Router violations            n/a          n/a          0            n/a
-===========================  ===========  ===========  ===========  ===========
+============================  ===========  ===========  ===========  ===========
+Figure                        Tree         Global       Routed       Sign-off
+                                           route        (flow)
+============================  ===========  ===========  ===========  ===========
+Setup WNS at SS               +2.9 ps      +14.8 ps     +23.0 ps     +37.9 ps
+Hold WNS at FF                +5.9 ps      +4.8 ps      +5.1 ps      +5.3 ps
+Hold buffers (share of area)  5.5%         6.4%         6.4%         n/a
+SLVT cells                    0            0            0            n/a
+Router violations             n/a          n/a          0            n/a
+============================  ===========  ===========  ===========  ===========
 
 Open
 ----
