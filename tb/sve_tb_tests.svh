@@ -700,7 +700,9 @@
     open_regions(1, 2);
 
     // ---- Live reads and writes to logged lines, in equal numbers, into one
-    // slice of each pair
+    // slice of each pair. Each live read is to the index set of the write
+    // right behind it. A live read leaves the index row as it is, so that
+    // write must not be held back for it.
     slowest = 1.0;
     for (int pass = 0; pass < 2; pass++) begin
       slice = (pass == 0) ? 0 : 3;
@@ -710,12 +712,13 @@
         push(1'b1, 1'b0, logged[count], 0);
       end
       wait_quiet();
-      for (int count = 0; count < 1500; count++) begin
-        if (count % 2 == 0)
-          push(1'b0, 1'b0, fresh_line(random.below(16), slice), 0);
-        else
-          push(1'b1, 1'b0, logged[random.below(logged.size())], 0);
+      for (int count = 0; count < 750; count++) begin
+        line = logged[random.below(logged.size())];
+        lines_in_set(random.below(16), slice, line_set(line), 1, 1'b0, lines);
+        push(1'b0, 1'b0, lines[0], 0);
+        push(1'b1, 1'b0, line, 0);
       end
+      lines.delete();
       measure_rate(200, 1000, rate);
       if (rate < slowest)
         slowest = rate;
