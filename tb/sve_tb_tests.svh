@@ -689,6 +689,7 @@
 
   task automatic test_slice_rate();
     logic [31:0] logged[$];
+    logic [31:0] older[$];
     logic [31:0] lines[$];
     logic [31:0] line;
     real         rate;
@@ -747,6 +748,23 @@
     for (int count = 0; count < 200; count++)
       push(1'b0, 1'b1, fresh_line(1 + random.below(2), 1), 0);
     checkpoint("snapshot reads into one slice");
+
+    // ---- First writes to lines cached from an older epoch, between snapshot
+    // reads that miss, into one slice. Each holds a line of the line buffer
+    // for a round trip, so the pipeline's reads take all they may hold.
+    open_region(3);
+    older.delete();
+    for (int count = 0; count < 64; count++) begin
+      older.push_back(fresh_line(3, 2));
+      push(1'b1, 1'b0, older[count], 0);
+    end
+    wait_quiet();
+    open_region(3);
+    foreach (older[index]) begin
+      push(1'b1, 1'b0, older[index], 0);
+      push(1'b0, 1'b1, fresh_line(3, 2), 0);
+    end
+    checkpoint("line buffer full in one slice");
   endtask
 
   // ==========================================================================
