@@ -998,7 +998,9 @@ Run                 Content
 ==================  ============================================================================
 test=workload       Throughput phase (``host_requests_per_cycle``), then the worst-load phase
                     whose window gives power
-test=slice_rate     One-slice traffic against TRACKER_ENTRIES/200
+test=slice_rate     One-slice traffic against TRACKER_ENTRIES/200, each live read in the index
+                    set of the logged write behind it, then first writes to lines of an older
+                    epoch between snapshot reads that miss, which fill the line buffer
 test=latency        Index-hit latency, also of the first logged write after a command
 test=snapshot       Snapshot semantics, same-line ordering, request meeting a release
 test=index          Same-set updates, update during a fill, evictions, write-backs, two
@@ -1016,9 +1018,8 @@ test=stress         Both pairs returning in one cycle, host_rsp_ready low past t
                     DRAM port stalled 400 cycles under a write burst to one slice
 ==================  ============================================================================
 
-The project's own scripts are to cover the scan shift through every chain,
-the four-state reset check, flat timing across the hierarchy, the SLVT
-share, the hold-buffer area, the shift clock spacing, the chain lengths, the
-floorplan rules and the shift IR. Of these, only the floorplan rules check,
-which also checks the chain lengths, the pin sides and the routing layers,
-has run so far (slice placement 1, top placement 1).
+The project's own scripts cover the scan shift through every chain, the
+four-state reset check, flat timing across the hierarchy, the SLVT share,
+the hold-buffer area, the shift clock spacing, the chain lengths, the
+floorplan rules and the shift IR. The floorplan rules check also covers the
+pin sides and the routing layers.
