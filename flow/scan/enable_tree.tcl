@@ -121,6 +121,13 @@ proc bisect {pins fanout span} {
 # gather its clusters again. Where SCAN_ENABLE_KEEP_LEVELS is set, only that
 # many levels from the leaves are kept, and the levels above, whose nets
 # span up to the whole level, are left to the slew and wire length repair.
+# Where SCAN_ENABLE_UPPER_SPAN is set, the levels above the leaves are split
+# by distance too, so that no kept net crosses the level. The root net then
+# reaches every top buffer of the tree and is left to the slew repair.
+set upper_span 1e15
+if {[info exists ::env(SCAN_ENABLE_UPPER_SPAN)]} {
+  set upper_span [expr {round($::env(SCAN_ENABLE_UPPER_SPAN) * [$block getDbUnitsPerMicron])}]
+}
 set loads [se_pins $root]
 set tree {}
 set level 0
@@ -129,7 +136,7 @@ while {[llength $loads] > $fanout} {
   set master [$db findMaster [expr {$level == 0 ? "BUFx4f_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]]
   set inputs {}
   set index 0
-  set span [expr {$level == 0 ? $leaf_span : 1e15}]
+  set span [expr {$level == 0 ? $leaf_span : $upper_span}]
   foreach cluster [bisect $loads $fanout $span] {
     set name scan_enable_tree_${level}_$index
     set buffer [odb::dbInst_create $block $master $name]

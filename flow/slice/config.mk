@@ -40,6 +40,11 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/slice/pins.tcl
 # Each scan chain runs through one clock gate's registers before the next
 export SCAN_ORDER           = clock_branch
 
+# Upper levels of the scan enable tree stay within 60 um. Split by count
+# alone, the second level had two nets across the slice, with 0.37 ns of
+# slew at their far loads (slice route 9).
+export SCAN_ENABLE_UPPER_SPAN = 60
+
 # Each port's register is fixed next to its pin before the last global
 # placement. After it the scan enable tree is built again, and every port
 # buffer goes in front of its pin, so the top sees a buffer's own drive at
