@@ -84,8 +84,17 @@ export HOLD_SLACK_MARGIN      = 5
 # Routing
 # ------------------------------------------------------------------------------
 
-# Hold and setup are repaired once more on the extracted wires
-export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/tools/routed_repair.tcl
+# Hold and setup are repaired once more on the extracted wires. Then each
+# register behind an input with under 10 ps of hold at FF (15 ps behind a
+# scan input) gets a buffer in front of its data pin. Sign-off reads those
+# paths up to 6 ps and 11 ps worse than the flow, because it picks the
+# budgets' reference register at one corner and the flow at both. A 15 ps
+# margin on every input put 329 buffers into the DRAM port's corner and
+# stopped detailed routing (slice route 10, build D).
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/slice/post_route.tcl
+export INPUT_HOLD_MARGIN      = 10
+export SCAN_INPUT_HOLD_MARGIN = 15
+export HOLD_ECO_CELL          = BUFx2_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Reports and GDS
