@@ -112,12 +112,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/top/pre_global_route.tcl
 # flow's, so a north input of u_slice3 that met setup by 14.6 ps here missed
 # by 4.7 ps there, and two hold cells at 304 ps and 313 ps read 321 ps against
 # the 320 ps limit (top route 7). Setup is repaired to 20 ps and slew to 10%
-# under the limit. A slice's dram_req_ready that still misses hold at FF then
-# gets a buffer of its own on the routed database.
-export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/top/post_route.tcl
+# under the limit.
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/tools/routed_repair.tcl
 export ROUTED_SETUP_MARGIN    = 20
 export ROUTED_SLEW_MARGIN     = 10
-export HOLD_ECO_CELL          = BUFx2_ASAP7_75t_R
 
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 0
