@@ -54,6 +54,8 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-signoff-5`_     sign-off     -7.3       -0.03      -0.9   n/a       n/a    27,757
 `slice-route-9`_       GDS          0.8        0          4.5    0         0      27,818
 `top-route-12`_        GDS          2.7        0          -7.9   0         0      185,712
+`slice-route-10`_      GDS          13.0       0          3.9    0         0      27,594
+`top-route-13`_        GDS          19.5       0          5.8    0         0      185,926
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -91,3 +93,5 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-signoff-5: slice-signoff-5.rst
 .. _slice-route-9: slice-route-9.rst
 .. _top-route-12: top-route-12.rst
+.. _slice-route-10: slice-route-10.rst
+.. _top-route-13: top-route-13.rst
