@@ -68,6 +68,9 @@ The top on build E is the top of this commit. Its sign-off groups::
     PASS  slack        57 of 57 items passed, 1042 s
     figures: period_ns=0.952 setup_slack_ns=0.014489 hold_slack_ns=0.006073
 
-Its grid is that of top route 12, so the drop that ``flow/top/ir_estimate.tcl``
-read there stands as the estimate. Sign-off's IR group needs the slice's
-whole run on build E's GDS for the slices' current, and has not run.
+Its grid is that of top route 12. The router's grid analysis
+(``flow/top/ir_estimate.tcl``), with each slice at 85.7 mW and the top's
+instances at top sign-off 3's power, reads 1.11% on VDD and 1.36% on VSS
+against 1.44%, as on top route 12. Sign-off's IR group takes each slice's
+current from the slice's whole run on the same GDS (slice sign-off 6), and
+the top's whole run has not run.
