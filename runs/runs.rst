@@ -56,6 +56,7 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `top-route-12`_        GDS          2.7        0          -7.9   0         0      185,712
 `slice-route-10`_      GDS          13.0       0          3.9    0         0      27,594
 `top-route-13`_        GDS          19.5       0          5.8    0         0      185,926
+`slice-signoff-6`_     sign-off     19.3       0          1.4    n/a       0      27,594
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -95,3 +96,4 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _top-route-12: top-route-12.rst
 .. _slice-route-10: slice-route-10.rst
 .. _top-route-13: top-route-13.rst
+.. _slice-signoff-6: slice-signoff-6.rst

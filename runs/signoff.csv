@@ -2,23 +2,24 @@ name,figure,value
 sve_slice,bench_hit_latency_cycles,7
 sve_slice,bench_host_requests_per_cycle,1
 sve_slice,bench_slice_first_writes_per_cycle,0.123
-sve_slice,bench_slice_lines_per_cycle,0.697
-sve_slice,bench_worst_load_dram_requests_per_cycle,0.62
-sve_slice,bench_worst_load_end_ns,15800.8
-sve_slice,bench_worst_load_start_ns,13896.8
-sve_slice,cell_area_um2,21049.1
-sve_slice,core_area_um2,41133.8
-sve_slice,die_area_um2,42014.7
+sve_slice,bench_slice_lines_per_cycle,0.698
+sve_slice,bench_worst_load_dram_requests_per_cycle,0.931
+sve_slice,bench_worst_load_end_ns,17516.8
+sve_slice,bench_worst_load_host_requests_per_cycle,0.99
+sve_slice,bench_worst_load_start_ns,15612.8
+sve_slice,cell_area_um2,21182.4
+sve_slice,core_area_um2,41307.4
+sve_slice,die_area_um2,42190.1
 sve_slice,excepted_endpoints,4
 sve_slice,exceptions,11
-sve_slice,hold_slack_ns,0.004628
+sve_slice,hold_slack_ns,0.00142
 sve_slice,max_delays_ns,0.476
 sve_slice,period_ns,0.952
-sve_slice,power_mw,72.9071
-sve_slice,setup_slack_ns,0.004027
-sve_slice,synth_cells,106190
-sve_slice,timed_endpoints,186689
-sve_slice,wire_length_um,1.27641e+06
+sve_slice,power_mw,85.855
+sve_slice,setup_slack_ns,0.01931
+sve_slice,synth_cells,108388
+sve_slice,timed_endpoints,187085
+sve_slice,wire_length_um,1.38309e+06
 sve_top,bench_hit_latency_cycles,7
 sve_top,bench_host_requests_per_cycle,1
 sve_top,bench_slice_first_writes_per_cycle,0.123
