@@ -337,23 +337,20 @@ router violation. The state of each stage is listed below.
 Stage                           State
 ==============================  ===========================================================================
 Protocol models                 Both run with no error (the models' datasheet, section 1.2)
-Testbench                       Twelve runs, all passing on the RTL
+Testbench                       Twelve runs, all passing on the RTL and on the slice's final netlist
 Synthesis                       Both levels, RTL frozen at commit 905dcc0 apart from five repairs
                                 (README, RTL freeze)
-Layout                          Slice route 9 and top route 12, both with no router violation
-Sign-off, slice                 Slack on slice route 9 passes; electrical misses the slew limit at the
-                                scan enable tree's second level. Slice sign-off 5, on slice route 8,
-                                was ended by lack of memory after 19 groups
-Sign-off, top                   Slack and electrical on top route 12: setup +12.9 ps, one hold miss of
-                                8.0 ps at ``u_slice0/dram_req_ready``, electrical passes. The static
-                                drop over the slices is estimated at 1.11% and 1.36% against 1.44%
-Own checks                      Scan shift, reset state, shift clock spacing, cell mix, partitions and
-                                shift IR pass; flat timing misses hold at FF by 18 ps behind slice 0's
-                                ``dram_req_ready``
+Layout                          Slice route 10 (build E) and top route 13, both with no router violation
+Sign-off, slice                 Slice sign-off 6, the whole run on slice route 10, ends SIGNOFF PASS
+                                (27 groups)
+Sign-off, top                   Slack and electrical groups on top route 13 pass (setup +14.5 ps, hold
+                                +6.1 ps). The whole run has not run. The static drop over the slices
+                                is estimated at 1.11% and 1.36% against 1.44%
+Own checks                      All seven pass on slice route 10 under top route 13
 ==============================  ===========================================================================
 
-The open items are listed in ``signoff/pending``. The one that bears on
-integration is the hold margin of ``dram_req_ready`` into each slice: the
-slice's view asks about 280 ps of hold at that pin at SS, because it loads
+The open items are listed in ``signoff/pending``. The top's narrowest
+margin is hold at ``dram_req_ready`` into each slice (+6.1 ps at FF). The
+slice's view asks about 180 ps of hold at that pin at FF, because it loads
 the enables of about 1,200 registers, so the path from the top's port to
 the slice must keep a few ps of delay more than its own wires give.

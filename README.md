@@ -8,13 +8,17 @@ is built in ASAP7 for a 952 ps core clock as one top level (`sve_top`) and one
 slice partition (`sve_slice`) placed four times, with 23 SRAM macros and scan
 on four staggered shift clocks.
 
-![Top level after routing, with the four slices](runs/top-route-12.png)
+![Top level after routing, with the four slices](runs/top-route-13.png)
 
-The design has not passed sign-off. The slice's latest layout
-(slice-route-9) meets sign-off's setup and hold but misses the slew limit at
-the scan enable tree, and the top's (top-route-12) misses hold by 7.9 ps at
-one slice input in the flow's report. Neither level has had a whole sign-off
-run on these layouts, and the misses stand in `signoff/pending`.
+The design has not passed sign-off. The layouts of this commit are
+slice-route-10 (its build E) and top-route-13, both routed with no router
+violation. The slice's whole sign-off run on its layout, slice-signoff-6,
+ended SIGNOFF PASS. The top has had sign-off's slack and electrical groups,
+which pass (setup +14.5 ps, hold +6.1 ps). Its whole run, which takes each
+slice's current from the slice's run on the same GDS, has not run, so the
+top's static drop in the table is the router's estimate. The top's
+legal-placement check stops inside the sign-off command, a `tool:` row in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -25,34 +29,34 @@ own-checks`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +7.3 ps at sign-off; top +12.9 ps at sign-off (+2.7 ps in the flow's report); flat across the hierarchy +1 ps in func | slice-route-9 and top-route-12 (slack groups); own check flat timing on both |
-| Hold at FF (and SS) | slack >= 0 | slice +3.9 ps at sign-off; top -8.0 ps at sign-off at `u_slice0/dram_req_ready`, its one missing endpoint; flat -18 ps at FF behind that pin (both pending) | slice-route-9 and top-route-12 (slack groups); own check flat timing |
-| Instances | about 300,000 | 4 x 108,388 + 45,501 = 479,053 synthesized; 136,353 cells in the routed slice | synthesis at f3a3acf, slice-route-9 |
-| SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-9, top-route-12 |
-| SLVT share | at most 25% of cells | slice 0.03%, top 0.03%, all levels 0.03% | own check cell mix on slice-route-9 and top-route-12 |
-| Hold buffers | under 7% of cell area | slice 3.82%, top 4.73%, all levels 3.94% | own check cell mix on slice-route-9 and top-route-12 |
-| Channels between partitions | at most 12 um | 11.66 um between slices, no cell in them | own check partitions on slice-route-9 and top-route-12 |
+| Core clock at SS, 5% OCV | 952 ps, slack >= 0 | slice +19.3 ps, top +14.5 ps at sign-off; flat across the hierarchy +13 ps in func | slice-signoff-6, top-route-13 (slack group); own check flat timing on both |
+| Hold at FF (and SS) | slack >= 0 | slice +1.4 ps, top +6.1 ps at sign-off (the top's at `u_slice0/dram_req_ready`); flat +4 ps in func at FF | slice-signoff-6, top-route-13 (slack group); own check flat timing |
+| Instances | about 300,000 | 4 x 108,388 + 45,501 = 479,053 synthesized; 134,181 cells in the routed slice | synthesis at f3a3acf (RTL unchanged since), slice-route-10 |
+| SRAM macros | 23 | 23 (5 per slice, 3 in the top) | slice-route-10, top-route-13 |
+| SLVT share | at most 25% of cells | slice 0.23%, top 0.06%, all levels 0.21% | own check cell mix on slice-route-10 and top-route-13 |
+| Hold buffers | under 7% of cell area | slice 3.51%, top 5.89%, all levels 3.83% | own check cell mix on slice-route-10 and top-route-13 |
+| Channels between partitions | at most 12 um | 11.66 um between slices, no cell in them | own check partitions on slice-route-10 and top-route-13 |
 | Outline | L, about 2:1 | 865.404 x 440.64 um box (1.96:1), notch 475.74 x 174.96 um in the north-east, die area 298,096 um2 | top-route-4 (clean-clone build) |
-| Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top chains of 64 to 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-9 and top-route-12 |
-| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.391 to 2.586 ns apart | own check shift phases on slice-route-9 and top-route-12 |
-| Static IR drop, 1.25 x worst functional load | under 3% per rail; slice 0.48% and top 1.44% at 1.0 x the worst-load window's power | slice 0.41% (VDD and VSS) at its 85.7 mW over the window, 0.51% at 1.25 x; top 1.11% (VDD) and 1.36% (VSS) over the slices at 85.7 mW each, 1.39% and 1.70% at 1.25 x (estimate: the router's grid analysis, the top's own power from the whole run of top-signoff-3); 2.21% at most together at 1.25 x (estimate; typical-only SRAM views). The window carries 0.93 DRAM requests per port and cycle | slice-signoff-5 (ir group, slice-route-8), top-route-12 |
-| Static IR drop, 1.25 x random-fill shift | under 3% per rail | VDD 0.473% (slice 0.039%, top 0.339%), VSS 0.481% (slice 0.048%, top 0.337%); estimate from a set activity | own check shift IR on slice-route-9 and top-route-12 |
-| Throughput | one 64-byte request per cycle | 1.000 requests per cycle | bench test=workload at f3a3acf |
-| Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.697 | bench test=slice_rate at f3a3acf |
-| Index-hit latency | at most 8 cycles | 7, also for the first logged write after a command | bench test=latency at f3a3acf |
-| Coverage | 90% of lines and branches | top 100% / 100%, slice 99.7% / 99.6% | coverage group on the RTL and testbench of f3a3acf |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 17 of 20; the slice's own draw not run on the repaired RTL | mutants group on the RTL and testbench of f3a3acf |
+| Chains | at most 300 flops, one shift clock each | slice 110 chains of 273 to 274; top chains of 64 to 274; every chain shifts from each of the four divider states | own check scan shift on slice-route-10 and top-route-13 |
+| Shift-clock phase spacing at slice flops | quarter period within 150 ps | 2.470 to 2.551 ns apart | own check shift phases on slice-route-10 and top-route-13 |
+| Static IR drop, 1.25 x worst functional load | under 3% per rail; slice 0.48% and top 1.44% at 1.0 x the worst-load window's power | slice 0.41% (VDD and VSS) at its 85.9 mW over the window, 0.51% at 1.25 x; top 1.11% (VDD) and 1.36% (VSS) over the slices at 85.7 mW each, 1.39% and 1.70% at 1.25 x (estimate: the router's grid analysis, the top's own power from the whole run of top-signoff-3); 2.21% at most together at 1.25 x (estimate; typical-only SRAM views). The window carries 0.93 DRAM requests per port and cycle | slice-signoff-6 (ir group), top-route-13 |
+| Static IR drop, 1.25 x random-fill shift | under 3% per rail | VDD 0.510% (slice 0.043%, top 0.364%), VSS 0.495% (slice 0.060%, top 0.336%); estimate from a set activity | own check shift IR on slice-route-10 and top-route-13 |
+| Throughput | one 64-byte request per cycle | 1.000 requests per cycle | bench test=workload in slice-signoff-6 |
+| Slice rate | tracker entries/200 = 0.56 lines per cycle | 0.698 | bench test=slice_rate in slice-signoff-6 |
+| Index-hit latency | at most 8 cycles | 7, also for the first logged write after a command | bench test=latency in slice-signoff-6 |
+| Coverage | 90% of lines and branches | slice 99.7% / 99.6%; top 100% / 100% | slice-signoff-6; the top's coverage group on the RTL and testbench of f3a3acf |
+| Mutants | 26 of 30, 14 of 20 in control | slice 26 of 30, 18 of 20; top 26 of 30, 19 of 20 | slice-signoff-6; the top's mutants group on the RTL and testbench of cc22316 (clean-clone CI run) |
 
 ## Status
 
 - Specification, interface, design review, protocol models and reference model are written (`doc/`, `model/`).
-- The testbench passes all 12 runs on the RTL (sign-off's bench group at both levels) and on slice-route-8's final netlist (the gate simulation of slice-signoff-5). Its `limits` run covers the two victim-buffer lock-ups (a full-bucket drop in the cycle of another bucket write, and 48 first writes whose lines share one bucket), its `latency` run the first logged write after a command, its `reset_both` and `mbist` runs `shift_clk_out` with `test_clk` idle and stopped high, and its `reset_core` run the APB side's response to a core reset at the APB port. Simulation without delays cannot show the race that the APB bridge's synchronizer removes, so that run checks only its outcome at the port (no error at the first `apb_clk` edge after `core_rst_n` falls), and a repair that left the raw reset on one of the bridge's other registers would pass it. The own reset-state check also runs the top with `test_clk` held.
+- The testbench passes all 12 runs on the RTL and on slice-route-10's final netlist (the bench and gate-simulation groups of slice-signoff-6). Its `limits` run covers the two victim-buffer lock-ups (a full-bucket drop in the cycle of another bucket write, and 48 first writes whose lines share one bucket), its `latency` run the first logged write after a command, its `reset_both` and `mbist` runs `shift_clk_out` with `test_clk` idle and stopped high, and its `reset_core` run the APB side's response to a core reset at the APB port. Simulation without delays cannot show the race that the APB bridge's synchronizer removes, so that run checks only its outcome at the port (no error at the first `apb_clk` edge after `core_rst_n` falls), and a repair that left the raw reset on one of the bridge's other registers would pass it. The own reset-state check also runs the top with `test_clk` held.
 - The worst-load phase of `test=workload` carries 0.93 DRAM requests per port and cycle over a window at fixed times (15,612.8 to 17,516.8 ns), which both sign-off configurations take for power and IR.
-- Coverage and the top's mutants pass in CI. The slice's own mutant draw has not run on the repaired RTL. Seven of the top draw's mutants survive and want better tests, among them the host port staying open when a command is taken (`command_take` stuck at 0 in `sve_top.sv`, line 273) and a replayed pass of the request pipeline with one bit of its state inverted (`sve_request_pipeline.sv`, line 143).
-- Both levels are routed to GDS with no router violation. Slice-route-9 meets sign-off's setup (+7.3 ps) and hold (+3.9 ps) and misses the slew limit at 11 inputs of the scan enable tree's second level (0.368 ns against 0.32 ns). Top-route-12 meets sign-off's setup (+12.9 ps) and electrical checks and misses hold by 8.0 ps at `u_slice0/dram_req_ready`, its one missing endpoint, which the repair after routing leaves because it keeps 20 ps of setup in hand; an ECO on the routed database is the next step.
-- Slice-signoff-5, the whole run on slice-route-8, was ended by the out-of-memory killer after 19 groups. Its IR group measured the slice's drop over the worst-load window (0.41% against 0.48%). No whole run has judged slice-route-9 or top-route-12, so `make signoff` has not run on them either. The top's legal-placement check stops inside the sign-off command (a `tool:` row in `signoff/pending`; the layout flow's own `check_placement` stands in), so the top's best verdict is SIGNOFF OPEN even when the rest passes, which is not a sign-off.
-- The top's grid carries M7 straps every 5.4 um over each slice, with which the router's grid analysis reads the top's drop over the slices at 1.11% and 1.36% against 1.44%, with each slice at 85.7 mW (estimate, `flow/top/ir_estimate.tcl`); the core grid's straps alone read 1.80% and 1.96% at 80.7 mW.
-- The own checks on slice-route-9 under top-route-12, as a clean clone builds them, pass but for flat timing: scan shift, reset state (also with `test_clk` held), cell mix, shift clock spacing, partitions and shift IR pass, and flat timing meets setup (+1 ps) and misses hold at FF by 18 ps at slice 0's DRAM output and skid registers, which `dram_req_ready` enables (pending).
+- Of the seven mutants that survived the top's draw at f3a3acf, the `slice_rate` run now catches two: `index_seven` stuck at 1 in the request pipeline (rate 0.501 against 0.56) and a line address of the line buffer not updated by a miss resolution (a response with a tag that is not outstanding). The top's mutants group on the bench of cc22316 (a clean-clone CI run) catches 26 of 30 and 19 of 20. Three change nothing that a port or a specified register shows, by reasoning, and every output port matched the RTL's in each cycle of all 12 runs for each of them: a constant bit of an invalid pass (`sve_request_pipeline.sv`, line 143), bit 3 of a count whose compare reads only bit 5 (`sve_slice_egress.sv`, line 208), and one address bit of a line-buffer macro inverted during memory test alone, which visits the same rows in another order (`sve_sram_64x256.sv`, line 38). Two stay as listed weaknesses, because the specification sets no limit that a port could check: the host port closing one cycle late after a command is taken (`command_take` stuck at 0 in `sve_top.sv`, line 273), and a write-back that waits for a free line longer than it must (`sve_first_one.sv`, line 34).
+- Slice-signoff-6, the whole run on slice-route-10, ended SIGNOFF PASS (27 groups passed): setup +19.3 ps and hold +1.4 ps, a drop of 0.41% on each rail at 85.9 mW over the worst-load window, the bench passing on the final netlist from three random starts and from all ones, and DRC and LVS passing. Of its mutant draw, 23 (a register's reset in the index miss handler) and 107 and 109 (two conditions of the line buffer) survive and want better tests, as `runs/slice-signoff-6.rst` says. The top's whole run and `make signoff` have not run on these layouts.
+- The slice's input registers get a hold ECO on the routed database (`flow/slice/hold_eco.tcl`): 62 buffers where the flow reads under 10 ps of hold from an input (15 ps from a scan input), since sign-off picks the input budgets' reference register at one corner and reads those paths up to 11 ps worse. The top's worst paths are the slices' `dram_req_ready` pins, where the slice's view asks about 180 ps of hold at FF and the top's feed is one port buffer and a few hold cells.
+- The top's grid carries M7 straps every 5.4 um over each slice, with which the router's grid analysis reads the top's drop over the slices at 1.11% and 1.36% against 1.44%, with each slice at 85.7 mW (estimate, `flow/top/ir_estimate.tcl`, on top-route-13).
+- The own checks on slice-route-10 under top-route-13 all pass: scan shift, reset state (also with `test_clk` held), flat timing, cell mix, shift clock spacing, partitions and shift IR.
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
 
 ## RTL freeze
@@ -64,8 +68,13 @@ against lookups of one bucket and a waiting fill (6e6d61b), the old-line read
 of the first logged write after a command (fb1f278), `shift_clk_out` behind
 a `test_mode` mux (12812a0) and the APB bridge's own synchronizer on the core
 reset (6a1dc6a). A later RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit message. No ECO script or
-patch stands in the tree; every layout is built from the RTL.
+finding or a failing test, named in its commit message. Every layout is
+built from the RTL. The slice's flow ends its routing with a hold ECO on
+the input registers, which is part of the build. The top's hold ECO at the
+slices' `dram_req_ready` pins (`flow/top/post_route.tcl` with
+`flow/top/hold_eco.tcl`) runs at commit e965d3d, where the flow calls it on
+top-route-12's database. The present layouts don't need it, so the flow no
+longer calls it.
 
 The outline measured on top-route-4 as a clean clone builds it, from which
 the die-area target is set, is listed below.
