@@ -89,7 +89,10 @@ A          13.0          3.6          19.3          -2.1          0
 B          12.9          5.0          20.5          -1.7          0
 C          13.0          3.9          19.3          -0.7          58
 D          not routed    n/a          n/a           n/a           329
-E          13.0          3.9          see below     see below     62
+E          13.0          3.9          19.3          1.4           62
 =========  ============  ===========  ============  ============  ============
 
-Build E is judged by the whole sign-off run slice sign-off 6.
+Build E is judged by slice sign-off 6, the whole run, which ends SIGNOFF PASS
+(`slice-signoff-6`_).
+
+.. _slice-signoff-6: slice-signoff-6.rst
