@@ -128,21 +128,23 @@ signoff-sve_top: layout-sve_top
 # Judged first, the top failed levels and drew no current in its slices (the
 # first make signoff, on 920e2ad).
 #
-# A step that ends leaves a stamp with the commit, a digest of the
-# uncommitted changes (runs/signoff.csv aside, which the runs write) and its
-# exit status. A later make signoff with the same key reports that status
-# again and goes on with the next step, so a call that was stopped resumes
-# at the step it stopped in. A step ended by a signal leaves no stamp.
-# SIGNOFF_FRESH=1 runs every step again.
-SIGNOFF_STEPS  := layout-sve_top judge-sve_slice judge-sve_top own-checks
-SIGNOFF_STAMPS := $(BUILD)/signoff_make
-SIGNOFF_FRESH  ?= 0
+# A step that ends leaves a stamp with a key and its exit status. The key is
+# a digest of the committed and uncommitted content of every file that a
+# step reads, which leaves out the documents, the run records and the README,
+# so a landing of records alone keeps the stamps. A later make signoff with
+# the same key reports that status again and goes on with the next step, so
+# a call that was stopped resumes at the step it stopped in. A step ended by
+# a signal leaves no stamp. SIGNOFF_FRESH=1 runs every step again.
+SIGNOFF_STEPS    := layout-sve_top judge-sve_slice judge-sve_top own-checks
+SIGNOFF_STAMPS   := $(BUILD)/signoff_make
+SIGNOFF_FRESH    ?= 0
+SIGNOFF_UNKEYED  := ':(exclude)doc' ':(exclude)runs' ':(exclude)README.md' ':(exclude).ci'
 
 signoff:
 	@mkdir -p $(SIGNOFF_STAMPS); \
 	head=$$(git rev-parse HEAD 2>/dev/null) || head=; \
 	if [ -n "$$head" ] && [ "$(SIGNOFF_FRESH)" != 1 ]; then \
-	  key="$$head $$(git status --porcelain --untracked-files=no -- . ':(exclude)runs/signoff.csv' | sha1sum | cut -c1-12)"; \
+	  key="$$( { git ls-files --stage -- . $(SIGNOFF_UNKEYED); git diff HEAD -- . $(SIGNOFF_UNKEYED); } | sha1sum | cut -c1-16)"; \
 	else key=; fi; \
 	echo "==== signoff key: $${key:-none, every step runs}"; \
 	status=0; summary=; \
