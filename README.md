@@ -93,7 +93,7 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-It runs the reference model's self-test, synthesis of both levels, the sign-off command's lock, design and bench checks at each level, the layout of the slice from floorplan to GDS with its views and of the top likewise, each checked against the floorplan, scan, router-violation and slack targets and `signoff/pending`, equivalence of each routed netlist with the RTL, the sign-off command's early check on each placed layout, coverage of both levels and the top's mutants. It takes well over the 30 minutes aimed at, mostly in layout and the mutants. Other targets: `make model` (protocol models, outside CI, needs the `rumur` package), `make sim` (testbench runs), `make synth`, `make equiv`, `make own-checks` (the project's own sign-off scripts), `make signoff` (every level rebuilt to GDS, then the whole sign-off run of the slice and of the top, at four cores each, and the own checks; a step that ends leaves a stamp in `build/signoff_make` with the commit, so a stopped call resumes where it stopped, and `SIGNOFF_FRESH=1` runs every step again). Run it from a clone that stands beside the locked limits, or the sign-off command's lock group has nothing to compare.
+It runs the reference model's self-test, synthesis of both levels, the sign-off command's lock, design and bench checks at each level, the layout of the slice from floorplan to GDS with its views and of the top likewise, each checked against the floorplan, scan, router-violation and slack targets and `signoff/pending`, equivalence of each routed netlist with the RTL, the sign-off command's early check on each placed layout, coverage of both levels and the top's mutants. It takes well over the 30 minutes aimed at, mostly in layout and the mutants. Other targets: `make model` (protocol models, outside CI, needs the `rumur` package), `make sim` (testbench runs), `make synth`, `make equiv`, `make own-checks` (the project's own sign-off scripts), `make signoff` (every level rebuilt to GDS, then the whole sign-off run of the slice and of the top, at four cores each, and the own checks; a step that ends leaves a stamp in `build/signoff_make` keyed on the content of the files that the steps read (documents, run records and this README aside), so a stopped call resumes where it stopped, and `SIGNOFF_FRESH=1` runs every step again). Run it from a clone that stands beside the locked limits, or the sign-off command's lock group has nothing to compare.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Verilator, Yosys, OpenROAD and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. Only SIGNOFF PASS at every level signs the design off.
 
