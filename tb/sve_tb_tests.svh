@@ -1865,7 +1865,7 @@
 
     offsets = '{0.1, 0.3, 0.45, 0.2};
     power_up(8, 1'b1);
-    for (int phase = 0; phase < 10; phase++) begin
+    for (int phase = 0; phase < 11; phase++) begin
       open_region(0);
       if (phase % 3 == 0)
         stale_bucket_setup(1, stale);
@@ -1953,6 +1953,11 @@
             wait_cycles(30);
           end
         end
+        10: begin
+          // With an evicted entry in every victim buffer
+          victims_held(0);
+          core_reset(CORE_RESET_CYCLES, 0.3);
+        end
         default: begin
           // In the first cycle in which the host port is open again
           core_reset(CORE_RESET_CYCLES, 0.3);
@@ -1972,9 +1977,45 @@
       recover_from_core_reset();
       wait_drained(60000);
       stale_bucket_check(1, stale);
-      if (phase % 3 == 0 || phase == 9)
+      if (phase % 3 == 0 || phase >= 9)
         checkpoint($sformatf("core reset in phase %0d", phase));
     end
+  endtask
+
+  // First writes into one set of every slice until a logged line is
+  // evicted, with the fetch of its bucket for the write-back held
+  task automatic victims_held(input int region);
+    logic [31:0] lines[CHANNELS];
+    int          sets[CHANNELS];
+    int          buckets[CHANNELS];
+    bit          waiting;
+
+    wait_quiet();
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      sets[slice]    = random.below(INDEX_SETS);
+      lines[slice]   = line_by_bucket(region, slice, sets[slice], -1, 1'b0);
+      buckets[slice] = line_bucket(lines[slice], table_size);
+      push(1'b1, 1'b0, lines[slice], 0);
+    end
+    wait_quiet();
+
+    for (int slice = 0; slice < CHANNELS; slice++)
+      hold_reads(slice, BUCKET_BASE + 32'(buckets[slice]));
+    for (int count = 0; count < 8; count++) begin
+      waiting = 1'b0;
+      for (int slice = 0; slice < CHANNELS; slice++)
+        if (!dram_hold_seen[slice]) begin
+          push(1'b1, 1'b0, line_by_bucket(region, slice, sets[slice], buckets[slice], 1'b0), 0);
+          waiting = 1'b1;
+        end
+      if (!waiting)
+        break;
+      wait_drained(5000);
+      if (count >= 3)
+        wait_cycles(250);
+    end
+    for (int slice = 0; slice < CHANNELS; slice++)
+      wait_held_read(slice);
   endtask
 
   // ==========================================================================
