@@ -1196,6 +1196,35 @@
     read_back(all_lines, 1'b1);
     checkpoint("parallel reads dropped after the bucket");
 
+    // ---- Snapshot reads of lines found logged in their buckets, with live
+    // reads slower than bucket fetches. Each read beside a fetch returns
+    // after its line is dropped, and the reads hold the low lines of the
+    // line buffer one after another. The open drains only once each of
+    // those lines is free again. Eight first writes into a set evict the
+    // first four of them.
+    begin
+      logic [31:0] dropped[$];
+      for (int slice = 0; slice < CHANNELS; slice++)
+        for (int count = 0; count < 12; count++) begin
+          lines_in_set(4, slice, random.below(INDEX_SETS), 8, 1'b0, lines);
+          foreach (lines[index])
+            push(1'b1, 1'b0, lines[index], 0);
+          for (int index = 0; index < 4; index++)
+            dropped.push_back(lines[index]);
+        end
+      wait_quiet();
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        dram_setting[channel].latency        = 900;
+        dram_setting[channel].bucket_latency = 40;
+      end
+      foreach (dropped[index])
+        push(1'b0, 1'b1, dropped[index], 0);
+      wait_quiet();
+      dram_defaults();
+      open_region(4);
+      checkpoint("dropped reads across the line buffer");
+    end
+
     // ---- The victim buffer filled behind a write-back whose bucket is
     // locked by a held fetch. Write-backs go in order, so 32 evictions in
     // eight full sets queue behind it, and the last fill waits. The second
