@@ -765,6 +765,47 @@
       push(1'b0, 1'b1, fresh_line(3, 2), 0);
     end
     checkpoint("line buffer full in one slice");
+
+    // ---- Forwarded snapshot reads in the top lines of the line buffer,
+    // into one slice
+    reads_in_top_lines(3, 0);
+    checkpoint("reads in the line buffer's top lines");
+  endtask
+
+  // Write-backs take the top lines of the line buffer while first writes
+  // hold the low ones. Snapshot reads that miss fill the lines between,
+  // and the rest wait until the write-backs end and take the top lines.
+  task automatic reads_in_top_lines(input int region, input int slice);
+    logic [31:0] lines[$];
+    logic [31:0] evictors[$];
+    int          set;
+    bit          used[int];
+
+    // ---- Sets of four dirty entries
+    for (int count = 0; count < 24; count++) begin
+      do
+        set = random.below(INDEX_SETS);
+      while (used.exists(set));
+      used[set] = 1'b1;
+      lines_in_set(region, slice, set, 5, 1'b0, lines);
+      for (int index = 0; index < 4; index++)
+        push(1'b1, 1'b0, lines[index], 0);
+      evictors.push_back(lines[4]);
+    end
+    wait_quiet();
+
+    // ---- One eviction in each set, then the reads
+    // A live read takes longer than two bucket round trips, so the lines of
+    // the evicting first writes stay taken until every write-back has ended.
+    dram_setting[slice].bucket_latency = 300;
+    dram_setting[slice].latency        = 1000;
+    foreach (evictors[index])
+      push(1'b1, 1'b0, evictors[index], 0);
+    wait_cycles(400);
+    for (int count = 0; count < 30; count++)
+      push(1'b0, 1'b1, fresh_line(region, slice), 0);
+    wait_quiet();
+    dram_defaults();
   endtask
 
   // ==========================================================================
