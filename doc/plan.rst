@@ -1000,16 +1000,21 @@ test=workload       Throughput phase (``host_requests_per_cycle``), then the wor
                     whose window gives power
 test=slice_rate     One-slice traffic against TRACKER_ENTRIES/200, each live read in the index
                     set of the logged write behind it, then first writes to lines of an older
-                    epoch between snapshot reads that miss, which fill the line buffer
+                    epoch between snapshot reads that miss, which fill the line buffer, and
+                    snapshot reads that miss waiting behind 24 write-backs, which take the
+                    line buffer's top lines as the write-backs end
 test=latency        Index-hit latency, also of the first logged write after a command
 test=snapshot       Snapshot semantics, same-line ordering, request meeting a release
 test=index          Same-set updates, update during a fill, evictions, write-backs, two
-                    evictions into one bucket, re-access of an evicted line
+                    evictions into one bucket, re-access of an evicted line, 48 snapshot reads
+                    a slice found logged in their buckets whose live reads return after the
+                    drop, then an open
 test=limits         Register rules, full bucket, epoch wrap scrub, segments freed on close,
                     48 first writes whose victims share one bucket, a full-bucket drop in the
                     cycle of another bucket write
 test=open_traffic   Snapshot open and close under traffic, APB against host
-test=reset_core     Core reset alone in mid-traffic
+test=reset_core     Core reset alone in mid-traffic, and with an evicted entry in each victim
+                    buffer whose write-back fetch is held
 test=reset_apb      APB reset alone in mid-traffic
 test=reset_both     Both resets, from random DRAM contents and at each cycle of a crossing
 test=mbist          MBIST under traffic, passing and with an injected macro fault, and the

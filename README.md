@@ -53,7 +53,7 @@ own-checks`.
 - The testbench passes all 12 runs on the RTL and on slice-route-10's final netlist (the bench and gate-simulation groups of slice-signoff-6). Its `limits` run covers the two victim-buffer lock-ups (a full-bucket drop in the cycle of another bucket write, and 48 first writes whose lines share one bucket), its `latency` run the first logged write after a command, its `reset_both` and `mbist` runs `shift_clk_out` with `test_clk` idle and stopped high, and its `reset_core` run the APB side's response to a core reset at the APB port. Simulation without delays cannot show the race that the APB bridge's synchronizer removes, so that run checks only its outcome at the port (no error at the first `apb_clk` edge after `core_rst_n` falls), and a repair that left the raw reset on one of the bridge's other registers would pass it. The own reset-state check also runs the top with `test_clk` held.
 - The worst-load phase of `test=workload` carries 0.93 DRAM requests per port and cycle over a window at fixed times (15,612.8 to 17,516.8 ns), which both sign-off configurations take for power and IR.
 - Of the seven mutants that survived the top's draw at f3a3acf, the `slice_rate` run now catches two: `index_seven` stuck at 1 in the request pipeline (rate 0.501 against 0.56) and a line address of the line buffer not updated by a miss resolution (a response with a tag that is not outstanding). The top's mutants group on the bench of cc22316 (a clean-clone CI run) catches 26 of 30 and 19 of 20. Three change nothing that a port or a specified register shows, by reasoning, and every output port matched the RTL's in each cycle of all 12 runs for each of them: a constant bit of an invalid pass (`sve_request_pipeline.sv`, line 143), bit 3 of a count whose compare reads only bit 5 (`sve_slice_egress.sv`, line 208), and one address bit of a line-buffer macro inverted during memory test alone, which visits the same rows in another order (`sve_sram_64x256.sv`, line 38). Two stay as listed weaknesses, because the specification sets no limit that a port could check: the host port closing one cycle late after a command is taken (`command_take` stuck at 0 in `sve_top.sv`, line 273), and a write-back that waits for a free line longer than it must (`sve_first_one.sv`, line 34).
-- Slice-signoff-6, the whole run on slice-route-10, ended SIGNOFF PASS (27 groups passed): setup +19.3 ps and hold +1.4 ps, a drop of 0.41% on each rail at 85.9 mW over the worst-load window, the bench passing on the final netlist from three random starts and from all ones, and DRC and LVS passing. Of its mutant draw, 23 (a register's reset in the index miss handler) and 107 and 109 (two conditions of the line buffer) survive and want better tests, as `runs/slice-signoff-6.rst` says. The top's whole run and `make signoff` have not run on these layouts.
+- Slice-signoff-6, the whole run on slice-route-10, ended SIGNOFF PASS (27 groups passed): setup +19.3 ps and hold +1.4 ps, a drop of 0.41% on each rail at 85.9 mW over the worst-load window, the bench passing on the final netlist from three random starts and from all ones, and DRC and LVS passing. Of its mutant draw, 23 (a register's reset in the index miss handler) and 107 and 109 (two conditions of the line buffer) survived. The bench now catches each of them, applied by hand to a copy of the RTL: `reset_core` resets the core with an evicted entry in every victim buffer (23: initialization never ends), `index` drops snapshot reads whose live data returns late across the low lines of the line buffer and then opens a region (107: the open never drains), and `slice_rate` forwards snapshot reads through the top lines of the line buffer behind 24 write-backs (109: a read is never answered). The mutants and gate-simulation groups have not run on this bench. The top's whole run and `make signoff` have not run on these layouts.
 - The slice's input registers get a hold ECO on the routed database (`flow/slice/hold_eco.tcl`): 62 buffers where the flow reads under 10 ps of hold from an input (15 ps from a scan input), since sign-off picks the input budgets' reference register at one corner and reads those paths up to 11 ps worse. The top's worst paths are the slices' `dram_req_ready` pins, where the slice's view asks about 180 ps of hold at FF and the top's feed is one port buffer and a few hold cells.
 - The top's grid carries M7 straps every 5.4 um over each slice, with which the router's grid analysis reads the top's drop over the slices at 1.11% and 1.36% against 1.44%, with each slice at 85.7 mW (estimate, `flow/top/ir_estimate.tcl`, on top-route-13).
 - The own checks on slice-route-10 under top-route-13 all pass: scan shift, reset state (also with `test_clk` held), flat timing, cell mix, shift clock spacing, partitions and shift IR.
