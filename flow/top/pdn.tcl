@@ -28,8 +28,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -off
 set notch_west [lindex $::env(FLOORPLAN_NOTCH) 0]
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch [expr {$notch_west * 2}] \
   -offset [expr {$notch_west - 2.5}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+
+# M6 and M7 straps every 5.4 um. At 10.8 um the host-edge logic beside the
+# staging SRAMs dropped 1.58% (VDD) and 1.51% (VSS) over the worst-load
+# window, against 1.44% (top sign-off 4). M7 alone at 5.4 um left 1.40% and
+# 1.42% in the router's grid analysis. Denser M5 served as well as denser M6,
+# but cost 10 ps of setup.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+
 # The staging SRAMs draw 17 mW in the corner beside the notch, and their
 # current spreads from the bumps over M8 and M9, whose sheet resistance
 # (0.4 ohm a square) is that of the layers below. With 1.6 um straps every
