@@ -4,9 +4,10 @@
 #
 # Not a sign-off figure. Run in OpenROAD on a routed top database, with the
 # environment naming the database (IR_ODB), a grid script (IR_PDN, empty to
-# keep the grid), a folder (IR_DIR) with VDD.vsrc and VSS.vsrc (bump feed
-# points) and instance_power.tcl (a dict ::ir_watts of instance powers in W),
-# and the power of each slice in mW (IR_SLICE_MW).
+# keep the grid), the top's bump points (IR_BUMPS, signoff/sve_top.bumps.toml),
+# the instance powers of a sign-off run of the top (IR_POWER, its
+# power/instances.tsv), the power of each slice in mW (IR_SLICE_MW) and a
+# folder for the results (IR_DIR).
 
 read_db $::env(IR_ODB)
 set block [ord::get_db_block]
@@ -35,15 +36,34 @@ foreach {layer ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.48
 # Instance power
 # ------------------------------------------------------------------------------
 
-source $::env(IR_DIR)/instance_power.tcl
+# The report names instances without the netlist's escapes, as the lookup
+# below does
+set watts [dict create]
+set file [open $::env(IR_POWER)]
+gets $file
+while {[gets $file line] >= 0} {
+  set fields [split $line "\t"]
+  dict set watts [lindex $fields 0] [lindex $fields end]
+}
+close $file
+
+# The SRAMs' full-rate power comes on top of their Liberty figure, as in
+# sign-off
+set macro_mw {fakeram7_64x256 5.5 fakeram_256x64 2.0}
+
 set scene [sta::cmd_scene]
 set given 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
+  set master [[$inst getMaster] getName]
   if {[string match u_slice? $name]} {
     psm::set_inst_power $inst $scene [expr {$::env(IR_SLICE_MW) * 1e-3}]
-  } elseif {[dict exists $::ir_watts $name]} {
-    psm::set_inst_power $inst $scene [dict get $::ir_watts $name]
+  } elseif {[dict exists $watts $name]} {
+    set power [dict get $watts $name]
+    if {[dict exists $macro_mw $master]} {
+      set power [expr {$power + [dict get $macro_mw $master] * 1e-3}]
+    }
+    psm::set_inst_power $inst $scene $power
     incr given
   }
 }
@@ -53,8 +73,21 @@ puts "IR estimate: $given instances with a workload power, slices at $::env(IR_S
 # Drop
 # ------------------------------------------------------------------------------
 
-set_pdnsim_net_voltage -net VDD -voltage 0.63
-set_pdnsim_net_voltage -net VSS -voltage 0.0
+# One feed point a bump strap, 1 um square, at the rail's voltage
+set file [open $::env(IR_BUMPS)]
+set bumps [read $file]
+close $file
+foreach {net volts} {VDD 0.63 VSS 0.0} {
+  if {![regexp "sources\\.$net = \\\[(.*?)\n\\\]" $bumps -> points]} {
+    error "no sources of $net in $::env(IR_BUMPS)"
+  }
+  set vsrc [open $::env(IR_DIR)/$net.vsrc w]
+  foreach {-> x y} [regexp -all -inline {\["M9",\s*(\S+),\s*(\S+)\]} $points] {
+    puts $vsrc "$x, $y, 1, $volts"
+  }
+  close $vsrc
+  set_pdnsim_net_voltage -net $net -voltage $volts
+}
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $::env(IR_DIR)/$net.vsrc -voltage_file $::env(IR_DIR)/$net.voltage.csv
 }
