@@ -74,3 +74,7 @@ instances at top sign-off 3's power, reads 1.11% on VDD and 1.36% on VSS
 against 1.44%, as on top route 12. Sign-off's IR group takes each slice's
 current from the slice's whole run on the same GDS (slice sign-off 6), and
 the top's whole run has not run.
+
+That estimate left every register without power, because its list of
+instance powers kept the netlist's escapes in the names. The top's whole run
+(top sign-off 4) measured 1.58% and 1.51% on this layout.
