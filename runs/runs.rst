@@ -57,6 +57,8 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-route-10`_      GDS          13.0       0          3.9    0         0      27,594
 `top-route-13`_        GDS          19.5       0          5.8    0         0      185,926
 `slice-signoff-6`_     sign-off     19.3       0          1.4    n/a       0      27,594
+`top-signoff-4`_       sign-off     14.5       0          6.1    n/a       0      185,926
+`top-route-14`_        GDS          18.6       0          4.0    0         0      185,617
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -97,3 +99,5 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-route-10: slice-route-10.rst
 .. _top-route-13: top-route-13.rst
 .. _slice-signoff-6: slice-signoff-6.rst
+.. _top-signoff-4: top-signoff-4.rst
+.. _top-route-14: top-route-14.rst

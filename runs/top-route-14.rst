@@ -1,0 +1,103 @@
+.. ============================================================================
+.. top-route-14.rst : top grid with M6 and M7 straps every 5.4 um
+.. ============================================================================
+
+Top route 14
+============
+
+Top sign-off 4 measured the top's static drop over the worst-load window at
+1.58% on VDD and 1.51% on VSS, against the limit of 1.44%, with the worst
+points in the host-edge logic beside the staging SRAMs and a second hot area
+at the band's corner under the notch (`top-signoff-4`_). This run changes the
+top's core grid alone. The slice (slice route 10, build E), the netlists and
+every other setting are those of top route 13.
+
+.. _top-signoff-4: top-signoff-4.rst
+
+.. image:: top-route-14.png
+
+1  Trial grids
+--------------
+
+Each trial grid was put on top route 13's routed database and analysed by
+the router's grid analysis (``flow/top/ir_estimate.tcl``), with the
+instance powers of top sign-off 4 and each slice at 85.86 mW. On the grid
+of top route 13 it reads 1.59% and 1.54%, where sign-off read 1.58% and
+1.51%. The trials are listed below, with the straps added to the core grid,
+whose straps stood every 10.8 um on M5, M6 and M7.
+
+=========================================================  =========  =========
+Core grid                                                  VDD (%)    VSS (%)
+=========================================================  =========  =========
+Top route 13                                               1.59       1.54
+M7 every 5.4 um                                            1.40       1.42
+M7 pairs added from x = 277 to 385 um only                 1.41       1.44
+M5 and M7 every 5.4 um                                     1.13       1.30
+M6 and M7 every 5.4 um                                     1.13       1.29
+M7 and M6 pairs added over the host-edge area only         1.27       1.44
+M7 and M5 pairs added over the host-edge area only         1.13       1.44
+=========================================================  =========  =========
+
+Denser M7 alone leaves most of the drop, so it lies in the straps below M7.
+Straps added over the host-edge area alone leave the band's corner at 1.44%,
+and the worst point of the two full grids moves to the centre of
+``u_slice0``, whose feed the top's region does not change. The two full
+grids were each built from the floorplan to the final report, in a build
+folder of their own:
+
+=====================  ============  ===========  ==================
+Core grid              Setup (SS)    Hold (FF)    Router violations
+=====================  ============  ===========  ==================
+M5 and M7 every 5.4    +8.6 ps       +2.5 ps      0
+M6 and M7 every 5.4    +18.6 ps      +4.0 ps      0
+=====================  ============  ===========  ==================
+
+Denser M5 takes vertical tracks in the top's region and in the buffer strip
+under the slices, and cost 10 ps of setup. The grid with M6 and M7 straps
+every 5.4 um is taken (``flow/top/pdn.tcl``). The bump points on M9 are
+unchanged, so ``signoff/sve_top.bumps.toml`` stays as it is.
+
+2  Result
+---------
+
+This layout was judged by sign-off's IR group (``--only ir``) and its slack
+and electrical groups (``--only slack,electrical``), each in an output
+folder of its own::
+
+    PASS  ir           2 of 2 items passed, 1071 s
+    drop/VDD: 1.2075 % (at most 1.44), 7.61 mV at clkbuf_leaf_5__022828_ (363.69, 299.43)
+    drop/VSS: 1.3086 % (at most 1.44), 8.24 mV at output4522 (642.573, 1.08)
+    PASS  electrical   19 of 19 items passed, 1115 s
+    PASS  slack        57 of 57 items passed, 1116 s
+    figures: period_ns=0.952 setup_slack_ns=0.01782 hold_slack_ns=0.005433
+
+The worst VSS point is now a DRAM output buffer in the strip under
+``u_slice2``. The project's seven own checks pass on this layout, with flat
+timing across the hierarchy at +5 ps of setup at SS and +4 ps of hold at FF
+in func, and the routed netlist is equivalent to the RTL. The table below
+compares the layout with top route 13.
+
+==============================  ======================  ======================
+Figure                          Top route 13            Top route 14
+==============================  ======================  ======================
+Flow setup at SS                +19.5 ps                +18.6 ps
+Flow hold at FF                 +5.8 ps                 +4.0 ps
+Sign-off setup at SS            +14.5 ps                +17.8 ps
+Sign-off hold at FF             +6.1 ps                 +5.4 ps
+Static drop VDD / VSS           1.577% / 1.508%         1.208% / 1.309%
+The same at 1.25 x the load     1.97% / 1.88%           1.51% / 1.64%
+Flat func setup / hold          +13 / +4 ps             +5 / +4 ps
+Hold buffers, top               5.89%                   3.22%
+Router violations               0                       0
+Design area                     185,926 um2             185,617 um2
+==============================  ======================  ======================
+
+With the slice's 0.41% (slice sign-off 6), the two levels drop 1.72% at most
+together, 2.15% at 1.25 times the load, against 3%.
+
+3  Not run
+----------
+
+The whole sign-off run of the top on this layout has not run, so the drop
+above is that of the IR group alone, and DRC, LVS, gate simulation and the
+other groups have not judged this GDS.
