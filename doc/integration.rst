@@ -288,7 +288,21 @@ top      1.8%, all four slices' current     11.3 mV
 
 The shares sum to 2.4%, which leaves 0.6% of the requirement unused. The
 macro power at full rate is 22 mW in each slice and 13 mW in the top, and
-0.2 mW per macro in shift. The logic power has not been measured yet.
+0.2 mW per macro in shift. Over the worst-load window of the workload run
+each slice draws 85.9 mW and the whole block 396.6 mW (slice sign-off 6, top
+sign-off 4). The measured drops are listed below. The top's figure is that
+of sign-off's IR group alone on top route 14, since the top's whole run has
+judged only top route 13.
+
+=========================  ===================  ===================  ==========================
+Case                       Slice (VDD / VSS)    Top (VDD / VSS)      Both at 1.25 x the load
+=========================  ===================  ===================  ==========================
+Worst functional load      0.41% / 0.41%        1.21% / 1.31%        2.02% / 2.15%
+Random-fill shift          0.043% / 0.060%      0.270% / 0.293%      0.392% / 0.441%
+=========================  ===================  ===================  ==========================
+
+The shift figures are estimates from a set activity (the project's shift IR
+check).
 
 
 8  Floorplan next to the controller
@@ -340,17 +354,20 @@ Protocol models                 Both run with no error (the models' datasheet, s
 Testbench                       Twelve runs, all passing on the RTL and on the slice's final netlist
 Synthesis                       Both levels, RTL frozen at commit 905dcc0 apart from five repairs
                                 (README, RTL freeze)
-Layout                          Slice route 10 (build E) and top route 13, both with no router violation
+Layout                          Slice route 10 (build E) and top route 14, both with no router violation
 Sign-off, slice                 Slice sign-off 6, the whole run on slice route 10, ends SIGNOFF PASS
                                 (27 groups)
-Sign-off, top                   Slack and electrical groups on top route 13 pass (setup +14.5 ps, hold
-                                +6.1 ps). The whole run has not run. The static drop over the slices
-                                is estimated at 1.11% and 1.36% against 1.44%
-Own checks                      All seven pass on slice route 10 under top route 13
+Sign-off, top                   Top sign-off 4, the whole run on top route 13, failed on IR alone
+                                (1.58% and 1.51% against 1.44%). Top route 14 carries a denser grid,
+                                on which the IR, slack and electrical groups pass (1.21% and 1.31%,
+                                setup +17.8 ps, hold +5.4 ps). Its whole run has not run
+Own checks                      All seven pass on slice route 10 under top route 14
 ==============================  ===========================================================================
 
 The open items are listed in ``signoff/pending``. The top's narrowest
-margin is hold at ``dram_req_ready`` into each slice (+6.1 ps at FF). The
-slice's view asks about 180 ps of hold at that pin at FF, because it loads
-the enables of about 1,200 registers, so the path from the top's port to
-the slice must keep a few ps of delay more than its own wires give.
+margins are setup from ``dram1_req_ready`` into ``u_slice1`` (+17.8 ps at
+SS) and hold at a scan input inside a request bus stage (+5.4 ps at FF). The
+slice's view asks about 180 ps of hold at ``dram_req_ready`` at FF, because
+that pin loads the enables of about 1,200 registers, so the path from the
+top's port to the slice must keep a few ps of delay more than its own wires
+give.
