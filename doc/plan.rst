@@ -717,6 +717,20 @@ reach every flop. The paths onward from a synchronizer, to the synchronous
 resets and to the gates that close the ports, are timed from the
 synchronizer's clock like any register path.
 
+The top's synchronized core reset enters each slice at ``rst_n``, which
+reaches only the slice's own synchronizer. Its assertion clears that
+synchronizer at once, and the slice's synchronous resets and port gates
+follow from the synchronizer's output. As a path inside ``core_clk`` it is
+bounded to two periods, with no hold check. The bound holds because the
+top's synchronizer (``u_core_reset_sync``) clears both its stages while
+``core_rst_n`` is low and raises its output only at the second ``core_clk``
+edge after ``core_rst_n`` rises. Each assertion at a slice's ``rst_n`` thus
+lasts longer than the assertion of ``core_rst_n``, which is at least 40 core
+cycles (interface specification, section 11.1). The release is synchronized
+again in the slice, so its arrival only moves the slice's release by one
+cycle. In test mode the synchronizer passes ``core_rst_n`` straight through,
+and shift and capture hold it inactive.
+
 Paths between ``apb_clk`` and ``core_clk`` are bounded to one core period
 each way, with no hold check. The bridge's handshake holds the address and
 data until the acknowledge returns, so they settle before the synchronized
