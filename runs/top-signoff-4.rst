@@ -84,8 +84,10 @@ bench gave the figures of slice sign-off 6: 1.000 host requests
 per cycle, 0.931 DRAM requests per port and cycle over the window, 0.698
 lines per cycle in one slice and 7 cycles of index-hit latency.
 
-The mutants group could not try its survivors for equivalence, because its
-synthesis process was ended with signal 9 (a note, not a failure). Its
+The mutants group could not try its survivors for equivalence, because the
+machine's out-of-memory handler ended its synthesis process (16 GB) while
+testbench builds ran beside the run. The command counts that as
+a note, not a failure. Its
 survivors are those of the top's draw at cc22316 (3, 11, 18, 28 and 105).
 The bench of this run is that of commit 6772556, without the three cases
 that catch the slice's survivors 23, 107 and 109.
