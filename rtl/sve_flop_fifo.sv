@@ -66,11 +66,12 @@ module sve_flop_fifo #(
 
   assign head_valid = (count != '0);
 
-  // Protocol checks
+  // Protocol checks, not judged at time zero, where a random start state can
+  // read as out of reset before the reset edge arrives
   always_ff @(posedge clock) begin
     if (reset_n) begin
-      assert (!(pop && !head_valid));
-      assert (!(push && !pop && count == COUNT_BITS'(DEPTH)));
+      assert (!(pop && !head_valid) || $time == 0);
+      assert (!(push && !pop && count == COUNT_BITS'(DEPTH)) || $time == 0);
     end
   end
 

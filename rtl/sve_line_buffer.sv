@@ -464,11 +464,13 @@ module sve_line_buffer
 
   assign idle = (write_used == '0) && (line_used == '0) && !store_pending && !read_pending && !out_valid;
 
+  // Not judged at time zero, where a random start state can read as out of
+  // reset before the reset edge arrives
   always_ff @(posedge clock) begin
     if (reset_n && arrival_store)
-      assert (write_used[arrival_write_line] == 1'b0);
+      assert (write_used[arrival_write_line] == 1'b0 || $time == 0);
     if (reset_n && store_valid)
-      assert (line_state[store_line] == LINE_RESERVED);
+      assert (line_state[store_line] == LINE_RESERVED || $time == 0);
   end
 
 endmodule

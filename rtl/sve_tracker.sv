@@ -372,9 +372,11 @@ module sve_tracker
   // Checks
   // ==========================================================================
 
+  // Not judged at time zero, where a random start state can read as out of
+  // reset before the reset edge arrives
   always_ff @(posedge clock) begin
     if (reset_n && allocate_valid)
-      assert (free_found_q);
+      assert (free_found_q || $time == 0);
   end
 
 endmodule
