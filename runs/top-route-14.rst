@@ -95,9 +95,59 @@ Design area                     185,926 um2             185,617 um2
 With the slice's 0.41% (slice sign-off 6), the two levels drop 1.72% at most
 together, 2.15% at 1.25 times the load, against 3%.
 
-3  Not run
+3  Further groups and a gate-simulation failure
+-----------------------------------------------
+
+A run of the layout groups (``--only`` with every group but drc, rtl,
+crossings, coverage and mutants, at four cores) gave these verdicts before
+it was stopped (section 4)::
+
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 32 s
+    OPEN  placement    3 of 4 items passed, 56 s
+    PASS  design       14 of 14 items passed, 64 s
+    PASS  grid         7 of 7 items passed, 173 s
+    PASS  equiv        6 of 6 items passed, 369 s
+    PASS  bench        17 of 17 items passed, 684 s
+    PASS  power        4 of 4 items passed, 957 s
+    PASS  corners      14 of 14 items passed, 1099 s
+    PASS  macros       15 of 15 items passed, 1190 s
+    FAIL  gatesim      0 of 13 items passed, 1267 s
+    PASS  lvs          7 of 7 items passed, 1608 s
+    PASS  ir           2 of 2 items passed, 1921 s
+    PASS  routing      6 of 6 items passed, 2334 s
+
+Placement is open on the legal check of the ``tool:`` row. The gate
+simulation failed twice over. Its synthesized-netlist runs did not build,
+because a bench check written during the run reached inside the design
+(``dut.u_slice3``), which the bench must not do and which the netlists do
+not allow; that check was taken out again, and the exception that it was
+to cover rests on the proof in the plan, section 7.1. The final-netlist
+runs failed from one random start alone, at time 0::
+
+    fail final/test=workload: fails from seed2: %Error: sve_tracker.sv:377: Assertion failed in sve_tb.dut.u_u_slice3.u_tracker: 'assert' failed.
+
+The tracker's free-entry assertion is judged at every clock edge with the
+slice out of reset, and the random start state read as out of reset at time
+0, before the reset edge arrived. The same pattern stands in the line
+buffer and the flop FIFO. Their assertions are no longer judged at time
+zero (commit 99a36f1). Synthesis ignores assertions, and both netlists came
+out the same byte for byte, so the layout stands. On the bench of this
+commit, with that change, the design and gatesim groups pass::
+
+    PASS  design       14 of 14 items passed, 30 s
+    PASS  gatesim      24 of 24 items passed, 804 s
+
+Top sign-off 4 had passed the gate simulation on top route 13 from the same
+seeds, with the bench of commit 6772556. Both the netlist and the bench have
+changed since, and either change moves the random start state, so which of
+them brought seed2 to this state was not found.
+
+4  Not run
 ----------
 
-The whole sign-off run of the top on this layout has not run, so the drop
-above is that of the IR group alone, and DRC, LVS, gate simulation and the
-other groups have not judged this GDS.
+The clocks, sdc, constrained and exceptions groups take about three hours
+in one timing session each (top sign-off 4), and the run of section 3 was
+stopped before they ended, so slack and electrical stand as judged alone
+(section 2), and levels and goals did not run. DRC has not judged this GDS.
+The whole sign-off run of the top on this layout has not run.
