@@ -13,12 +13,15 @@ on four staggered shift clocks.
 The design has not passed sign-off. The layouts of this commit are
 slice-route-10 (its build E) and top-route-14, both routed with no router
 violation. The slice's whole sign-off run on its layout, slice-signoff-6,
-ended SIGNOFF PASS. The top's whole run on top-route-13, top-signoff-4,
-failed on the static drop alone (1.58% and 1.51% against 1.44%), and
-top-route-14 carries a denser grid, on which sign-off's IR, slack and
-electrical groups pass. The top's whole run on top-route-14 and `make
-signoff` have not run. The top's legal-placement check stops inside the
-sign-off command, a `tool:` row in `signoff/pending`.
+ended SIGNOFF PASS, on the RTL and bench of its day. Three bench cases and
+an RTL assertion change, which leaves the netlists as they were, have come
+since, and the slice's whole run has not been repeated on them. The top's
+whole run on top-route-13, top-signoff-4, failed on the static drop alone
+(1.58% and 1.51% against 1.44%). Top-route-14 carries a denser grid, on
+which sign-off's IR, slack and electrical groups pass. The top's whole run
+on top-route-14 and `make signoff` have not run. The top's legal-placement
+check stops inside the sign-off command, a `tool:` row in
+`signoff/pending`.
 
 ## Targets and results
 
