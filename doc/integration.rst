@@ -355,8 +355,8 @@ Testbench                       Twelve runs, all passing on the RTL and on the s
 Synthesis                       Both levels, RTL frozen at commit 905dcc0 apart from five repairs
                                 (README, RTL freeze)
 Layout                          Slice route 10 (build E) and top route 14, both with no router violation
-Sign-off, slice                 Slice sign-off 6, the whole run on slice route 10, ends SIGNOFF PASS
-                                (27 groups)
+Sign-off, slice                 Slice sign-off 7, the whole run on slice route 10 with the present
+                                RTL and bench, ends SIGNOFF PASS (27 groups)
 Sign-off, top                   Top sign-off 4, the whole run on top route 13, failed on IR alone
                                 (1.58% and 1.51% against 1.44%). Top route 14 carries a denser grid,
                                 on which the IR, slack, electrical, LVS and gate-simulation groups

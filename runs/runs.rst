@@ -59,6 +59,7 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `slice-signoff-6`_     sign-off     19.3       0          1.4    n/a       0      27,594
 `top-signoff-4`_       sign-off     14.5       0          6.1    n/a       0      185,926
 `top-route-14`_        GDS          18.6       0          4.0    0         0      185,617
+`slice-signoff-7`_     sign-off     19.3       0          1.4    n/a       0      27,594
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -101,3 +102,4 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _slice-signoff-6: slice-signoff-6.rst
 .. _top-signoff-4: top-signoff-4.rst
 .. _top-route-14: top-route-14.rst
+.. _slice-signoff-7: slice-signoff-7.rst
