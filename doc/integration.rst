@@ -359,9 +359,9 @@ Sign-off, slice                 Slice sign-off 7, the whole run on slice route 1
                                 RTL and bench, ends SIGNOFF PASS (27 groups)
 Sign-off, top                   Top sign-off 4, the whole run on top route 13, failed on IR alone
                                 (1.58% and 1.51% against 1.44%). Top route 14 carries a denser grid,
-                                on which the IR, slack, electrical, LVS and gate-simulation groups
-                                pass (1.21% and 1.31%, setup +17.8 ps, hold +5.4 ps). Its whole run
-                                has not run
+                                on which the IR, slack, electrical, LVS, DRC, levels and
+                                gate-simulation groups pass in partial runs (1.21% and 1.31%, setup
+                                +17.8 ps, hold +5.4 ps). Its whole run has not run
 Own checks                      All seven pass on slice route 10 under top route 14
 ==============================  ===========================================================================
 

@@ -143,11 +143,35 @@ seeds, with the bench of commit 6772556. Both the netlist and the bench have
 changed since, and either change moves the random start state, so which of
 them brought seed2 to this state was not found.
 
-4  Not run
+4  Groups judged after slice sign-off 7
+--------------------------------------
+
+Once slice sign-off 7 had passed on the present RTL and bench, the top's
+levels group, which reads that run, and the groups that the run of section 3
+had left out were judged on this layout, unchanged and rebuilt by ``make
+signoff`` at commit f5356b1, in partial runs (``--only``, four cores, and ten
+for DRC)::
+
+    PASS  design       14 of 14 items passed, 43 s
+    PASS  equiv        6 of 6 items passed, 138 s
+    PASS  rtl          6 of 6 items passed, 142 s
+    PASS  coverage     8 of 8 items passed, 163 s
+    PASS  crossings    11 of 11 items passed, 194 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 4155 s
+            note: the deck ran on 783 of the die's 3915 windows; --seed draws others
+            note: 1062432 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The denser M6 and M7 straps brought no DRC violation. The legal-placement
+check of the ``tool:`` row, tried again on this layout, still stops inside
+the command (``__n (which is 881) >= this->size() (which is 837)``).
+
+5  Not run
 ----------
 
 The clocks, sdc, constrained and exceptions groups take about three hours
-in one timing session each (top sign-off 4), and the run of section 3 was
-stopped before they ended, so slack and electrical stand as judged alone
-(section 2), and levels and goals did not run. DRC has not judged this GDS.
-The whole sign-off run of the top on this layout has not run.
+in one timing session each (top sign-off 4), and none of them has judged
+this layout. A first partial run of them went beside slice sign-off 7 and
+was ended by the out-of-memory handler within ten minutes. The mutants
+group has not run on this layout, and goals did not run. The whole sign-off
+run of the top on this layout has not run.

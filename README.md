@@ -58,7 +58,7 @@ own-checks`.
 - Of the seven mutants that survived the top's draw at f3a3acf, the `slice_rate` run now catches two: `index_seven` stuck at 1 in the request pipeline (rate 0.501 against 0.56) and a line address of the line buffer not updated by a miss resolution (a response with a tag that is not outstanding). The top's mutants group catches 26 of 30 and 19 of 20 (top-signoff-4, on the bench of 6772556). Three change nothing that a port or a specified register shows, by reasoning, and every output port matched the RTL's in each cycle of all 12 runs for each of them: a constant bit of an invalid pass (`sve_request_pipeline.sv`, line 143), bit 3 of a count whose compare reads only bit 5 (`sve_slice_egress.sv`, line 208), and one address bit of a line-buffer macro inverted during memory test alone, which visits the same rows in another order (`sve_sram_64x256.sv`, line 38). Two stay as listed weaknesses, because the specification sets no limit that a port could check: the host port closing one cycle late after a command is taken (`command_take` stuck at 0 in `sve_top.sv`, line 273), and a write-back that waits for a free line longer than it must (`sve_first_one.sv`, line 34).
 - Slice-signoff-7, the whole run on slice-route-10 with the present RTL and bench, ended SIGNOFF PASS (27 groups passed): setup +19.3 ps and hold +1.4 ps, a drop of 0.41% on each rail at 85.9 mW over the worst-load window, the bench passing on the final netlist from three random starts and from all ones, and DRC and LVS passing. Its mutants group caught 27 of 30 and 20 of 20. Mutants 23, 107 and 109, which survived slice-signoff-6's same draw, are caught by bench cases written for them: `reset_core` resets the core with an evicted entry in every victim buffer (23, a register's reset in the index miss handler: initialization never ends), `index` drops snapshot reads whose live data returns late across the low lines of the line buffer and then opens a region (107: the open never drains), and `slice_rate` forwards snapshot reads through the top lines of the line buffer behind 24 write-backs (109: a read is never answered). Survivors 12, 27 and 30 change nothing at the ports (`runs/slice-signoff-3.rst`).
 - The slice's input registers get a hold ECO on the routed database (`flow/slice/hold_eco.tcl`): 62 buffers where the flow reads under 10 ps of hold from an input (15 ps from a scan input), since sign-off picks the input budgets' reference register at one corner and reads those paths up to 11 ps worse. The slice's view asks about 180 ps of hold at FF at `dram_req_ready`, so the top's feed to that pin keeps a port buffer and a few hold cells. On top-route-14 the top's narrowest margins are setup from `dram1_req_ready` into `u_slice1` (+17.8 ps) and hold at a scan input inside a request bus stage (+5.4 ps).
-- Top-signoff-4, the whole run on top-route-13, passed 27 groups and failed only on the static drop over the worst-load window: 1.58% (VDD) and 1.51% (VSS) against 1.44%, in the host-edge logic beside the staging SRAMs, with the top's M5, M6 and M7 straps every 10.8 um there. Top-route-14 has M6 and M7 straps every 5.4 um in the top's region (`flow/top/pdn.tcl`), and sign-off's IR group reads it at 1.21% and 1.31%. Its slack, electrical, LVS, routing, grid, macros, power and equivalence groups pass too, and so does gate simulation once the RTL assertions are no longer judged at time zero (`runs/top-route-14.rst`). Its clocks, sdc, constrained, exceptions, levels and DRC groups have not run.
+- Top-signoff-4, the whole run on top-route-13, passed 27 groups and failed only on the static drop over the worst-load window: 1.58% (VDD) and 1.51% (VSS) against 1.44%, in the host-edge logic beside the staging SRAMs, with the top's M5, M6 and M7 straps every 10.8 um there. Top-route-14 has M6 and M7 straps every 5.4 um in the top's region (`flow/top/pdn.tcl`), and sign-off's IR group reads it at 1.21% and 1.31%. Its slack, electrical, LVS, DRC, routing, grid, macros, power, equivalence, coverage, crossings and levels groups pass too, each in a partial run, and so does gate simulation once the RTL assertions are no longer judged at time zero (`runs/top-route-14.rst`). Its clocks, sdc, constrained, exceptions and mutants groups have not run on it.
 - The own checks on slice-route-10 under top-route-14 all pass: scan shift, reset state (also with `test_clk` held), flat timing, cell mix, shift clock spacing, partitions and shift IR.
 - Both levels are about 1.6 times the planned instance count, mainly because of 512-bit data registers (the plan, section 5.1). `TRACKER_ENTRIES` stays at 112: every value in its range leaves the slice far above 66,000 instances, and fewer entries would cut the throughput.
 
