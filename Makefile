@@ -105,12 +105,22 @@ layout-sve_top: layout-sve_slice
 # One whole sign-off run at a time, on the level as it stands, each with its
 # row in runs/signoff.csv. Four cores kept a top run under about 40 GB (top
 # sign-off 3); five ran out of memory once the RTL and mutant syntheses met
-# (top sign-off 3, first start), and eight did (top sign-off 2).
+# (top sign-off 3, first start), and eight did (top sign-off 2). At four, on
+# an idle machine, the top's run was ended once when its own process (17 GB)
+# met two syntheses of about 15 GB (top sign-off 5, first start). Its second
+# start peaked at 40 GB, with the out-of-memory scores of the run's child
+# processes raised so that a peak would end a synthesis rather than the run.
 JUDGE_CORES ?= 4
 
+# A run that the system ends (by the out-of-memory handler, say) leaves its
+# signal beside the stamps, because make reports it as a plain failure.
 define judge_level
 judge-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml -j $$(JUDGE_CORES) --record
+	@rm -f $$(SIGNOFF_STAMPS)/judge-$(1).signal
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(JUDGE_CORES) --record; \
+	status=$$$$?; \
+	if [ $$$$status -gt 128 ]; then mkdir -p $$(SIGNOFF_STAMPS); echo $$$$status > $$(SIGNOFF_STAMPS)/judge-$(1).signal; fi; \
+	exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call judge_level,$(level))))
 
@@ -134,7 +144,8 @@ signoff-sve_top: layout-sve_top
 # so a landing of records alone keeps the stamps. A later make signoff with
 # the same key reports that status again and goes on with the next step, so
 # a call that was stopped resumes at the step it stopped in. A step ended by
-# a signal leaves no stamp. SIGNOFF_FRESH=1 runs every step again.
+# a signal leaves no stamp, and neither does a sign-off run that the system
+# ended. SIGNOFF_FRESH=1 runs every step again.
 SIGNOFF_STEPS    := layout-sve_top judge-sve_slice judge-sve_top own-checks
 SIGNOFF_STAMPS   := $(BUILD)/signoff_make
 SIGNOFF_FRESH    ?= 0
@@ -157,6 +168,7 @@ signoff:
 	    rm -f $$stamp; \
 	    echo "==== signoff step $$step started $$(date -u +%FT%TZ)"; \
 	    $(MAKE) --no-print-directory $$step; rc=$$?; \
+	    if [ -f $$stamp.signal ]; then rc=$$(cat $$stamp.signal); rm -f $$stamp.signal; fi; \
 	    if [ $$rc -gt 128 ]; then \
 	      echo "==== signoff step $$step stopped by signal $$((rc - 128)); make signoff ends here"; exit $$rc; \
 	    fi; \
