@@ -14,7 +14,7 @@ CHECKS_BUILD  := build/checks
 CHECK_PYTHON  ?= python3
 
 .PHONY: own-checks check-databases check-scan-shift check-reset-state check-flat-timing check-shift-phases \
-        check-cell-mix check-partitions check-shift-ir own-checks-cases
+        check-cell-mix check-partitions check-shift-ir check-legal-placement own-checks-cases
 
 # ==============================================================================
 # Databases
@@ -199,6 +199,22 @@ check-shift-ir:
 	  --work $(CHECKS_BUILD)/shift_ir
 
 # ==============================================================================
+# 8  Legal placement
+# ==============================================================================
+
+# Stands in for the sign-off command's own legal-placement check, which stops
+# inside the command on the top (signoff/pending)
+LEGAL_PLACEMENT = $(CHECK_LAYOUT) $(CHECKS_DIR)/legal_placement.tcl
+
+check-legal-placement:
+	$(call need_database,$(CHECK_SLICE_DB),slice,$(CHECK_SLICE_RESULTS))
+	$(call need_database,$(CHECK_TOP_DB),top,$(CHECK_TOP_RESULTS))
+	@status=0; \
+	CHECK_LEVEL=slice CHECK_DB=$(CHECK_SLICE_DB) $(LEGAL_PLACEMENT) || status=1; \
+	CHECK_LEVEL=top CHECK_DB=$(CHECK_TOP_DB) $(LEGAL_PLACEMENT) || status=1; \
+	exit $$status
+
+# ==============================================================================
 # Bad inputs
 # ==============================================================================
 
@@ -247,6 +263,9 @@ own-checks-cases: $(CHECK_CELLS)/flavors.v $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 	  --libs '$(KIT_SS_LIBS) $(KIT_MACRO_LIBS)' --slice-lib $(CHECK_SLICE_LIB) \
 	  --bumps $(CASES)/shift_ir_bad/bumps.toml --platform $(PLATFORM_DIR) --layout '$(CHECK_TIMER)' \
 	  --work $(CASES_BUILD)/shift_ir,top VDD)
+	@echo "legal placement"
+	$(call expect_failure,CHECK_LEVEL=bad CHECK_DEF=$(CASES)/legal_placement_bad/legal_placement_bad.def \
+	  CHECK_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS)' $(LEGAL_PLACEMENT),illegal placement)
 	@echo "every check failed its bad input"
 
 # ==============================================================================
@@ -256,7 +275,7 @@ own-checks-cases: $(CHECK_CELLS)/flavors.v $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
 # Every check runs, even after a failure, on the databases found at the
 # start, and the tally closes the run
 OWN_CHECKS := check-scan-shift check-reset-state check-flat-timing check-cell-mix check-shift-phases \
-              check-partitions check-shift-ir
+              check-partitions check-shift-ir check-legal-placement
 
 own-checks:
 	@$(MAKE) --no-print-directory check-databases
