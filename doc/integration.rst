@@ -344,25 +344,27 @@ outside the notch.
 9  Status
 =========
 
-The design has not passed sign-off. Both levels are routed to GDS with no
-router violation. The state of each stage is listed below.
+The design is not signed off, because the sign-off command's
+legal-placement check stops inside the command at the top. Both levels are
+routed to GDS with no router violation, and ``make signoff`` passes every
+other group of both levels. The state of each stage is listed below.
 
 ==============================  ===========================================================================
 Stage                           State
 ==============================  ===========================================================================
 Protocol models                 Both run with no error (the models' datasheet, section 1.2)
-Testbench                       Twelve runs, all passing on the RTL and on the slice's final netlist
+Testbench                       Twelve runs, all passing on the RTL and on both levels' final netlists
 Synthesis                       Both levels, RTL frozen at commit 905dcc0 apart from five repairs
                                 (README, RTL freeze)
 Layout                          Slice route 10 (build E) and top route 14, both with no router violation
 Sign-off, slice                 Slice sign-off 7, the whole run on slice route 10 with the present
                                 RTL and bench, ends SIGNOFF PASS (27 groups)
-Sign-off, top                   Top sign-off 4, the whole run on top route 13, failed on IR alone
-                                (1.58% and 1.51% against 1.44%). Top route 14 carries a denser grid,
-                                on which the IR, slack, electrical, LVS, DRC, levels and
-                                gate-simulation groups pass in partial runs (1.21% and 1.31%, setup
-                                +17.8 ps, hold +5.4 ps). Its whole run has not run
-Own checks                      All seven pass on slice route 10 under top route 14
+Sign-off, top                   Top sign-off 5, the whole run on top route 14, passes 28 groups
+                                (drop 1.21% and 1.31% against 1.44%, setup +17.8 ps, hold +5.4 ps)
+                                and ends SIGNOFF OPEN: the command's legal-placement check stops
+                                inside the command, a ``tool:`` row
+Own checks                      All eight pass on slice route 10 under top route 14, legal placement
+                                among them, which stands in for the command's check
 ==============================  ===========================================================================
 
 The open items are listed in ``signoff/pending``. The top's narrowest

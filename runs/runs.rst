@@ -60,6 +60,8 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 `top-signoff-4`_       sign-off     14.5       0          6.1    n/a       0      185,926
 `top-route-14`_        GDS          18.6       0          4.0    0         0      185,617
 `slice-signoff-7`_     sign-off     19.3       0          1.4    n/a       0      27,594
+`top-signoff-5`_       sign-off     17.8       0          5.4    n/a       0      185,617
+`make-signoff-2`_      sign-off     17.8       0          5.4    n/a       0      185,617
 =====================  ===========  =========  =========  =====  ========  =====  ===========
 
 .. _slice-place-1: slice-place-1.rst
@@ -103,3 +105,5 @@ Run                    Stage        WNS (ps)   TNS (ns)   Hold   Overflow  DRC  
 .. _top-signoff-4: top-signoff-4.rst
 .. _top-route-14: top-route-14.rst
 .. _slice-signoff-7: slice-signoff-7.rst
+.. _top-signoff-5: top-signoff-5.rst
+.. _make-signoff-2: make-signoff-2.rst

@@ -28,16 +28,16 @@ sve_top,bench_worst_load_dram_requests_per_cycle,0.931
 sve_top,bench_worst_load_end_ns,17516.8
 sve_top,bench_worst_load_host_requests_per_cycle,0.99
 sve_top,bench_worst_load_start_ns,15612.8
-sve_top,cell_area_um2,13351.2
+sve_top,cell_area_um2,13041.7
 sve_top,core_area_um2,381859
 sve_top,die_area_um2,382093
 sve_top,excepted_endpoints,1355
 sve_top,exceptions,21
-sve_top,hold_slack_ns,0.006073
+sve_top,hold_slack_ns,0.005433
 sve_top,max_delays_ns,12.856
 sve_top,period_ns,0.952
-sve_top,power_mw,396.572
-sve_top,setup_slack_ns,0.014489
+sve_top,power_mw,396.489
+sve_top,setup_slack_ns,0.01782
 sve_top,synth_cells,45501
 sve_top,timed_endpoints,146467
-sve_top,wire_length_um,2.12167e+06
+sve_top,wire_length_um,2.14328e+06

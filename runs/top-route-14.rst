@@ -144,7 +144,7 @@ changed since, and either change moves the random start state, so which of
 them brought seed2 to this state was not found.
 
 4  Groups judged after slice sign-off 7
---------------------------------------
+---------------------------------------
 
 Once slice sign-off 7 had passed on the present RTL and bench, the top's
 levels group, which reads that run, and the groups that the run of section 3
@@ -175,3 +175,9 @@ this layout. A first partial run of them went beside slice sign-off 7 and
 was ended by the out-of-memory handler within ten minutes. The mutants
 group has not run on this layout, and goals did not run. The whole sign-off
 run of the top on this layout has not run.
+
+The whole run of the top on this layout followed as `top-signoff-5`_. It
+passed every group but the placement group's legal check, which stays open
+on the ``tool:`` row.
+
+.. _top-signoff-5: top-signoff-5.rst
