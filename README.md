@@ -15,9 +15,9 @@ stops inside the command. The layouts of this commit are slice-route-10 (its
 build E) and top-route-14, both routed with no router violation. One `make
 signoff` call rebuilt both levels from the RTL and judged them
 (make-signoff-2). The slice's whole run, slice-signoff-7, ended SIGNOFF
-PASS. The top's whole run, top-signoff-5, passed every group that judges the
-design (28) and ended SIGNOFF OPEN, because the command's legal-placement
-check stops with an index error at the top. That item is a `tool:` row in
+PASS. The top's whole run, top-signoff-5, passed 28 groups and ended
+SIGNOFF OPEN, because the command's legal-placement check stops with an
+index error at the top. That item is a `tool:` row in
 `signoff/pending`, and the own check `check-legal-placement` stands in for
 it and passes on both levels, as do the other seven own checks.
 
